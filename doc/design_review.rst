@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by reading it against the
+requirements and working concrete cases through it step by step. Area, aspect
+ratio, macro fit, pin edges and the ingress-to-lane latency count were
+recomputed and held. A second reading of the plan later found five more
+cases (S1 to S5). Each fault is listed with its failing case, its severity,
+the fix now in the specification, and the bench run or script that covers it.
+Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An update reads at edge r and writes at r+3, and a read at the edge of
+       a write returns the old word. With a forwarding window of two, event A
+       updating neurons 1, 2, 3 in three cycles and event B updating neuron 1
+       in the next cycle loses A's product.
+     - high
+     - The accumulator compares with the three older updates whose writes
+       land at or after its read, and takes the newest matching sum.
+     - ``forward``
+   * - R2
+     - The event queue stores two events a cycle, so 32 four-event flits on
+       back-to-back cycles overrun a one-flit band register although the
+       router keeps within its credits.
+     - high
+     - A four-flit staging buffer in flops carries the channel 0 credits. A
+       flit moves into the queue only when all of it fits, and its credit
+       returns after the write.
+     - ``burst``
+   * - R3
+     - A lane with three of four entries full, behind the spine register,
+       shows room for two cycles running, so the cluster takes two commands
+       and the second finds the FIFO full. A fire issued while the last event
+       is still in a pipeline register starts before that event's updates.
+     - high
+     - One credit counter a cluster at the broadcast, returned when the
+       slowest lane frees an entry. A fire issues only with all counters full
+       and every cluster idle.
+     - ``drain``
+   * - R4
+     - Under egress back-pressure during a fire, words already read and
+       cleared still produce masks, and far lanes stop a cycle after near
+       ones, so masks are lost or merged.
+     - high
+     - The packer stops the walk with room for every mask in flight, and the
+       stop reaches all eight lanes in the same cycle.
+     - ``backpressure``
+   * - R5
+     - After a completed write, a reset of one domain alone makes the other
+       side see a toggle and replay the write.
+     - high
+     - A four-phase level handshake. Either domain's reset returns both sides
+       to idle.
+     - ``reset_core``, ``reset_reg``
+   * - R6
+     - Registers behind a lane clock gate that closes at power-up never see
+       the synchronous reset, so the first event writes a random word.
+     - high
+     - Every clock gate is held open while its domain is in reset, and
+       ``rst_n`` stays low at least 16 cycles.
+     - four-state reset run, gate-level bench runs from random starts
+   * - R7
+     - Egress flits had no header, so a readback could not be told from a
+       spike mask, and a lone record waited for a partner that never came.
+     - high
+     - A 16-bit header on every egress flit, and a half-filled flit when no
+       second record waits.
+     - ``loads``, ``fire``
+   * - R8
+     - A fire command bypassed the queue and overtook the events ahead of it.
+     - medium
+     - Fire commands enter the event queue in order with events.
+     - ``drain``
+   * - R9
+     - A fire writes 0 at t+3 while the next event's update of the same
+       neuron reads at t+1 and writes the old sum back at t+4.
+     - medium
+     - A lane takes its next command only after the fire's last write.
+     - ``drain``
+   * - R10
+     - A throughput window that starts at the first flit counts the weight
+       load and reads 22.9 updates a cycle at a sustained 27.
+     - medium
+     - The window starts at the first channel 0 flit after the loads, and
+       the load time is reported on its own line.
+     - ``workload``
+   * - R11
+     - 28 descriptor bits in one entry left a 128-word window stored as 0, no
+       valid bit and no input count.
+     - low
+     - Two entries a layer, with a valid bit, an input count and the last
+       window word. Bad events are dropped and counted.
+     - ``errors``, ``fire``
+   * - S1
+     - A reset of the core alone leaves the router holding credits, so after
+       the core's initial pulses the router holds more credits than buffers.
+       A router leaving reset first sends egress credits that the core's
+       counter, still in reset, loses.
+     - high
+     - ``rst_n`` also resets the router's ports facing the core. The core
+       sends its initial credits 16 cycles after ``rst_n`` rises, and the
+       router may send its first egress credit no earlier.
+     - ``reset_core``
+   * - S2
+     - Near lanes started a fire one cycle before far lanes but all stopped in
+       the same cycle, so a stall split one word's mask across two records.
+     - high
+     - Every lane receives each command in the same cycle, through equal
+       register stages, so the walk starts and stops in lockstep.
+     - ``backpressure``
+   * - S3
+     - While events flow on channel 0, a load or readback that must wait for
+       every lane to be idle never issues, and channel 1 hangs.
+     - high
+     - Loads and readbacks pass through the lane FIFOs in order with events
+       and need no drain. The broadcast serves the two channels round robin,
+       and a selected fire blocks both until it issues.
+     - ``streaming``
+   * - S4
+     - At the top, the clusters are macros with no power figure, so the
+       top's IR check misses most of the load.
+     - medium
+     - Each cluster is drawn at its M6 supply pins with its own measured
+       power (memories and logic) in the top's IR analysis.
+     - top-level IR run (not yet run)
+   * - S5
+     - A 16-cycle ``rst_n`` pulse is shorter than two ``reg_clk`` periods,
+       so the ``clk`` side leaves reset, finds the old request level high and
+       runs the access again.
+     - high
+     - After either reset, the ``clk`` side takes no request until it has
+       seen the request level low. An access interrupted by ``rst_n`` is
+       carried out once after the reset.
+     - ``reset_core``
+
+Change to the plan
+------------------
+
+The plan issued loads and readbacks only with every lane idle. Fix S3 puts
+them through the lane FIFOs instead, in order with events. Each lane executes
+its commands in order, so a weight load or readback waits for the events
+ahead of it, and a state load or readback waits until every earlier update is
+written. This keeps the weight and state banks free of races without a drain,
+and lets loads stream at the credit rate. The fire keeps its drain, because
+its walk must start in every lane in the same cycle.
