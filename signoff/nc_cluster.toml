@@ -1,0 +1,24 @@
+include = "signoff/nc_cluster.limits.toml"
+design = "designs/nc_cluster.json"
+
+# memories of the cluster
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+
+# memories of the top, which the bench around the cluster needs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macro_models/fakeram7_64x28.v"]

@@ -1,0 +1,33 @@
+include = "signoff/nc_core.limits.toml"
+design = "designs/nc_core.json"
+
+# memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro_models/fakeregfile_128x64.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro_models/fakeregfile_64x64.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macro_models/fakeram7_64x28.v"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+
+# latency of a channel 0 flit to the first decoded pair in every lane
+[[fault]]
+patch = "tests/faults/latency_extra_stage.patch"
+command = "bash tests/latency/run.sh"
+says = "latency probe FAIL"
