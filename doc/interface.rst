@@ -159,7 +159,8 @@ Every flit carries a 16-bit header in ``[127:112]``. Its type is in
 
 A flit of another type, a type on the wrong channel, or an event flit with a
 count of 0 or more than 4 is dropped whole. Its credit is returned, and the
-matching bit of the error register is set.
+error bit of the channel it arrived on is set (bit 2 for channel 0, bit 3 for
+channel 1). The events of a dropped flit are not counted in DROPPED.
 
 An event is 28 bits:
 
@@ -276,7 +277,8 @@ even i and ``[63:32]`` for odd i.
      - first word
 
 A row is P consecutive pairs, starting at the first pair of the first word.
-Pair 7 of word w is followed by pair 0 of word w + 1. A word holds eight
+Pair 7 of word w is followed by pair 0 of word w + 1. A row must not run past
+word 255. A word holds eight
 pairs, pair k in bits ``[8k+7:8k]``, each with a signed 4-bit weight in
 ``[8k+7:8k+4]`` and a 4-bit zero run in ``[8k+3:8k]``.
 
@@ -417,7 +419,9 @@ Where requests meet
        uses the entry as it stands at its lookup. The order of a register
        write against events already in the core is free.
    * - egress, between clusters
-     - round robin among the four clusters, one record a cycle.
+     - round robin among the four clusters, one record a cycle. A spike
+       flit carries one record when no second record is in the egress
+       buffer at the moment it is built.
    * - egress, spikes and readback
      - in the order in which records reach the egress buffer. A readback
        never shares a flit with spikes.
@@ -430,7 +434,8 @@ Register port
 The port runs on ``reg_clk``. You start an access by raising ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata``, and hold all four until
 ``reg_ack`` is 1 for one cycle. ``reg_rdata`` is valid in that cycle. You may
-start the next access in the cycle after the acknowledge. Each access crosses
+start the next access in the cycle after the acknowledge, and ``reg_req``
+may stay high from one access into the next. Each access crosses
 into ``clk`` and back, so it takes about 6 ``reg_clk`` cycles.
 
 .. list-table:: Registers
@@ -448,9 +453,9 @@ into ``clk`` and back, so it takes about 6 ``reg_clk`` cycles.
    * - 0x0004
      - STATUS
      - RO
-     - ``[0]`` core idle (no command queued or in flight, no record waiting
-       at egress), ``[1]`` channel 0 queue empty, ``[2]`` channel 1 buffer
-       empty
+     - ``[0]`` core idle (no command queued or in flight, every cluster
+       credit back, no record waiting at egress), ``[1]`` channel 0 path
+       empty (staging, queue and lookup), ``[2]`` channel 1 buffer empty
    * - 0x0008
      - ERROR
      - RW1C
@@ -458,15 +463,15 @@ into ``clk`` and back, so it takes about 6 ``reg_clk`` cycles.
        0 flit, ``[3]`` bad channel 1 flit
    * - 0x000C
      - DROPPED
-     - RO, write clears
+     - RO, any write clears
      - events dropped, 16 bits, stops at 0xFFFF
    * - 0x0010
      - EVENTS
-     - RO, write clears
+     - RO, any write clears
      - events issued to the lanes, 32 bits, wraps
    * - 0x0014
      - SPIKES
-     - RO, write clears
+     - RO, any write clears
      - spike records sent, 32 bits, wraps
    * - 0x0400 to 0x04FC
      - TABLE
@@ -474,7 +479,12 @@ into ``clk`` and back, so it takes about 6 ``reg_clk`` cycles.
      - descriptor table entry ``(addr - 0x400) / 4`` in ``[27:0]``
 
 A read of any other address returns 0, and a write there is acknowledged and
-has no effect. ``reg_addr[1:0]`` is ignored.
+has no effect. ``reg_addr[1:0]`` is ignored, and ``reg_rdata`` is 0 in the
+acknowledge of a write. A counter that is cleared in the cycle of an
+increment keeps that increment, and an error bit set in the cycle of its
+clearing write stays set. An invalid layer takes precedence over an input
+past the count. A fire for an invalid layer sets ERROR bit 0 and is not
+counted in DROPPED.
 
 Resets
 ------
@@ -490,10 +500,15 @@ While ``rst_n`` is low, and until the core returns its first credits:
 - ``mesh_out_valid`` stays 0 and ``mesh_out_credit`` is ignored
 - a register access is held and not acknowledged
 
+An access that the ``clk`` side finished before ``rst_n`` fell can still be
+acknowledged up to two ``reg_clk`` cycles after the fall, because the
+``reg_clk`` side learns of the reset only through its synchronizer.
+
 rst_n must also reset the router's ports that face this core, so that both
 sides of each credit counter start together. 16 ``clk`` cycles after
 ``rst_n`` rises, the core sends four pulses on ``mesh_in_credit[0]`` and
-eight on ``mesh_in_credit[1]``, and its egress credit counter is running. The
+eight on ``mesh_in_credit[1]``, one a cycle on each bit, and from the first
+pulse on it accepts flits and counts ``mesh_out_credit``. The
 router must send its first ``mesh_out_credit`` pulse no earlier than 16
 cycles after ``rst_n`` rises.
 
@@ -503,9 +518,20 @@ waiting at egress and the counters are lost. The descriptor table keeps its
 content.
 
 A register access that ``rst_n`` interrupts is carried out after the reset
-ends and acknowledged once. An access that ``reg_rst_n`` interrupts is not
-acknowledged, and may or may not have taken effect. After either reset, the
-``clk`` side of the crossing takes no request until it has seen the
-``reg_clk`` side's request low, so no access is replayed.
+ends and acknowledged once. If the ``clk`` side had already carried it out
+before the reset, it is carried out again, which gives the same result,
+because the reset has cleared the counters and the error flags and a table
+write repeats the same value. An access that has been acknowledged is never
+carried out again. An access that ``reg_rst_n`` interrupts is not
+acknowledged, and may or may not have taken effect. A request still held when
+``reg_rst_n`` ends is taken as a new access. After either reset, the ``clk``
+side of the crossing takes no request until it has seen the ``reg_clk``
+side's request low.
 
-``reg_rst_n`` alone leaves the ``clk`` domain and the mesh ports running.
+``reg_rst_n`` alone leaves the ``clk`` domain and the mesh ports running. The
+registers, counters and error flags live in the ``clk`` domain and keep their
+values across it.
+
+The reset is asserted asynchronously but reaches the registers through the
+synchronizer, so the mesh outputs can still change in the first two ``clk``
+cycles after ``rst_n`` falls.
