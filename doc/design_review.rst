@@ -78,7 +78,8 @@ Bench runs are named by their ``+test=`` argument.
    * - R8
      - A fire command bypassed the queue and overtook the events ahead of it.
      - medium
-     - Fire commands enter the event queue in order with events.
+     - Fire commands keep their place among events. They enter the event
+       queue behind queued events, and bypass it only when it is empty.
      - ``drain``
    * - R9
      - A fire writes 0 at t+3 while the next event's update of the same

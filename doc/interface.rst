@@ -388,9 +388,9 @@ layer's weights or state while events or a fire of that layer are in flight.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane retires one nonzero pair a cycle. A row of P pairs takes P cycles
-after the first cycle of the event, and an event finishes when its slowest
-lane has finished. A channel 0 flit accepted at ingress reaches the first
+Each lane retires one pair a cycle, so one nonzero weight a cycle. Back to
+back, an event whose row has P pairs keeps a lane busy for P cycles plus at
+most one, and an event finishes when its slowest lane has finished. A channel 0 flit accepted at ingress reaches the first
 decoded weight in every lane of all four clusters within 12 ``clk`` cycles,
 when nothing else is in flight.
 
@@ -419,9 +419,9 @@ Where requests meet
        uses the entry as it stands at its lookup. The order of a register
        write against events already in the core is free.
    * - egress, between clusters
-     - round robin among the four clusters, one record a cycle. A spike
-       flit carries one record when no second record is in the egress
-       buffer at the moment it is built.
+     - round robin among the four clusters, one spike record a cycle, and a
+       readback in two cycles. A spike flit carries one record when no
+       second record is in the spike buffer at the moment it is built.
    * - egress, spikes and readback
      - in the order in which records reach the egress buffer. A readback
        never shares a flit with spikes.

@@ -106,11 +106,12 @@ the pins and every output leaves from a register.
 Flow control
 ~~~~~~~~~~~~
 
-Every command enters every lane's four-entry FIFO, a load or readback too.
-A lane that a load or readback does not name pops that entry at once. The top
-keeps one credit counter for each cluster, four after reset, and spends one
-for each command it sends. The cluster returns a ``cmd_credit`` pulse each
-time the slowest lane frees an entry. The top sends a fire only when all four
+Every event and fire enters every lane's four-entry FIFO. A load or readback
+is stored only by the lane that it names, and every other lane counts it as a
+freed entry in the cycle it arrives. The top keeps one credit counter for each
+cluster, four after reset, and spends one for each command it sends. The
+cluster returns a ``cmd_credit`` pulse each time the slowest lane frees an
+entry. The top sends a fire only when all four
 counters are full and all four ``idle`` outputs are 1. ``idle`` and
 ``cmd_credit`` leave the cluster through the same number of registers, and
 ``idle`` falls no later than the credit of the command that makes the cluster
@@ -148,6 +149,993 @@ spike buffer in round-robin order, and builds egress flits from it.
 
 The register port lives in the ``reg_clk`` domain and crosses each access into
 ``clk`` with a four-phase level handshake and held data.
+
+Ingress
+-------
+
+The ingress registers every flit at the router band, in cycle 0 of the count
+under Latency, and checks it there. Channel 0 flits go to the event path and
+channel 1 flits to the load path. Nothing is taken, and no credit is returned,
+until ``running`` is set after reset.
+
+Bad flits
+~~~~~~~~~
+
+A flit that the interface specification calls bad is dropped whole in cycle
+0. Its credit is returned like any other, and ``flit_error`` pulses for its
+channel, which sets ERROR bit 2 or 3.
+
+Channel 0 staging
+~~~~~~~~~~~~~~~~~
+
+The staging buffer holds four flits, one for each channel 0 credit. It is a
+head register (``stage_*``) with three entries behind it (``backlog_*``).
+
+.. list-table:: Staged entry
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - field
+     - bits
+     - content
+   * - fire
+     - 1
+     - the flit is a fire command
+   * - count
+     - 3
+     - events still to be written to the queue
+   * - events
+     - 112
+     - flit bits ``[111:0]``. A fire carries its layer in ``[27:22]``, the
+       layer field of event 0, and 0 elsewhere.
+   * - skip
+     - 1
+     - head register only. Event 0 went by the bypass, so events 1 to 3 are
+       written in its place.
+
+Event queue
+~~~~~~~~~~~
+
+The event queue is a 64-word register file. A word holds two events or one
+fire command, and bit 63 tells them apart.
+
+.. list-table:: Event queue word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[63]``
+     - 1 for a fire command
+   * - ``[62]``
+     - the word holds a second event
+   * - ``[61:56]``
+     - 0
+   * - ``[55:28]``
+     - second event, 0 if there is none
+   * - ``[27:0]``
+     - first event, or the fire's layer in ``[27:22]``
+
+A staged fire, or a flit with one or two events left, takes one word. A flit
+with three or four events takes two words in consecutive cycles. A flit moves
+only when all of its words fit, and the room flags that decide this are
+registered from the next cycle's fill level, so the decision starts from
+flops.
+
+The read side keeps up to two words in ``word0`` and ``word1`` and hands one
+operation a cycle to the head register (``event_valid``, ``event_fire``,
+``event_op``), which the broadcast looks up. The part of a flit that is staged
+when the queue is empty is written in cycle 1, read in cycle 2 and reaches the
+head register in cycle 5.
+
+Bypass
+~~~~~~
+
+A channel 0 flit bypasses the staging buffer and the queue when all of these
+are empty: the staging buffer, the queue, the queue read in flight and the
+word registers. The head register must also be empty or be taken in the same
+cycle. The flit's first operation is then in the head register in cycle 1.
+
+A fire or a single event bypasses whole. In a flit of two to four events only
+event 0 bypasses, and the rest of the flit is staged with ``stage_skip`` set
+and its count reduced by one. A fire bypasses only when nothing is queued
+ahead of it, so fires keep their place among events.
+
+Credits
+~~~~~~~
+
+Freed buffers are counted in ``owed_events`` and ``owed_loads``. Each channel
+returns at most one ``mesh_in_credit`` pulse a cycle, and a pulse leaves three
+cycles after its buffer is freed at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - buffer freed by
+     - in the cycle
+   * - a bad flit
+     - 0
+   * - a fire or single event that bypasses whole
+     - 0
+   * - a staged channel 0 flit
+     - of its last queue write (cycle 2 for a four-event flit that finds the
+       queue empty)
+   * - a channel 1 flit
+     - in which the broadcast takes it from the channel 1 head (``load_take``)
+
+The owed counters reset to 4 and 8, so the initial credits leave by the same
+path. The reset synchronizer releases the ``clk`` domain at the second edge
+after ``rst_n`` rises. A startup counter then sets ``running`` at edge 15, and
+the first pulses leave their register at edge 16. ``running`` also opens the
+egress credit counter and the register port.
+
+Channel 1 buffer
+~~~~~~~~~~~~~~~~
+
+Channel 1 flits wait in a head register (``load_*``) with seven entries behind
+it (``spare_*``), one for each of the eight credits. An entry holds the flit
+type, cluster, lane, word and data. The word's bit 7 is cleared for state
+loads and readbacks, and the data is 0 for readbacks.
+
+Broadcast
+---------
+
+The broadcast looks up each operation from the ingress head register in the
+descriptor table, drops the bad ones, and issues the rest, together with the
+channel 1 commands, to the clusters.
+
+Descriptor lookup
+~~~~~~~~~~~~~~~~~
+
+A lookup reads one table entry. An event needs one lookup and is taken from
+the ingress head in that cycle. A fire needs two, entry 2L+1 first, whose
+fields are kept in ``params_hold``, and then entry 2L, in which cycle it is
+taken.
+
+.. list-table:: Event lookup, in the cycles of the count under Latency
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - cycle
+     - register
+     - action
+   * - 1
+     - ingress head
+     - table read at ``{layer[4:0], 0}``, ``event_take``
+   * - 2
+     - ``pending_*``
+     - entry on the table output, pushed into the issue queue
+   * - 3
+     - issue head (``head_*``)
+     - drop check, credit check, round robin, command fields
+   * - 4
+     - ``cmd_*``
+     - command register of each cluster
+
+The issue queue holds three operations, the issue head and two entries behind
+it. A lookup starts only when the queue has room for it and for the read in
+flight, and never in a cycle of a register access to the table.
+
+Drop rules
+~~~~~~~~~~
+
+The checks are made at the issue head, in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - condition
+     - applies to
+     - result
+   * - layer bit 5 set, or integration entry not valid
+     - events and fires
+     - dropped, ERROR bit 0, DROPPED counts events only
+   * - input bits ``[13:8]`` not 0, or input ``[7:0]`` at or past the input
+       count
+     - events
+     - dropped, ERROR bit 1, DROPPED
+
+A dropped operation leaves the issue head on its channel's turn, without
+credits and without waiting for the clusters to be idle.
+
+Issue
+~~~~~
+
+The credit counters described under Flow control are three bits wide
+(``credits``), and each ``cmd_credit`` pulse is registered once before it is
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - command
+     - sent to
+     - needs
+   * - event
+     - all four clusters
+     - a credit in every counter
+   * - fire
+     - all four clusters
+     - every counter at 4 and every ``idle`` at 1
+   * - load or readback
+     - the named cluster only
+     - a credit in that cluster's counter
+
+The command fields come from the issue head for an event or fire and from the
+channel 1 head for a load or readback. The event's row-pointer index is
+``row_base + input[7:0]`` modulo 256. Each cluster has its own copy of the
+command register, loaded only with a command for that cluster, so that each
+copy can be placed near its cluster. ``idle`` is registered once at the top,
+like ``cmd_credit``, so that a fire sees the two consistently.
+
+Channel round robin
+~~~~~~~~~~~~~~~~~~~
+
+A turn bit alternates between the channels when both have a command waiting.
+The channel whose turn it is waits for its own resources, and the other
+channel waits with it. A channel with nothing waiting gives up its turn. This
+keeps either channel from starving the other, and a fire at the issue head
+blocks both channels until it issues.
+
+Register access to the table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port raises ``access_request`` for one cycle with the index,
+write flag and data already registered. The access takes the table in that
+cycle and any lookup waits until the next. ``access_done`` and
+``access_read_data`` follow two cycles after the request. A fire interrupted
+between its two lookups keeps its place and resumes with the second.
+
+Lane
+----
+
+Command FIFO
+~~~~~~~~~~~~
+
+Each lane has a four-entry FIFO (``nc_lane_fifo``) in flops, with head and
+tail pointers that carry a wrap bit. An entry is 75 bits.
+
+.. list-table:: FIFO entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[74:72]``
+     - ``cmd_kind``
+   * - ``[71:64]``
+     - ``cmd_addr``
+   * - ``[63:0]``
+     - ``cmd_data``, with the row pointer noted into ``[49:24]`` of an event
+       (see Address generator)
+
+``skip`` marks a command that the lane does not store. The cluster keeps an
+``owed`` count for each lane, raised by ``pop`` and by ``skip``, and returns
+``cmd_credit`` in the cycle after every lane's count is above 0.
+
+A pop in cycle t returns ``cmd_credit`` in t + 2. The broadcast can send the
+next command in t + 4, the lane stores it at the end of t + 7, and its first
+pair follows in t + 11. The FIFO therefore keeps a lane busy only while the
+three events ahead of the new one hold at least ten pairs between them.
+
+Command order
+~~~~~~~~~~~~~
+
+Commands run in FIFO order, each at the head. Only the reads ahead of the
+address generator look past the head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - command
+     - waits at the head for
+     - pops
+   * - event
+     - its noted row pointer and its first word in the word buffer
+     - at its last pair, or after one cycle for an empty row
+   * - fire
+     - an empty update pipeline
+     - in the cycle after its last write
+   * - weight load
+     - nothing, the bank is written in its first cycle at the head
+     - in that cycle
+   * - weight readback
+     - the spike packer's grant, the bank is read in the grant cycle
+     - in the grant cycle
+   * - state load
+     - an empty update pipeline
+     - in that cycle, and the word is written in the next
+   * - state readback
+     - an empty update pipeline and the spike packer's grant
+     - in the grant cycle
+
+The update pipeline is empty when no update is in its read, flight, add or
+write stage. A weight load or readback at the head has no update to wait for,
+because the generator walks only at the head. A state load cannot race the
+next event, because that event's first read edge comes one cycle after the
+load's write edge.
+
+Clock gate
+~~~~~~~~~~
+
+Each lane's FIFO, address generator, accumulator and banks run on a gated
+clock from one ``ICGx1_ASAP7_75t_L`` (``nc_clock_gate``). The enable is
+``!rst_n || accept || busy``, and the test enable is ``scan_en``. ``busy`` is
+1 while the FIFO holds an entry, while the accumulator holds an update, a
+kept sum, a fire walk or a mask, and while a readback word is in flight.
+``accept`` is decoded from the spine register, so the gate opens for the edge
+that writes the FIFO. The gate is held open during reset, so the gated
+registers see the synchronous reset.
+
+Address generator
+-----------------
+
+The generator (``nc_lane_agu``) owns the weight bank port. It reads the row
+pointer and the row's words, and decodes one pair a cycle for the event at
+the FIFO head.
+
+Reads ahead
+~~~~~~~~~~~
+
+Three positions move through the FIFO, in this order from the head:
+
+- ``head``, the event being walked
+- ``fetch``, the entry whose words are being read
+- ``prefetch``, the entry whose row pointer is read next
+
+The pointer read puts ``row_index[7:1]`` on the bank, and in the next cycle
+(``raw_pointer``) ``row_index[0]`` selects the half of the word. The fields
+are then noted into the event's FIFO entry, together with three flags that
+let the word stream and the walk test registers instead of comparing counts.
+
+.. list-table:: Row pointer as noted in the entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[31:24]``
+     - first word
+   * - ``[34:32]``
+     - first pair
+   * - ``[46:35]``
+     - pair count P
+   * - ``[47]``
+     - P is not 0
+   * - ``[48]``
+     - the row ends in its first word
+   * - ``[49]``
+     - P is 1
+
+When the word stream is already at that entry, it reads the first word from
+the pointer on the bank output (``bypass_issue``) and saves a cycle.
+Otherwise it starts from the noted fields (``first_issue``), and it reads the
+rest of the row in order (``row_issue``). A row of P pairs starting at pair f
+covers ``(P + f + 7) / 8`` words.
+
+The pointer stream passes fires, state loads and state readbacks. It stops at
+a weight load or weight readback until that command pops, so nothing is read
+ahead of a weight write.
+
+.. list-table:: Weight bank port, highest priority first
+   :header-rows: 1
+   :widths: 30 70
+
+   * - request
+     - use
+   * - ``weight_execute``
+     - weight load or weight readback at the head
+   * - ``word_issue``
+     - a word of the row at ``fetch``
+   * - ``pointer_issue``
+     - the row pointer at ``prefetch``
+
+Word buffer
+~~~~~~~~~~~
+
+Words land in a two-word buffer (``word_buffer``) in the cycle after their
+read. A read is issued only when a slot is free, counting the read in flight,
+so the buffer can hold the current word and the next, which is either the
+row's next word or the next event's first word. A word is consumed at pair 7
+or at the row's last pair.
+
+Step
+~~~~
+
+Each cycle with a word in the buffer, the walk takes one pair, a filler as
+well. The neuron index is kept as a state slot number, ``location``, which
+starts at ``state base * 4`` and wraps at 512, so ``location[8:2]`` is the
+state word and ``location[1:0]`` the slot. A pair with weight w and run r
+updates ``location + r`` if w is not 0, and the next location is
+``location + r + (w != 0)``. Both come from one carry chain,
+``{location, nz} + {run, nz}``. An empty row retires in one cycle at the head,
+in a cycle without a walk.
+
+Cycle count
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - lane cycles
+   * - one event of P >= 1 pairs, lane idle before and after
+     - ``busy`` for P + 8 cycles
+   * - one empty row, lane idle before and after
+     - ``busy`` for 3 cycles
+   * - event of P >= 1 pairs behind another in the FIFO
+     - P cycles, plus at most one bubble
+   * - empty row behind another
+     - 1 cycle
+
+The bubble comes from the word buffer. A word read takes two cycles from
+issue to use, and it is issued only into a free slot. A row that needs its
+second word just after the previous row's last word was consumed, or a run of
+rows of one pair, can therefore wait one cycle.
+
+A command on the cluster's pins in cycle t gives its first ``pair_valid`` in
+cycle t + 6, after the pin register, the spine register, the FIFO write and
+pointer read, the pointer, and the word.
+
+.. list-table:: An event of three pairs, t is the cycle in which the spine presents it (cycle 6 of the count under Latency)
+   :header-rows: 1
+   :widths: 10 36 18 36
+
+   * - cycle
+     - FIFO and generator
+     - weight bank
+     - accumulator and cluster
+   * - t
+     - ``accept``, entry written at the end of the cycle
+     -
+     - ``idle`` is 0
+   * - t+1
+     - entry present, pointer read
+     - row pointer word
+     - ``busy`` rises
+   * - t+2
+     - pointer on the bank output, noted, first word read
+     - first word
+     -
+   * - t+3
+     - first word into the buffer
+     -
+     -
+   * - t+4
+     - pair 0, ``pair_valid``
+     -
+     -
+   * - t+5
+     - pair 1
+     -
+     - read for pair 0
+   * - t+6
+     - pair 2, pop
+     -
+     - read for pair 1
+   * - t+7
+     -
+     -
+     - read for pair 2
+   * - t+8
+     -
+     -
+     - write of pair 0, ``cmd_credit``
+   * - t+9
+     -
+     -
+     - write of pair 1
+   * - t+10
+     -
+     -
+     - write of pair 2
+   * - t+11
+     -
+     -
+     - last kept sum, last ``busy`` cycle
+   * - t+13
+     -
+     -
+     - ``idle`` is 1
+
+Accumulator
+-----------
+
+The accumulator (``nc_lane_acc``) owns the state bank. It adds payload times
+weight into the addressed slot, walks the state window for a fire, and
+executes state loads and readbacks.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+The state bank has one read port and one write port with a slot mask. A read
+at the same edge as a write of the same word returns the old word. An update
+decoded in cycle u is read at edge r, the end of cycle u + 1, and written at
+edge r + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - cycle
+     - stage
+     - action
+   * - u
+     - decode
+     - ``update_valid`` with location, weight and payload
+   * - u+1
+     - read
+     - state word ``location[8:2]`` read, product of payload and weight (12
+       bits, signed)
+   * - u+2
+     - flight
+     - word on the bank output, forwarding compares made and registered
+   * - u+3
+     - add
+     - older sum or stored slot chosen, product added, saturated
+   * - u+4
+     - write
+     - sum written into its slot only
+   * - u+5, u+6
+     - kept
+     - sum kept in ``older_sum``, then ``oldest_sum``
+
+Forwarding
+~~~~~~~~~~
+
+A read at edge r misses the writes at edges r, r + 1 and r + 2, which belong
+to the three updates read just before it. In the add cycle the accumulator
+takes the newest of them that has the same location (word and slot), and the
+stored slot only when none matches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 30
+
+   * - priority
+     - source
+     - update read at
+     - written at
+   * - 1
+     - ``write_data``
+     - r - 1
+     - r + 2
+   * - 2
+     - ``older_sum``
+     - r - 2
+     - r + 1
+   * - 3
+     - ``oldest_sum``
+     - r - 3
+     - r, which the read misses
+   * - 4
+     - bank word
+     - r - 4 or earlier
+     - r - 1 or earlier
+
+The location compares are made a cycle early, in the flight cycle, against
+the add, write and kept stages, and registered as ``match_write``,
+``match_older`` and ``match_oldest``. Each of the three has moved one stage on
+by the add cycle, so the add cycle only selects.
+
+Saturation
+~~~~~~~~~~
+
+The sum is formed in 17 bits and limited to 32767 or -32768 when bits 16 and
+15 differ.
+
+Fire walk
+~~~~~~~~~
+
+A fire starts at the head once no update is in the pipeline. It copies its
+base, leak and threshold into registers beside the slot arithmetic and reads
+one word a cycle, from the base word to the last word, wrapping at 128.
+
+.. list-table:: A fire over W words without a stop, f is the cycle in which it starts
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - action
+   * - f
+     - ``fire_start``, operands copied
+   * - f+1 to f+W
+     - one word read a cycle, held while ``walk_stop`` is 1
+   * - read + 2
+     - each slot leaked, ``u = v - (v >>> leak)``, and compared,
+       ``u >= threshold``
+   * - read + 3
+     - leaked word written to all four slots with the fired slots cleared,
+       ``spike_valid`` and ``spike_mask`` to the packer
+   * - f+W+4
+     - ``fire_done``, pop
+   * - f+W+5
+     - next command at the head
+
+The write register takes the leaked word whether or not a slot fires. The
+mask register (``spike_mask``) holds the fired slots in the write cycle, and
+the bank's write data is masked with it, so the threshold test feeds only the
+mask. The lane takes its next command only after the fire's last write, so an
+update that follows cannot read a word that the fire has still to write.
+
+When the lane is idle, a fire stored at the end of cycle t starts in t + 1.
+
+Spike packer and upward bus
+---------------------------
+
+The packer (``nc_spike_packer``) gathers the eight lanes' masks into spike
+records, passes readback words up, and drives the upward bus.
+
+Gathering
+~~~~~~~~~
+
+The spine register has two copies, one for lanes 0, 1, 4 and 5 near the pins
+and one for lanes 2, 3, 6 and 7, both loaded from the pin register. Every lane
+therefore takes a command in the same cycle. A fire issues only with every
+lane idle, so all eight lanes start it in the same cycle and raise
+``spike_valid`` together. ``walk_stop`` is one register that
+reaches all eight lanes, so they also stop and resume together. Each cycle
+with ``spike_valid`` is one word. The word number starts at the fire's base,
+taken when the fire is at the pin register, and counts up by one for each
+such cycle. A word with an all-zero mask advances the count but makes no
+record.
+
+Record buffer
+~~~~~~~~~~~~~
+
+A record is registered in the gather stage and then enters a seven-entry
+buffer, so a mask in cycle m leaves on ``up_valid`` in m + 3 at the earliest.
+``walk_stop`` is registered and set while the buffer and the gather register
+together hold three records or more. At that point at most four more masks
+can arrive, from the read, flight, add and mask stages of the lanes, so the
+buffer can fill but never overflow.
+
+Readback arbitration
+~~~~~~~~~~~~~~~~~~~~
+
+A lane asks for the readback register when a readback is at its FIFO head
+(for a state readback, once its accumulator holds no update). The packer
+grants one lane at a time, round robin starting after the last lane granted,
+and only while its single holding register and the path to it are empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - cycle
+     - action
+   * - g
+     - ``readback_grant`` to one lane, which reads its bank and pops
+   * - g+1
+     - the lane drives the word, every other lane drives 0, and the packer
+       ORs them
+   * - g+2
+     - word, bank, lane and word address in the holding register
+   * - g+3
+     - ``up_valid`` at the earliest
+
+Readbacks of one lane are granted in FIFO order. Spike records go first. A
+readback leaves only when the record buffer is empty, so a readback behind a
+fire follows that fire's records.
+
+Upward credits
+~~~~~~~~~~~~~~
+
+The packer counts the upward credits described under Flow control in
+``credits``. ``up_credit`` is registered at the pins before it is counted, and
+a record or readback is sent only while a credit is held.
+
+Egress
+------
+
+Cluster buffers
+~~~~~~~~~~~~~~~
+
+The egress keeps four entries for each cluster (``slot_*``), one for each of
+its credits. An entry holds ``up_kind``, ``up_addr`` and ``up_data``. An entry
+is freed, and ``up_credit`` pulses one cycle later, when its record is granted
+(for a readback, when its data word is granted).
+
+Cluster round robin
+~~~~~~~~~~~~~~~~~~~
+
+One word a cycle is granted to a stage register and written into the spike
+buffer in the next cycle. Priority starts at the cluster after the last one
+granted, and cluster 0 comes first after reset. A readback takes two words,
+and holds the grant for its data word in the cycle after its header. No new
+grant starts while the spike buffer holds more than 61 of its 64 words, which
+leaves room for the word in the stage register and a readback's data word.
+
+.. list-table:: Spike buffer word of a spike record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[63:47]``
+     - 0, bit 63 marks a spike record
+   * - ``[46:41]``
+     - layer
+   * - ``[40:39]``
+     - cluster
+   * - ``[38:32]``
+     - state word
+   * - ``[31:0]``
+     - spike mask
+
+Bits ``[46:0]`` are the spike record of the interface specification.
+
+.. list-table:: Spike buffer words of a readback
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - word
+     - bits
+     - field
+   * - header
+     - ``[63]``
+     - 1
+   * -
+     - ``[62:14]``
+     - 0
+   * -
+     - ``[13]``
+     - bank, 0 weight, 1 state
+   * -
+     - ``[12:11]``
+     - cluster
+   * -
+     - ``[10:8]``
+     - lane
+   * -
+     - ``[7:0]``
+     - word
+   * - data
+     - ``[63:0]``
+     - the bank word
+
+Flits
+~~~~~
+
+The spike buffer is read into a ring of four words. A read is issued while
+the ring has room for it, counting the read in flight. Flits are built from
+the first one or two words of the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - words at the ring head
+     - flit
+     - words taken
+   * - readback header and its data
+     - readback
+     - 2
+   * - spike, spike
+     - spike, count 2
+     - 2
+   * - spike, readback header
+     - spike, count 1
+     - 1
+   * - spike alone, spike buffer empty and no read in flight
+     - spike, count 1
+     - 1
+   * - spike alone, a word still in the spike buffer or being read
+     - none, wait
+     - 0
+   * - readback header alone
+     - none, wait
+     - 0
+
+A record that is still in a cluster buffer or in the stage register does not
+hold back a lone record. A record on ``up_valid`` in cycle e leaves on
+``mesh_out_valid`` in e + 6 at the earliest when it goes alone, and a readback
+in e + 7.
+
+Egress credits
+~~~~~~~~~~~~~~
+
+The credit counter has eight bits and is 0 after reset. Each
+``mesh_out_credit`` pulse is registered once and counted while ``running`` is
+1. A flit is sent only while ``running`` is 1 and the counter is above 0, and
+``mesh_out_valid`` and ``mesh_out_flit`` leave from registers. Each flit sent
+reports its spike records (1 or 2) to the SPIKES counter.
+
+Register port
+-------------
+
+Handshake
+~~~~~~~~~
+
+The ``reg_clk`` side registers ``reg_req``, ``reg_we``, ``reg_addr[15:2]`` and
+``reg_wdata[27:0]`` at the port, then holds the access in ``hold_*`` while
+``request_level`` is high. The ``clk`` side samples the held fields only after
+it has seen the level high through its synchronizer, so they are stable. In
+the same way, the ``clk`` side holds the read data in ``read_hold`` while
+``ack_level`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - step
+     - side
+     - action
+   * - 1
+     - ``reg_clk``
+     - ``start`` when ``request_level`` and ``ack_seen`` are low, the
+       registered request is high and ``core_up`` is 1. ``request_level``
+       rises and the access is held.
+   * - 2
+     - ``clk``
+     - ``request_seen`` rises. The state machine goes from IDLE to DECODE,
+       if ``running`` is 1, and copies the held access.
+   * - 3
+     - ``clk``
+     - DECODE carries out a write to a register, or loads ``read_hold``. A
+       table access raises ``access_request`` and waits in TABLE for
+       ``access_done``.
+   * - 4
+     - ``clk``
+     - ``ack_level`` rises (state DONE).
+   * - 5
+     - ``reg_clk``
+     - ``ack_seen`` rises. ``request_level`` falls, and ``reg_ack`` pulses
+       with ``reg_rdata`` from ``read_hold``.
+   * - 6
+     - ``clk``
+     - ``request_seen`` falls, ``ack_level`` falls, back to IDLE.
+   * - 7
+     - ``reg_clk``
+     - ``ack_seen`` falls, and the next access can start.
+
+.. list-table:: Synchronizers, two flops each
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - signal
+     - into
+     - output
+     - use
+   * - ``request_level``
+     - ``clk``
+     - ``request_seen``
+     - request
+   * - ``ack_level``
+     - ``reg_clk``
+     - ``ack_seen``
+     - acknowledge
+   * - ``running``
+     - ``reg_clk``
+     - ``core_up``
+     - the ``clk`` domain is out of reset
+   * - ``reg_rst_n`` after its own synchronizer
+     - ``clk``
+     - ``reg_side_up``
+     - the ``reg_clk`` domain is out of reset
+
+Resets
+~~~~~~
+
+Either reset returns both sides to idle, so a completed access is never seen
+again as a new one.
+
+- ``rst_n`` clears ``running`` and puts the ``clk`` side in WAIT_LOW with
+  ``ack_level`` low. When ``core_up`` falls, the ``reg_clk`` side drops
+  ``request_level`` without an acknowledge. The access is still held on the
+  port, so it starts again once ``core_up`` returns, and is acknowledged
+  once. ``running`` stays low for at least 30 ``clk`` cycles, longer than two
+  ``reg_clk`` periods, so ``core_up`` always falls.
+- ``reg_rst_n`` clears the ``reg_clk`` side (``request_level``, ``reg_ack``
+  and the port register), and through ``reg_side_up`` puts the ``clk`` side
+  in WAIT_LOW. The registers, counters and table keep their values.
+- After either reset, the ``clk`` side leaves WAIT_LOW only when it has seen
+  ``request_seen`` low, so an old request level is never taken as a new
+  access.
+
+If ``ack_seen`` rises before ``core_up`` falls, the access is acknowledged,
+which is the late acknowledge that the interface specification allows.
+
+Counters
+~~~~~~~~
+
+ERROR, DROPPED, EVENTS and SPIKES live in the ``clk`` domain. Their inputs
+(error pulses, issued, dropped and sent counts, and the status terms) are
+registered once at the port, because they come from across the strip. A
+write takes effect in the DECODE cycle, and a clear keeps that cycle's
+increment.
+
+.. list-table:: STATUS terms, each registered once
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bit
+     - 1 when
+   * - ``[0]``
+     - all of the terms below, every cluster credit is back and every
+       cluster is idle (``commands_done``), and the egress holds no record
+   * - ``[1]``
+     - the channel 0 path is empty up to the ingress head
+       (``event_path_empty``), and no lookup or issue is pending
+       (``lookup_empty``)
+   * - ``[2]``
+     - the channel 1 head register is empty (``load_path_empty``)
+
+EVENTS and SPIKES are each two 16-bit halves. The carry out of the low half
+is registered and added to the high half one cycle later, so no adder is 32
+bits long. A read waits in DECODE while a carry is pending, which lasts at
+most one cycle because the low half cannot wrap twice running. DROPPED is one
+16-bit counter that stops at 0xFFFF.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 18 18 20
+
+   * - memory
+     - macro
+     - count
+     - owner
+     - wrapper
+     - ports
+   * - weight bank
+     - ``fakeram_256x64``
+     - 32
+     - ``nc_lane_agu``
+     - ``nc_weight_bank``
+     - one, read or write
+   * - state bank
+     - ``fakeregfile_128x64``
+     - 32
+     - ``nc_lane_acc``
+     - ``nc_state_bank``
+     - one read, one write with bit mask
+   * - event queue
+     - ``fakeregfile_64x64``
+     - 1
+     - ``nc_ingress``
+     - ``nc_event_queue``
+     - one read, one write
+   * - spike buffer
+     - ``fakeregfile_64x64``
+     - 1
+     - ``nc_egress``
+     - ``nc_spike_buffer``
+     - one read, one write
+   * - descriptor table
+     - ``fakeram7_64x28``
+     - 1
+     - ``nc_broadcast``
+     - ``nc_layer_table``
+     - one, read or write
+
+Each lane owns one weight bank and one state bank, so a cluster holds 16
+memories and the top three. The behaviour below is that of the models in
+``rtl/macro_models``.
+
+- Every read is registered. The word is on the output in the cycle after the
+  read edge and holds until the next read.
+- The single-port macros read first. A write returns the old word on
+  ``rd_out``, and the write replaces the whole word.
+- In the register files, a read of a word that is written at the same edge
+  returns the old word, and a write changes only the bits under
+  ``wmask_in``. The state bank widens its four slot enables to this mask.
+  The event queue and the spike buffer write whole words.
+- No memory is reset. The descriptor table keeps its content across
+  ``rst_n``.
+
+Every user takes read data in the cycle after the read, so no unit relies on
+the hold. Note that the PDK's own Verilog view of ``fakeram_256x64`` ORs the
+write data into the word and drives X while ``ce_in`` is low, and its
+register-file views have one port, unlike their LEF. Simulate with the
+repository's models.
 
 Sizes and margins
 -----------------
