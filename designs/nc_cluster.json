@@ -69,7 +69,12 @@
     "fakeregfile_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/nc_cluster/config.mk",
+    "sdc": [
+      "constraints/nc_cluster_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

@@ -82,7 +82,12 @@
     "fakeram7_64x28"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/nc_core/config.mk",
+    "sdc": [
+      "constraints/nc_core_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_updates_per_cycle",
     "claimed": null

@@ -1,6 +1,15 @@
 include = "signoff/nc_cluster.limits.toml"
 design = "designs/nc_cluster.json"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nc_cluster_shift.sdc"]
+
 # memories of the cluster
 [[macro]]
 name = "fakeram_256x64"

@@ -1,6 +1,15 @@
 include = "signoff/nc_core.limits.toml"
 design = "designs/nc_core.json"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nc_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nc_core_shift.sdc"]
+
 # memories
 [[macro]]
 name = "fakeram_256x64"

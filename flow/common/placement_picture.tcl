@@ -1,0 +1,75 @@
+# Placement picture
+
+# Draw each lane's cells in its own color and its banks in a pale shade of it, the shared cells in
+# grey and the signal pins in white, and write the picture as a PNG. At a whole block the GUI's own
+# picture leaves out cells smaller than a pixel, so this one is drawn by hand.
+read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set step [expr {$::env(IMAGE_RESOLUTION) * $dbu}]
+set die [$block getDieArea]
+set width [expr {int(ceil([$die dx] / $step))}]
+set height [expr {int(ceil([$die dy] / $step))}]
+set palette {
+  {230 25 75} {60 180 75} {255 225 25} {0 130 200}
+  {245 130 48} {145 30 180} {70 240 240} {240 50 230}
+}
+set shared {140 140 140}
+
+# Start from a black canvas, one list of pixels a row, top row first
+set black [binary format c3 {0 0 0}]
+set canvas [lrepeat $height [lrepeat $width $black]]
+
+proc paint {box color} {
+  global canvas die step width height
+  set pixel [binary format c3 $color]
+  set left [expr {max(0, int(([$box xMin] - [$die xMin]) / $step))}]
+  set right [expr {min($width - 1, int(([$box xMax] - [$die xMin] - 1) / $step))}]
+  set lower [expr {max(0, int(([$box yMin] - [$die yMin]) / $step))}]
+  set upper [expr {min($height - 1, int(([$box yMax] - [$die yMin] - 1) / $step))}]
+  for {set y $lower} {$y <= $upper} {incr y} {
+    set row [expr {$height - 1 - $y}]
+    for {set x $left} {$x <= $right} {incr x} {
+      lset canvas $row $x $pixel
+    }
+  }
+}
+
+# Banks first, cells over them, pins last
+foreach pass {banks cells} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] != ($pass eq "banks")} continue
+    if {[string match TAPCELL* [$master getName]]} continue
+    set color $shared
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+      set color [lindex $palette [expr {$lane % [llength $palette]}]]
+    }
+    if {$pass eq "banks"} {
+      set color [lmap value $color { expr {(255 + $value) / 2} }]
+    }
+    paint [$inst getBBox] $color
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    paint [$bpin getBBox] {255 255 255}
+  }
+}
+
+# Write the PNG: RGB, eight bits, no interlace, filter 0 on every row
+proc chunk {type data} {
+  return [binary format I [string length $data]]$type$data[binary format I [zlib crc32 $type$data]]
+}
+set raw ""
+foreach row $canvas {
+  append raw \x00 [join $row ""]
+}
+set file [open $::env(IMAGE) wb]
+puts -nonewline $file "\x89PNG\r\n\x1a\n"
+puts -nonewline $file [chunk IHDR [binary format IIccccc $width $height 8 2 0 0 0]]
+puts -nonewline $file [chunk IDAT [zlib compress $raw 9]]
+puts -nonewline $file [chunk IEND ""]
+close $file
+puts "Placement picture: $::env(IMAGE), ${width} x ${height} pixels, [file size $::env(IMAGE)] bytes"

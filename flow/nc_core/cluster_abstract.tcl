@@ -1,0 +1,54 @@
+# Cluster abstract
+
+# The session loads exactly one corner. With two loaded, write_timing_model gives the fast view
+# the slow corner's clock-to-output, which hides hold misses at the top.
+set corners $::env(CORNERS)
+if {[llength $corners] != 1} { error "cluster abstract: load one corner, not $corners" }
+set view_corner [lindex $corners 0]
+
+# Read the placed cluster
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the constraints without set_driving_cell. write_timing_model folds an input's driver into
+# every arc from it, and the top already times its own drivers.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  puts "Cluster abstract: left out set_driving_cell [lrange $args 0 3]"
+}
+source $::env(SDC_FILE)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# Time the placed cells, with the clock ideal up to the cluster's pins
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+report_wns -digits 1
+
+# Write the timing view
+set name $::env(DESIGN_NAME)
+set lib $::env(RESULTS_DIR)/${name}_$view_corner.lib
+write_timing_model -library_name ${name}_$view_corner $lib
+puts "Cluster abstract: $lib"
+
+# Check that the supply pins are the M6 straps
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set layers [[$box getTechLayer] getName] 1
+    }
+  }
+  if {[dict keys $layers] ne "M6"} {
+    error "cluster abstract: supply pin [$bterm getName] is on [dict keys $layers], not M6"
+  }
+}
+
+# Write the physical view
+set lef $::env(RESULTS_DIR)/$name.lef
+write_abstract_lef -bloat_occupied_layers $lef
+puts "Cluster abstract: $lef"

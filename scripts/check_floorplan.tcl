@@ -1,0 +1,168 @@
+# Cluster floorplan and scan check
+
+# Targets
+set utilization_target 52.0
+set utilization_tolerance 1.0
+set keepout_x 2.16
+set keepout_y 1.08
+set top_routing_layer M6
+set supply_layer M6
+
+read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+puts "Checking $::env(RESULTS_DIR)/$::env(CHECK_ODB)"
+
+proc check {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "  pass  $message"
+  } else {
+    puts "  FAIL  $message"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# Starting utilization: the synthesized cells and banks over the core
+puts "Utilization"
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(RESULTS_DIR)/1_synth.odb
+set cell_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $cell_area / [$core area]}]
+check {abs($utilization - $utilization_target) <= $utilization_tolerance} \
+  [format "starting utilization %.2f%% (target %.0f%% +- %.1f)" $utilization $utilization_target $utilization_tolerance]
+puts [format "  core %s x %s um" [um [$core dx]] [um [$core dy]]]
+
+# Banks: west lanes mirrored and flush west, east lanes unmirrored and flush east, on the row grid
+puts "Banks"
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set m4_pitch [[$tech findLayer M4] getPitch]
+set banks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^g_lane\[(\d+)\]\.u_lane[./]u_(weight|state)_bank[./]u_ram$} $name -> lane kind]} {
+    check 0 "$name is a lane bank"
+    continue
+  }
+  dict set banks $lane $kind $inst
+  set box [$inst getBBox]
+  if {$lane < 4} {
+    set planned {MY west}
+    set flush [expr {[$box xMin] == [$core xMin]}]
+  } else {
+    set planned {R0 east}
+    set flush [expr {[$box xMax] == [$core xMax]}]
+  }
+  lassign $planned orient side
+  check {[$inst getOrient] eq $orient && $flush} \
+    "$name [$inst getOrient] (planned $orient), flush $side: [expr {$flush ? "yes" : "no"}]"
+  check {([$box yMin] - [$core yMin]) % $row_height == 0 && [$box yMin] % $m4_pitch == 0} \
+    "$name at y = [um [$box yMin]] on the row grid and the M4 pitch"
+}
+check {[dict size $banks] == 8} "[dict size $banks] lanes with banks"
+dict for {lane pair} $banks {
+  if {![dict exists $pair state] || ![dict exists $pair weight]} {
+    check 0 "lane $lane has both banks"
+    continue
+  }
+  set state [[dict get $pair state] getBBox]
+  set weight [[dict get $pair weight] getBBox]
+  check {[$weight yMin] >= [$state yMax] && [$weight yMin] - [$state yMax] < 2160} "lane $lane weight bank stands on its state bank"
+}
+
+# Keep-outs: no row within the keep-out of a bank
+puts "Keep-outs"
+set halo_x [expr {round($keepout_x * $dbu)}]
+set halo_y [expr {round($keepout_y * $dbu)}]
+dict for {lane pair} $banks {
+  dict for {kind inst} $pair {
+    set box [$inst getBBox]
+    set intruders 0
+    foreach row $rows {
+      set area [$row getBBox]
+      if {[$area xMin] < [$box xMax] + $halo_x && [$area xMax] > [$box xMin] - $halo_x &&
+          [$area yMin] < [$box yMax] + $halo_y && [$area yMax] > [$box yMin] - $halo_y} {
+        incr intruders
+      }
+    }
+    check {$intruders == 0} "[string map {\\ {}} [$inst getName]]: $intruders rows within $keepout_x x $keepout_y um"
+  }
+}
+
+# Pins: signal pins on the south edge, supply pins on M6, nothing above M6
+puts "Pins"
+set layer_limit [[$tech findLayer $top_routing_layer] getRoutingLevel]
+set off_side {}
+set too_high {}
+set supply_pins 0
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {$supply} {
+        incr supply_pins
+        if {[$layer getName] ne $supply_layer} { lappend too_high "[$bterm getName] on [$layer getName]" }
+        continue
+      }
+      incr signal_pins
+      if {[$box yMin] != [$die yMin]} { lappend off_side [$bterm getName] }
+      if {[$layer getRoutingLevel] > $layer_limit} { lappend too_high "[$bterm getName] on [$layer getName]" }
+    }
+  }
+}
+check {![llength $off_side]} "$signal_pins signal pin shapes on the south edge[expr {[llength $off_side] ? ", not: [lrange $off_side 0 9]" : ""}]"
+check {$supply_pins > 0 && ![llength $too_high]} "$supply_pins supply pin shapes on $supply_layer, no pin above $top_routing_layer[expr {[llength $too_high] ? ": [lrange $too_high 0 9]" : ""}]"
+
+# Routing layers
+puts "Routing"
+check {$::env(MAX_ROUTING_LAYER) eq $top_routing_layer} "MAX_ROUTING_LAYER = $::env(MAX_ROUTING_LAYER) (target $top_routing_layer)"
+
+# Scan: no plain flop left, and SE of every scan flop reaches scan_en through buffers only
+puts "Scan"
+set enable_port [$block findBTerm scan_en]
+set plain {}
+set scan_flops 0
+set stray {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master]} { lappend plain "[$inst getName] ($master)" }
+  if {![regexp {^SDF} $master]} continue
+  incr scan_flops
+  set net [[$inst findITerm SE] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    if {[lsearch -exact [$net getBTerms] $enable_port] >= 0} break
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net "NULL"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL" || $depth >= 32} { lappend stray [$inst getName] }
+}
+check {![llength $plain]} "[llength $plain] plain flops[expr {[llength $plain] ? ": [lrange $plain 0 9]" : ""}]"
+check {$scan_flops > 0 && ![llength $stray]} "$scan_flops scan flops with SE on scan_en[expr {[llength $stray] ? ", not: [lrange $stray 0 9]" : ""}]"
+
+if {$failures} {
+  puts "Floorplan check: $failures failures"
+  exit 1
+}
+puts "Floorplan check: passed"
