@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 # Drivers and loads
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -20,7 +20,7 @@ set_case_analysis 1 [get_ports {scan_en test_mode}]
 # Drivers and loads
 # The router and the register host drive through a BUFx4, and each output sees 5 fF (an input pin
 # of the router and the wire across the abutment).
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -79,7 +79,8 @@
     "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "nc_cluster"
   ],
   "platform": "asap7",
   "flow": {

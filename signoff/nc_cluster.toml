@@ -31,3 +31,12 @@ model = ["rtl/macro_models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macro_models/fakeram7_64x28.v"]
+
+# port budgets of the cluster, derived in its constraints from the top's broadcast registers
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_ns = [0, 0.3]
+output_ns = [0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

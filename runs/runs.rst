@@ -1,0 +1,50 @@
+Runs
+====
+
+Every layout run that reached a stage worth recording. Timing is at the slow
+corner for setup and the fast corner for hold, in ps, with 30 ps of setup and
+8 ps of hold uncertainty and 5% OCV. Runs before clock tree synthesis use
+ideal clocks. A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 14 9 10 9 9 6 16
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - cluster-place-1
+     - nc_cluster
+     - c96d65e
+     - detailed placement
+     - +24.9
+     - 0
+     - -13 (bank pins, before the tree)
+     - -
+     - -
+     - core 92.29 x 311.04 um, 53.2% placed
+   * - cluster-cts-trial
+     - nc_cluster
+     - c96d65e
+     - global route
+     - -73.7
+     - -3500
+     - repaired with 4,971 buffers
+     - 0
+     - -
+     - as cluster-place-1
+
+Records
+-------
+
+- cluster-place-1: the cluster's floorplan, synthesis recipe and placement
+  (record "Cluster placement").
+- cluster-cts-trial: the stock clock tree on the placed cluster (record
+  "Stock clock tree trial").
