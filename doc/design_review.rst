@@ -7,7 +7,7 @@ ratio, macro fit, pin edges and the ingress-to-lane latency count were
 recomputed and held. A second reading of the plan later found five more
 cases (S1 to S5). Each fault is listed with its failing case, its severity,
 the fix now in the specification, and the bench run or script that covers it.
-Bench runs are named by their ``+test=`` argument.
+Bench runs are named by their ``+case=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ Bench runs are named by their ``+test=`` argument.
      - One credit counter a cluster at the broadcast, returned when the
        slowest lane frees an entry. A fire issues only with all counters full
        and every cluster idle.
-     - ``drain``
+     - ``order``, ``burst``
    * - R4
      - Under egress back-pressure during a fire, words already read and
        cleared still produce masks, and far lanes stop a cycle after near
@@ -53,40 +53,43 @@ Bench runs are named by their ``+test=`` argument.
      - high
      - The packer stops the walk with room for every mask in flight, and the
        stop reaches all eight lanes in the same cycle.
-     - ``backpressure``
+     - ``egress``
    * - R5
      - After a completed write, a reset of one domain alone makes the other
        side see a toggle and replay the write.
      - high
      - A four-phase level handshake. Either domain's reset returns both sides
        to idle.
-     - ``reset_core``, ``reset_reg``
+     - ``core_reset``, ``reg_reset``
    * - R6
      - Registers behind a lane clock gate that closes at power-up never see
        the synchronous reset, so the first event writes a random word.
      - high
      - Every clock gate is held open while its domain is in reset, and
        ``rst_n`` stays low at least 16 cycles.
-     - four-state reset run, gate-level bench runs from random starts
+     - not yet covered: the four-state reset run and the gate-level runs
+       from random starts come with the layout, and the bench does not catch
+       a gate that stays closed in reset (a surviving mutant of the
+       cluster's draw)
    * - R7
      - Egress flits had no header, so a readback could not be told from a
        spike mask, and a lone record waited for a partner that never came.
      - high
      - A 16-bit header on every egress flit, and a half-filled flit when no
        second record waits.
-     - ``loads``, ``fire``
+     - ``loads``
    * - R8
      - A fire command bypassed the queue and overtook the events ahead of it.
      - medium
      - Fire commands keep their place among events. They enter the event
        queue behind queued events, and bypass it only when it is empty.
-     - ``drain``
+     - ``order``
    * - R9
      - A fire writes 0 at t+3 while the next event's update of the same
        neuron reads at t+1 and writes the old sum back at t+4.
      - medium
      - A lane takes its next command only after the fire's last write.
-     - ``drain``
+     - ``order``
    * - R10
      - A throughput window that starts at the first flit counts the weight
        load and reads 22.9 updates a cycle at a sustained 27.
@@ -110,14 +113,14 @@ Bench runs are named by their ``+test=`` argument.
      - ``rst_n`` also resets the router's ports facing the core. The core
        sends its initial credits 16 cycles after ``rst_n`` rises, and the
        router may send its first egress credit no earlier.
-     - ``reset_core``
+     - ``core_reset``
    * - S2
      - Near lanes started a fire one cycle before far lanes but all stopped in
        the same cycle, so a stall split one word's mask across two records.
      - high
      - Every lane receives each command in the same cycle, through equal
        register stages, so the walk starts and stops in lockstep.
-     - ``backpressure``
+     - ``egress``
    * - S3
      - While events flow on channel 0, a load or readback that must wait for
        every lane to be idle never issues, and channel 1 hangs.
@@ -125,7 +128,7 @@ Bench runs are named by their ``+test=`` argument.
      - Loads and readbacks pass through the lane FIFOs in order with events
        and need no drain. The broadcast serves the two channels round robin,
        and a selected fire blocks both until it issues.
-     - ``streaming``
+     - ``stream``
    * - S4
      - At the top, the clusters are macros with no power figure, so the
        top's IR check misses most of the load.
@@ -141,7 +144,7 @@ Bench runs are named by their ``+test=`` argument.
      - After either reset, the ``clk`` side takes no request until it has
        seen the request level low. An access interrupted by ``rst_n`` is
        carried out once after the reset.
-     - ``reset_core``
+     - ``core_reset``
 
 Change to the plan
 ------------------
