@@ -18,8 +18,9 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
   # scan_en and test_mode then have the ten cycles of a shift period to settle.
   set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-  # Their hold check stays on the launching edge.
-  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+  # Their hold check stays on the launching edge, counted in the capturing clock, since reg_clk
+  # registers see them too.
+  set_multicycle_path -hold 9 -end -from [get_ports {scan_en test_mode}]
 } else {
   # Functional mode holds scan shift and test mode off.
   set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -1198,6 +1198,13 @@ Four clusters side by side with 10 um between them, and a strip of about 40 um
 for the top below them, give a block of about 324 by 356 um (aspect 1.10,
 against the specification's 1.2).
 
+The first synthesis gave 7,075 um2 of cluster logic instead of 3,200, so the
+cluster core is 92.29 um wide at 52%. Each bank starts on a multiple of
+2.16 um, where the rows and the M4 pitch meet, which makes a column 311.04 um
+tall. The block is then 400.03 by 358.99 um (aspect 1.114), with channels of
+10.002 um between the clusters, because the cluster pitch is rounded up to
+the M5 pitch so that every copy's pins land on the top's tracks.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 

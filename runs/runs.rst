@@ -30,6 +30,16 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - -
      - core 92.29 x 311.04 um, 53.2% placed
+   * - core-place-1
+     - nc_core
+     - c96d65e
+     - detailed placement
+     - +59.8
+     - 0
+     - not run (see record)
+     - -
+     - -
+     - die 400.03 x 358.99 um, aspect 1.11
    * - cluster-cts-trial
      - nc_cluster
      - c96d65e
@@ -46,5 +56,7 @@ Records
 
 - cluster-place-1: the cluster's floorplan, synthesis recipe and placement
   (record "Cluster placement").
+- core-place-1: the top's floorplan, pin plan, grid and placement with the
+  cluster abstract (record "Top placement").
 - cluster-cts-trial: the stock clock tree on the placed cluster (record
   "Stock clock tree trial").

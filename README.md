@@ -19,22 +19,24 @@ are open are listed in `signoff/pending` and below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 1.02 GHz (980 ps) at SS 0.63 V 100 C | nc_cluster placed: WNS +24.9 ps, TNS 0, ideal clock | cluster-place-1, commit c96d65e |
+| core clock, base | 1.02 GHz (980 ps) at SS 0.63 V 100 C | placed, ideal clock: nc_cluster WNS +24.9 ps, nc_core +59.8 ps, TNS 0 at both | cluster-place-1, core-place-1, commit c96d65e |
 | core clock, after ECO | 1.06 GHz (943 ps) | not started | |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | bench `+case=workload`, commit 6722931 |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | latency probe, commit 6722931 |
 | cluster starting utilization | 52% | 52.05% | cluster-place-1 |
 | cluster cells, estimate | about 26,000 | 59,171 (synthesis, banks aside) | cluster-place-1 |
-| top cells, estimate | about 14,000 | 21,426 (synthesis, clusters aside) | core-synth, commit c96d65e |
+| top cells, estimate | about 14,000 | 21,299 placed (clusters aside) | core-place-1 |
 | memories | 16 a cluster, 3 at the top, 67 in all | 67 | |
 | SLVT share | at most 28%, under 10% in the base | 0% in nc_cluster (LVT 36.7%, RVT 63.3%) | cluster-place-1 |
 | cluster outline | about 70 x 306 um | core 92.29 x 311.04 um | cluster-place-1 |
-| block aspect, channels | 1.2 at most, 12 um at most | not yet placed | |
+| block outline | near square, aspect 1.2 at most | 400.03 x 358.99 um, aspect 1.114 | core-place-1 |
+| channels between clusters | 12 um at most | 10.002 um | core-place-1 |
 | routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | set in the flow, held by the floorplan check | |
 | static IR drop | 3% per rail (1.0% cluster, 2.0% top) | not run | |
 
-The cell counts are 2.3 and 1.5 times the estimates. The count comes from
+The cell counts are 2.3 and 1.5 times the estimates, which made the cluster
+92.29 um wide instead of 70 and the block 400 um wide instead of 324. The count comes from
 what the lanes must hold (a 75-bit four-entry command FIFO in each of the 32
 lanes, four-slot fire arithmetic) and from the synthesis recipe that closes
 timing. The cluster keeps eight lanes, because at six the peak would equal the
@@ -88,6 +90,8 @@ may be a link to a cache folder.
   levels have not been run. A trial of the stock clock tree on the placed
   cluster (run cluster-cts-trial) showed that the tree and the constraints
   need the project's own clock step.
+- Hold has not been judged at the top, and the sixteen cluster scan outputs
+  are unconstrained until the chains are stitched (run core-place-1).
 - The fire walk's leak path and the accumulator's saturating add are the
   cluster's worst placed paths, with 25 ps to spare at 980 ps. They must be
   shortened before the raise to 943 ps.
