@@ -1183,6 +1183,38 @@ With nothing else in flight, a channel 0 flit registered at the band in cycle
 
 That leaves two cycles of the 12 that the specification allows.
 
+Port budgets
+~~~~~~~~~~~~
+
+The router takes 38% of the clock period on the mesh inputs and 40% on the
+outputs, so a mesh port has 608 and 588 ps at 980 ps, and the register port
+has 4.5 ns each way of ``reg_clk``. Every input is registered right at the
+port and every output leaves a register, so these budgets are met with
+margin. The router and the register host are taken to drive through a BUFx4,
+and each output to see 5 fF (a router input pin and the wire across the
+abutment).
+
+A cluster's commands leave the top's broadcast registers under the middle of
+the strip, and the outer clusters' pins lie up to 150 um away. The register's
+clock-to-output (60 ps), 150 um of buffered wire (110 ps) and 60 ps of skew
+between the two trees make 230 ps, so the cluster's inputs get an outside
+delay of 300 ps. On the way back the top adds its capture setup (30 ps) to
+the same wire and skew, and the outputs get 400 ps. That leaves 650 and 550
+ps inside the cluster for a port buffer, hold buffers and a register, and the
+worst of the four placements closes with the same budgets. The cluster's
+ports use the same driver and load as the top's.
+
+Lanes
+~~~~~
+
+The first synthesis gave 59,171 cells a cluster, against the estimate of
+26,000. No lane count within the accepted 6 to 8 comes near the estimate
+(six lanes would still give about 44,000), and fewer lanes would cut the peak
+rate, the 16 banks a cluster and the workload's 128 neurons a lane. The
+cluster therefore keeps ``LANES = 8``, at which the workload measures 30.26
+updates a cycle against the 24 required. At six lanes the peak would equal the
+required sustained rate.
+
 Area and outline
 ~~~~~~~~~~~~~~~~
 
