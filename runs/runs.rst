@@ -50,6 +50,16 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - 0
      - -
      - as cluster-place-1
+   * - cluster-cts-trial-2
+     - nc_cluster
+     - see record
+     - global route
+     - +0.28
+     - 0
+     - 0, with 4,487 hold buffers
+     - 0
+     - -
+     - cells 15,903 um2, 55%
 
 Records
 -------
@@ -60,3 +70,5 @@ Records
   cluster abstract (record "Top placement").
 - cluster-cts-trial: the stock clock tree on the placed cluster (record
   "Stock clock tree trial").
+- cluster-cts-trial-2: the project's clock tree step on the placed cluster
+  (record "Project clock tree trial").

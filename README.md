@@ -87,9 +87,12 @@ may be a link to a cache folder.
   survivors change logic that no input at the core's ports reaches (see
   `signoff/pending`). The cluster's own draw passes.
 - Clock trees, scan stitching, routing, GDS and the full `signoff run` at both
-  levels have not been run. A trial of the stock clock tree on the placed
-  cluster (run cluster-cts-trial) showed that the tree and the constraints
-  need the project's own clock step.
+  levels have not been run in the main flow. A trial of the stock clock tree
+  on the placed cluster (run cluster-cts-trial) missed by 74 ps at global
+  route. The project's own clock step (`flow/nc_cluster/cts.tcl`, run
+  cluster-cts-trial-2, not yet in the main flow) met setup at global route
+  with +0.28 ps and no overflow, but still took 4,487 hold buffers at the
+  banks' inputs.
 - Hold has not been judged at the top, and the sixteen cluster scan outputs
   are unconstrained until the chains are stitched (run core-place-1).
 - The fire walk's leak path and the accumulator's saturating add are the
