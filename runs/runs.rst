@@ -52,7 +52,7 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - as cluster-place-1
    * - cluster-cts-trial-2
      - nc_cluster
-     - see record
+     - d016437
      - global route
      - +0.28
      - 0
