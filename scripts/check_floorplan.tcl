@@ -161,6 +161,57 @@ foreach inst [$block getInsts] {
 check {![llength $plain]} "[llength $plain] plain flops[expr {[llength $plain] ? ": [lrange $plain 0 9]" : ""}]"
 check {$scan_flops > 0 && ![llength $stray]} "$scan_flops scan flops with SE on scan_en[expr {[llength $stray] ? ", not: [lrange $stray 0 9]" : ""}]"
 
+# Chains: scan_out[i] traces back to scan_in[i] through QN and SI alone, and every scan flop lies on
+# one chain. A link may pass through buffers, which hold repair adds.
+proc chain_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return $term }
+  }
+  return NULL
+}
+set chain_count 4
+set on_chain 0
+set chain_lengths {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set length 0
+  set start ""
+  set broken ""
+  for {set step 0} {$step < 100000} {incr step} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$index\]"] >= 0} {
+      set start "scan_in\[$index\]"
+      break
+    }
+    set driver [chain_driver $net]
+    if {$driver eq "NULL"} {
+      set broken "[$net getName] has no driver"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master] && [[$driver getMTerm] getName] eq "QN"} {
+      incr length
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set broken "[$inst getName] ($master) drives [$net getName]"
+      break
+    }
+    if {$net eq "NULL"} {
+      set broken "[$inst getName] has an open input"
+      break
+    }
+  }
+  incr on_chain $length
+  lappend chain_lengths $length
+  check {$start ne "" && $length > 0} "chain $index: $length flops from [expr {$start ne "" ? $start : "a break ($broken)"}] to scan_out\[$index\]"
+}
+check {$on_chain == $scan_flops} "$on_chain of $scan_flops scan flops on the chains"
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+check {$longest - $shortest <= 2} "chain lengths $shortest to $longest"
+
 if {$failures} {
   puts "Floorplan check: $failures failures"
   exit 1
