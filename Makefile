@@ -5,6 +5,7 @@ NUM_CORES := 8
 WORK_HOME := $(CURDIR)/build/flow
 STAMPS    := build/flow/stamps
 STAGE     := flow/common/stage.sh
+PLACE_HOOKS := flow/common/global_place_hook.tcl flow/common/scan_stitch.tcl flow/common/global_connect.tcl
 
 # The kit's config.mk overwrites DONT_USE_CELLS, so it is set on ORFS's command line.
 # DFFHQx4 is added because it has no scan twin.
@@ -19,7 +20,7 @@ orfs = $(ORFS_MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = build/flow/results/asap7/$(1)/base
 
-.PHONY: all cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-report core-synth ci ci-flow check-floorplan
+.PHONY: all cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-report core-synth ci ci-flow check-floorplan
 
 all: cluster-report check-floorplan core-synth
 
@@ -40,13 +41,36 @@ cluster-floorplan: cluster-synth
 
 cluster-gplace: cluster-floorplan
 	$(STAGE) "nc_cluster global placement" $(STAMPS)/nc_cluster.gplace $(CLUSTER)/3_3_place_gp.odb \
-	  $(STAMPS)/nc_cluster.floorplan $(CLUSTER_BASE) flow/nc_cluster/place.mk flow/common/global_connect.tcl \
+	  $(STAMPS)/nc_cluster.floorplan $(CLUSTER_BASE) flow/nc_cluster/place.mk $(PLACE_HOOKS) \
 	  -- $(call orfs,nc_cluster) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 cluster-place: cluster-gplace
 	$(STAGE) "nc_cluster placement" $(STAMPS)/nc_cluster.place $(CLUSTER)/3_place.odb \
-	  $(STAMPS)/nc_cluster.gplace $(CLUSTER_BASE) flow/nc_cluster/place.mk flow/common/global_connect.tcl \
+	  $(STAMPS)/nc_cluster.gplace $(CLUSTER_BASE) flow/nc_cluster/place.mk $(PLACE_HOOKS) \
 	  -- $(call orfs,nc_cluster) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cluster-cts: cluster-place
+	$(STAGE) "nc_cluster clock tree" $(STAMPS)/nc_cluster.cts $(CLUSTER)/4_cts.odb \
+	  $(STAMPS)/nc_cluster.place $(CLUSTER_BASE) flow/common/cts.mk flow/common/cts_hook.tcl \
+	  -- $(call orfs,nc_cluster) do-4_1_cts do-4_cts
+
+cluster-grt: cluster-cts
+	$(STAGE) "nc_cluster global route" $(STAMPS)/nc_cluster.grt $(CLUSTER)/5_1_grt.odb \
+	  $(STAMPS)/nc_cluster.cts $(CLUSTER_BASE) flow/nc_cluster/route.mk \
+	  -- $(call orfs,nc_cluster) do-5_1_grt
+
+cluster-route: cluster-grt
+	$(STAGE) "nc_cluster detailed route" $(STAMPS)/nc_cluster.route $(CLUSTER)/5_route.odb \
+	  $(STAMPS)/nc_cluster.grt $(CLUSTER_BASE) flow/nc_cluster/route.mk \
+	  -- $(call orfs,nc_cluster) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+cluster-final: cluster-route
+	$(STAGE) "nc_cluster finish" $(STAMPS)/nc_cluster.final $(CLUSTER)/6_final.odb \
+	  $(STAMPS)/nc_cluster.route $(CLUSTER_BASE) \
+	  -- $(call orfs,nc_cluster) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(STAGE) "nc_cluster GDS" $(STAMPS)/nc_cluster.gds $(CLUSTER)/6_final.gds \
+	  $(STAMPS)/nc_cluster.final \
+	  -- $(call orfs,nc_cluster) do-gds
 
 # nc_core synthesis, with the clusters as black boxes
 CORE      := $(call results,nc_core)

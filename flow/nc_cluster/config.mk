@@ -35,3 +35,5 @@ export MAX_ROUTING_LAYER = M6
 include $(CLUSTER_FLOW)/synth.mk
 include $(CLUSTER_FLOW)/floorplan.mk
 include $(CLUSTER_FLOW)/place.mk
+include $(COMMON_FLOW)/cts.mk
+include $(CLUSTER_FLOW)/route.mk

@@ -1,10 +1,12 @@
-# nc_cluster clock tree hooks
+# Clock tree hooks
 
-# Find the banks' clock pins
-proc cluster_bank_clock_pins {} {
+# Find the memories' clock pins. Hardened blocks stay on the tree, which balances their own
+# insertion delay from their timing views.
+proc tree_memory_clock_pins {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] || ![string match $::env(TREE_DETACHED_MASTERS) $master]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       if {[sta::is_clock $pin]} { lappend found [list $pin [lindex [sta::sta_to_db_pin $pin] 0]] }
     }
@@ -13,7 +15,7 @@ proc cluster_bank_clock_pins {} {
 }
 
 # Collect the leaf nets below a net, stopping at clock gates
-proc cluster_leaf_nets {net} {
+proc tree_leaf_nets {net} {
   set leaves {}
   set queue [list $net]
   while {[llength $queue]} {
@@ -35,7 +37,7 @@ proc cluster_leaf_nets {net} {
   return $leaves
 }
 
-proc cluster_driver_location {net} {
+proc tree_driver_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
   }
@@ -43,7 +45,7 @@ proc cluster_driver_location {net} {
 }
 
 # Clock latency at a group of pins
-proc cluster_report_latency {label pins} {
+proc tree_report_latency {label pins} {
   set times {}
   foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
@@ -53,13 +55,13 @@ proc cluster_report_latency {label pins} {
   }
   dict for {corner values} $times {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "cluster clock latency %-6s %-5s pins %5d min %7.1f mean %7.1f max %7.1f" $label $corner \
+    puts [format "clock latency %-7s %-5s pins %5d min %7.1f mean %7.1f max %7.1f" $label $corner \
       [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
   }
 }
 
-proc cluster_report_tree {stage} {
-  puts "cluster clock tree report: $stage"
+proc tree_report {stage} {
+  puts "clock tree report: $stage"
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -67,10 +69,16 @@ proc cluster_report_tree {stage} {
       if {[get_property $pin lib_pin_name] eq "CLK"} { lappend gates $pin }
     }
   }
-  set banks $::cluster_bank_clocks
+  set memories $::tree_memory_clocks
+  set blocks {}
   set flops {}
   foreach pin [all_registers -clock_pins] {
-    if {$pin ni $banks && $pin ni $gates} { lappend flops $pin }
+    if {$pin in $memories || $pin in $gates} continue
+    if {[[[[lindex [sta::sta_to_db_pin $pin] 0] getInst] getMaster] isBlock]} {
+      lappend blocks $pin
+    } else {
+      lappend flops $pin
+    }
   }
 
   # Time the graph first, since the latencies read its arrivals
@@ -79,34 +87,35 @@ proc cluster_report_tree {stage} {
   report_worst_slack -min
   report_worst_slack -max
   report_clock_skew
-  cluster_report_latency flops $flops
-  cluster_report_latency banks $banks
-  cluster_report_latency gates $gates
-  puts "cluster instances [llength [[ord::get_db_block] getInsts]]"
+  tree_report_latency flops $flops
+  tree_report_latency memories $memories
+  tree_report_latency gates $gates
+  if {[llength $blocks]} { tree_report_latency blocks $blocks }
+  puts "instances [llength [[ord::get_db_block] getInsts]]"
 }
 
-# The same script is both hooks. Its first call detaches the banks and keeps their pins in a global,
+# The same script is both hooks. Its first call detaches the memories and keeps their pins in a global,
 # which marks the second call.
-if {![info exists ::cluster_bank_clocks]} {
+if {![info exists ::tree_memory_clocks]} {
   # Estimate clock wires on their own layer
   # The platform's clock estimate is 51 ohm/um, where M5 has 19.
-  set_wire_rc -clock -layer $::env(CLUSTER_CLOCK_LAYER)
+  set_wire_rc -clock -layer $::env(TREE_CLOCK_LAYER)
 
-  # Detach the banks' clock pins
-  # The tree builder puts the banks on a macro tree and delays every register branch to match it.
-  set ::cluster_bank_clocks {}
-  foreach found [cluster_bank_clock_pins] {
+  # Detach the memories' clock pins
+  # The tree builder puts memories on a macro tree and delays every register branch to match it.
+  set ::tree_memory_clocks {}
+  foreach found [tree_memory_clock_pins] {
     lassign $found pin iterm
-    lappend ::cluster_bank_clocks [list $pin $iterm [$iterm getNet]]
+    lappend ::tree_memory_clocks [list $pin $iterm [$iterm getNet]]
     $iterm disconnect
   }
-  puts "cluster detached [llength $::cluster_bank_clocks] bank clock pins"
+  puts "tree: detached [llength $::tree_memory_clocks] memory clock pins"
   return
 }
 
-# Hang each bank on the nearest leaf of its own gated branch
-set detached $::cluster_bank_clocks
-set ::cluster_bank_clocks {}
+# Hang each memory on the nearest leaf of its own branch, below its clock gate where it has one
+set detached $::tree_memory_clocks
+set ::tree_memory_clocks {}
 foreach entry $detached {
   lassign $entry pin iterm root
   set box [$iterm getBBox]
@@ -114,8 +123,8 @@ foreach entry $detached {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best $root
   set best_distance -1
-  foreach leaf [cluster_leaf_nets $root] {
-    set location [cluster_driver_location $leaf]
+  foreach leaf [tree_leaf_nets $root] {
+    set location [tree_driver_location $leaf]
     if {$location eq {}} continue
     lassign $location leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
@@ -125,15 +134,15 @@ foreach entry $detached {
     }
   }
   $iterm connect $best
-  lappend ::cluster_bank_clocks $pin
-  puts "cluster bank pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  lappend ::tree_memory_clocks $pin
+  puts "tree: memory pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1
-source $::env(CLUSTER_SDC_FILE)
+source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
-cluster_report_tree "after the tree, before repair"
+tree_report "after the tree, before repair"
 
 # Repair and legalize
 set before [llength [[ord::get_db_block] getInsts]]
@@ -142,5 +151,5 @@ detailed_placement
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
-puts "cluster repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] instances"
-cluster_report_tree "after repair"
+puts "tree: repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] instances"
+tree_report "after repair"
