@@ -1,8 +1,8 @@
 # Continuous integration checks
 
-.PHONY: ci-function ci-latency ci-early
+.PHONY: ci-function ci-latency ci-fourstate ci-early
 
-ci: ci-function ci-latency ci-early
+ci: ci-function ci-latency ci-fourstate ci-early
 
 # Bench, coverage and mutants at both levels
 ci-function:
@@ -12,6 +12,10 @@ ci-function:
 # Ingress flit to the first decoded pair of every lane
 ci-latency:
 	bash tests/latency/run.sh
+
+# No control output unknown after reset, in a four-state simulation
+ci-fourstate:
+	bash tests/fourstate/run.sh
 
 # Constraints and taps before routing: the placed cluster, and the top's netlist
 ci-early: ci-flow core-synth
