@@ -16,11 +16,19 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 # Scan controls
 # The flow sets SCAN_CONTROLS_FREE and leaves both ports free, so that the shift paths get hold repair.
 if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
-  # scan_en and test_mode then have the ten cycles of a shift period to settle.
-  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-  # Their hold check stays on the launching edge, counted in the capturing clock, since reg_clk
-  # registers see them too.
-  set_multicycle_path -hold 9 -end -from [get_ports {scan_en test_mode}]
+  # scan_en then has the ten cycles of a shift period to settle.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  # Its hold check stays on the launching edge, counted in the capturing clock, since reg_clk
+  # registers see it too.
+  set_multicycle_path -hold 9 -end -from [get_ports scan_en]
+  # Chain data at the ports moves only while scan_en is high, so it has a shift period too.
+  set_multicycle_path -setup 10 -from [get_ports scan_in*]
+  set_multicycle_path -hold 9 -end -from [get_ports scan_in*]
+  set_multicycle_path -setup 10 -to [get_ports scan_out*]
+  set_multicycle_path -hold 9 -end -to [get_ports scan_out*]
+  # test_mode only selects the reset bypasses, whose paths the shift mode times from the reset
+  # ports. Left free, it would put the bypass mux on the synchronizers' one-period bound.
+  set_case_analysis 0 [get_ports test_mode]
 } else {
   # Functional mode holds scan shift and test mode off.
   set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -1248,6 +1248,15 @@ take 2.1 mW. At the top, each cluster is drawn at its M6 supply pins with its
 own measured power, memories and logic together, since a timing abstract
 carries no power.
 
+The chip's bump map is not part of this block, so the top's drop is judged
+against a regular array that a flip-chip die of this size would carry. Each
+rail has a bump every 50 um in both directions, the two rails' arrays offset
+by 25 um, and each bump's 16 um pad lands on the nearest M9 strap of its rail
+(the straps of one rail stand 21.6 um apart). Every strap under a pad is fed
+at four points along its overlap. ``scripts/bump_sources.tcl`` writes these
+points from the top's floorplan into the sign-off configuration. A cluster is
+fed at its own M6 supply pins.
+
 Floorplan
 ---------
 
@@ -1280,6 +1289,19 @@ clock pins and the top's registers, balanced against the cluster's insertion
 delay from its abstract. Each lane has one clock gate below the cluster's
 trunk. ``reg_clk`` clocks only the register port's own side.
 
+Both levels build their trees from BUFx12 alone, and estimate clock wires on
+M5 (19 ohm/um) instead of the platform's 51 ohm/um, which is close to what the
+router gives the trunks. The tree builder would put every memory on a macro
+tree of its own and delay the register branches to match it, so the memories'
+clock pins are taken off before the tree is built. Afterwards each is hung on
+the nearest leaf of its own branch, below its lane's gate in a cluster. The
+clusters themselves stay on the top's tree, whose builder reads their
+insertion delay from their timing views. Timing is repaired after the tree
+with the constraints read again, so that the port budgets count from the mean
+arrival at the built tree, with a hold margin of 10 ps at both corners. A
+block's hold reads 4 to 6 ps worse in flat timing than alone, which that
+margin covers.
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer, the only asynchronous-reset flops in the design, which
 ``test_mode`` bypasses. Every other register takes a synchronous reset from
@@ -1287,6 +1309,14 @@ its domain's synchronizer, because no ASAP7 scan flop has an asynchronous
 reset. Every clock gate is held open while its domain is in reset, so the
 registers behind it see the reset. ``rst_n`` must stay low for at least 16
 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
+
+The clusters take their ``rst_n`` from one register at the top, and each
+cluster's pin fans out to all of its flops. Driven across the strip from one
+place, the far clusters' reset missed their 300 ps input budget by up to
+63 ps (run core-trial-1). The flow therefore copies the register and its
+output inverter for clusters 1 to 3 after global placement, each copy below
+its own cluster's pin. Synthesis would merge copies written in the RTL, since
+they are equal registers.
 
 Scan
 ----
@@ -1296,3 +1326,29 @@ placement. A cluster has four chains. The top has two of its own, one for each
 clock domain, and its ``scan_in`` and ``scan_out`` reach the sixteen cluster
 chains and its own two. Clock gates take ``scan_en`` on their test enable. In
 shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+The flops are swapped for their scan twins at the floorplan (ASAP7's SDFH has
+only QN, so each stage inverts), and stitched once global placement has put
+them near their logic. A clock's flops are split into stripes of equal count
+across the block, one chain a stripe, and each chain walks out along one half
+of its stripe and back along the other, so that it starts and ends near the
+pin edge. Every scan port has a buffer. The reset synchronizers have no scan
+flop, and each other synchronizer's first stage is stitched directly ahead of
+its own second stage, so that no chain takes a first stage's output anywhere
+else.
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 3 in each cluster (top ports 0 to 15)
+     - ``clk``
+     - 1,743 or 1,744
+   * - 16, the top's own
+     - ``clk``
+     - 4,071
+   * - 17, the top's own
+     - ``reg_clk``
+     - 125

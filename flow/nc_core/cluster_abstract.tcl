@@ -6,11 +6,19 @@ set corners $::env(CORNERS)
 if {[llength $corners] != 1} { error "cluster abstract: load one corner, not $corners" }
 set view_corner [lindex $corners 0]
 
-# Read the placed cluster
+# Read the routed cluster and its extracted parasitics. A trial of the top can start from the
+# cluster's tree stage (ABSTRACT_ODB = 4_cts.odb), with placement estimates in place of the SPEF.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set source_odb [expr {[info exists ::env(ABSTRACT_ODB)] ? $::env(ABSTRACT_ODB) : "6_final.odb"}]
+read_db $::env(RESULTS_DIR)/$source_odb
+if {$source_odb eq "6_final.odb"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  puts "Cluster abstract: from $source_odb with placement estimates, for a trial only"
+}
 
 # Read the constraints without set_driving_cell. write_timing_model folds an input's driver into
 # every arc from it, and the top already times its own drivers.
@@ -18,14 +26,15 @@ rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
   puts "Cluster abstract: left out set_driving_cell [lrange $args 0 3]"
 }
+set ::clock_tree_built 1
 source $::env(SDC_FILE)
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
-# Time the placed cells, with the clock ideal up to the cluster's pins
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+# Time through the built tree, so that the views carry its insertion delay
+set_propagated_clock [all_clocks]
 report_wns -digits 1
+report_worst_slack -min -digits 1
 
 # Write the timing view
 set name $::env(DESIGN_NAME)

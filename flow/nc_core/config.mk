@@ -37,3 +37,5 @@ export MAX_ROUTING_LAYER = M7
 include $(CORE_FLOW)/synth.mk
 include $(CORE_FLOW)/floorplan.mk
 include $(CORE_FLOW)/place.mk
+include $(COMMON_FLOW)/cts.mk
+include $(CORE_FLOW)/route.mk

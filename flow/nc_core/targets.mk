@@ -1,15 +1,15 @@
 # nc_cluster abstract and nc_core layout stages
 
-.PHONY: cluster-abstract core-floorplan core-gplace core-place core-report
+.PHONY: cluster-abstract core-floorplan core-gplace core-place core-cts core-grt core-route core-final core-report
 
-# nc_cluster abstract
+# nc_cluster abstract, from the routed cluster
 # Each corner's timing view is written in a session that loads that corner alone. The cluster flow
 # has no typical corner of its own, so its libraries are named here.
 cluster_view = $(call orfs,nc_cluster) run RUN_SCRIPT=$(CURDIR)/flow/nc_core/cluster_abstract.tcl \
-  RUN_LOG_NAME_STEM=abstract_$(1) ABSTRACT_ODB=3_place.odb CORNERS=$(1) $(2)
-CLUSTER_VIEW_INPUTS = $(STAMPS)/nc_cluster.place $(CLUSTER_BASE) flow/nc_core/cluster_abstract.tcl
+  RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) $(2)
+CLUSTER_VIEW_INPUTS = $(STAMPS)/nc_cluster.final $(CLUSTER_BASE) flow/nc_core/cluster_abstract.tcl
 
-cluster-abstract: cluster-place
+cluster-abstract: cluster-final
 	$(STAGE) "nc_cluster abstract, slow" $(STAMPS)/nc_cluster.abstract_slow $(CLUSTER)/nc_cluster_slow.lib \
 	  $(CLUSTER_VIEW_INPUTS) -- $(call cluster_view,slow)
 	$(STAGE) "nc_cluster abstract, typical" $(STAMPS)/nc_cluster.abstract_typical $(CLUSTER)/nc_cluster_typical.lib \
@@ -29,13 +29,36 @@ core-floorplan: core-synth cluster-abstract
 
 core-gplace: core-floorplan
 	$(STAGE) "nc_core global placement" $(STAMPS)/nc_core.gplace $(CORE)/3_3_place_gp.odb \
-	  $(STAMPS)/nc_core.floorplan $(CORE_BASE) flow/nc_core/place.mk flow/common/global_connect.tcl \
+	  $(STAMPS)/nc_core.floorplan $(CORE_BASE) flow/nc_core/place.mk $(PLACE_HOOKS) \
 	  -- $(call orfs,nc_core) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 core-place: core-gplace
 	$(STAGE) "nc_core placement" $(STAMPS)/nc_core.place $(CORE)/3_place.odb \
-	  $(STAMPS)/nc_core.gplace $(CORE_BASE) flow/nc_core/place.mk flow/common/global_connect.tcl \
+	  $(STAMPS)/nc_core.gplace $(CORE_BASE) flow/nc_core/place.mk $(PLACE_HOOKS) \
 	  -- $(call orfs,nc_core) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+core-cts: core-place
+	$(STAGE) "nc_core clock tree" $(STAMPS)/nc_core.cts $(CORE)/4_cts.odb \
+	  $(STAMPS)/nc_core.place $(CORE_BASE) flow/common/cts.mk flow/common/cts_hook.tcl \
+	  -- $(call orfs,nc_core) do-4_1_cts do-4_cts
+
+core-grt: core-cts
+	$(STAGE) "nc_core global route" $(STAMPS)/nc_core.grt $(CORE)/5_1_grt.odb \
+	  $(STAMPS)/nc_core.cts $(CORE_BASE) flow/nc_core/route.mk \
+	  -- $(call orfs,nc_core) do-5_1_grt
+
+core-route: core-grt
+	$(STAGE) "nc_core detailed route" $(STAMPS)/nc_core.route $(CORE)/5_route.odb \
+	  $(STAMPS)/nc_core.grt $(CORE_BASE) flow/nc_core/route.mk \
+	  -- $(call orfs,nc_core) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+core-final: core-route
+	$(STAGE) "nc_core finish" $(STAMPS)/nc_core.final $(CORE)/6_final.odb \
+	  $(STAMPS)/nc_core.route $(CORE_BASE) flow/nc_core/layer_rc.tcl \
+	  -- $(call orfs,nc_core) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
+	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.gds \
+	  -- $(call orfs,nc_core) do-gds
 
 # Cells, timing, supplies and a picture of the placed top
 core-report: core-place
