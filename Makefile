@@ -108,3 +108,4 @@ check-floorplan: cluster-place
 	  RUN_LOG_NAME_STEM=3_place_check_floorplan CHECK_ODB=3_place.odb
 include flow/nc_core/targets.mk
 include tests/ci.mk
+include flow/signoff.mk

@@ -1,6 +1,25 @@
 include = "signoff/nc_cluster.limits.toml"
 design = "designs/nc_cluster.json"
 
+# layout from the project's flow
+[files]
+synth = "build/flow/results/asap7/nc_cluster/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/nc_cluster/base/6_final.odb"
+gds = "build/flow/results/asap7/nc_cluster/base/6_final.gds"
+
+# scan flops and chains come after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops at the floorplan and stitched by location after global placement"
+
+# the cluster's clock gates take scan_en, and its reset comes synchronized from the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the reset bypass at the top; the cluster's own registers and clock gates need only scan_en"
+
 # modes
 [[mode]]
 name = "func"

@@ -1,0 +1,30 @@
+# Full build and sign-off, outside CI
+
+.PHONY: signoff bump-sources
+
+SIGNOFF_OUT := build/signoff
+
+# Bump feed points for the top's drop, from its floorplan
+bump-sources: core-floorplan
+	BUMP_ODB=$(CORE)/2_floorplan.odb BUMP_TOML=signoff/nc_core_bumps.toml openroad -exit scripts/bump_sources.tcl
+
+# Every level to GDS, the sign-off command at both levels, then the project's own checks. Each step
+# runs even when an earlier one fails, and the summary lists every verdict.
+signoff: cluster-abstract core-final
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@step() { name=$$1; shift; echo "signoff: $$name"; \
+	  if "$$@" > $(SIGNOFF_OUT)/$$name.log 2>&1; then verdict=pass; else verdict=FAIL; fi; \
+	  printf '%-16s %-5s %s\n' $$name $$verdict "$$(tail -n 1 $(SIGNOFF_OUT)/$$name.log)" >> $(SIGNOFF_OUT)/summary.txt; }; \
+	step bump_sources sh -c 'BUMP_ODB=$(CORE)/2_floorplan.odb BUMP_TOML=$(SIGNOFF_OUT)/nc_core_bumps.toml \
+	  openroad -exit scripts/bump_sources.tcl && diff signoff/nc_core_bumps.toml $(SIGNOFF_OUT)/nc_core_bumps.toml && echo "bump sources match"'; \
+	step nc_cluster signoff run -j 12 signoff/nc_cluster.toml; \
+	step nc_core signoff run -j 12 signoff/nc_core.toml; \
+	step flat_timing bash scripts/flat_timing.sh; \
+	step scan_cluster bash tests/scan/run.sh cluster; \
+	step scan_core bash tests/scan/run.sh core; \
+	step fourstate bash tests/fourstate/run.sh; \
+	step latency bash tests/latency/run.sh; \
+	step targets bash scripts/check_targets.sh; \
+	cat $(SIGNOFF_OUT)/summary.txt; \
+	! grep -q ' FAIL ' $(SIGNOFF_OUT)/summary.txt
