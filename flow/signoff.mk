@@ -1,6 +1,6 @@
 # Full build and sign-off, outside CI
 
-.PHONY: signoff bump-sources
+.PHONY: signoff bump-sources pictures
 
 SIGNOFF_OUT := build/signoff
 
@@ -8,9 +8,14 @@ SIGNOFF_OUT := build/signoff
 bump-sources: core-floorplan
 	BUMP_ODB=$(CORE)/2_floorplan.odb BUMP_TOML=signoff/nc_core_bumps.toml openroad -exit scripts/bump_sources.tcl
 
+# Pictures of both routed levels, for runs/
+pictures: cluster-final core-final
+	$(call picture,nc_cluster,6_final)
+	$(call picture,nc_core,6_final)
+
 # Every level to GDS, the sign-off command at both levels, then the project's own checks. Each step
 # runs even when an earlier one fails, and the summary lists every verdict.
-signoff: cluster-abstract core-final
+signoff: cluster-views core-final
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
 	@step() { name=$$1; shift; echo "signoff: $$name"; \

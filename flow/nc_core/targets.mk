@@ -1,6 +1,6 @@
 # nc_cluster abstract and nc_core layout stages
 
-.PHONY: cluster-abstract core-floorplan core-gplace core-place core-cts core-grt core-route core-final core-report
+.PHONY: cluster-abstract core-floorplan core-gplace core-place core-cts core-grt core-route core-final core-report cluster-views
 
 # nc_cluster abstract, from the routed cluster
 # Each corner's timing view is written in a session that loads that corner alone. The cluster flow
@@ -52,13 +52,25 @@ core-route: core-grt
 	  $(STAMPS)/nc_core.grt $(CORE_BASE) flow/nc_core/route.mk \
 	  -- $(call orfs,nc_core) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-core-final: core-route
+core-final: core-route cluster-eco
 	$(STAGE) "nc_core finish" $(STAMPS)/nc_core.final $(CORE)/6_final.odb \
 	  $(STAMPS)/nc_core.route $(CORE_BASE) flow/nc_core/layer_rc.tcl \
 	  -- $(call orfs,nc_core) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
-	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.gds \
-	  -- $(call orfs,nc_core) do-gds
+	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.eco \
+	  -- $(call orfs,nc_core) do-gds ADDITIONAL_GDS=$(CLUSTER_ECO)/6_final.gds
+
+# The cluster's hand-off views, from its database after the bank clock ECO. The top's layout was
+# built on the views of the cluster before the ECO, which has the same pins and outline; sign-off
+# times the top with these.
+cluster-views: cluster-eco
+	$(STAGE) "nc_cluster views after the ECO, slow" $(STAMPS)/nc_cluster.views_slow $(CLUSTER_ECO)/nc_cluster_slow.lib \
+	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl -- $(call cluster_view,slow,FLOW_VARIANT=eco)
+	$(STAGE) "nc_cluster views after the ECO, typical" $(STAMPS)/nc_cluster.views_typical $(CLUSTER_ECO)/nc_cluster_typical.lib \
+	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl \
+	  -- $(call cluster_view,typical,FLOW_VARIANT=eco TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_LIBS)')
+	$(STAGE) "nc_cluster views after the ECO, fast" $(STAMPS)/nc_cluster.views_fast $(CLUSTER_ECO)/nc_cluster_fast.lib \
+	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl -- $(call cluster_view,fast,FLOW_VARIANT=eco)
 
 # Cells, timing, supplies and a picture of the placed top
 core-report: core-place
