@@ -15,7 +15,7 @@ pictures: cluster-final core-final
 
 # Every level to GDS, the sign-off command at both levels, then the project's own checks. Each step
 # runs even when an earlier one fails, and the summary lists every verdict.
-signoff: cluster-views core-final
+signoff: cluster-abstract core-final
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
 	@step() { name=$$1; shift; echo "signoff: $$name"; \

@@ -1,11 +1,11 @@
 include = "signoff/nc_cluster.limits.toml"
 design = "designs/nc_cluster.json"
 
-# layout from the project's flow, after the bank clock ECO
+# layout from the project's flow
 [files]
 synth = "build/flow/results/asap7/nc_cluster/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nc_cluster/eco/6_final.odb"
-gds = "build/flow/results/asap7/nc_cluster/eco/6_final.gds"
+odb = "build/flow/results/asap7/nc_cluster/base/6_final.odb"
+gds = "build/flow/results/asap7/nc_cluster/base/6_final.gds"
 
 # scan flops and chains come after synthesis
 [[inserted]]

@@ -126,9 +126,9 @@ patch = "tests/faults/latency_extra_stage.patch"
 command = "bash tests/latency/run.sh"
 says = "latency probe FAIL"
 
-# the hardened cluster, placed four times; its views come from the cluster's own flow after its ECO, one session a corner
+# the hardened cluster, placed four times; its views come from the cluster's own flow, one session a corner
 [[macro]]
 name = "nc_cluster"
-lef = "build/flow/results/asap7/nc_cluster/eco/nc_cluster.lef"
-gds = "build/flow/results/asap7/nc_cluster/eco/6_final.gds"
-lib = { slow = "build/flow/results/asap7/nc_cluster/eco/nc_cluster_slow.lib", typical = "build/flow/results/asap7/nc_cluster/eco/nc_cluster_typical.lib", fast = "build/flow/results/asap7/nc_cluster/eco/nc_cluster_fast.lib" }
+lef = "build/flow/results/asap7/nc_cluster/base/nc_cluster.lef"
+gds = "build/flow/results/asap7/nc_cluster/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/nc_cluster/base/nc_cluster_slow.lib", typical = "build/flow/results/asap7/nc_cluster/base/nc_cluster_typical.lib", fast = "build/flow/results/asap7/nc_cluster/base/nc_cluster_fast.lib" }

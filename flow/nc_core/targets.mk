@@ -52,17 +52,16 @@ core-route: core-grt
 	  $(STAMPS)/nc_core.grt $(CORE_BASE) flow/nc_core/route.mk \
 	  -- $(call orfs,nc_core) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-core-final: core-route cluster-eco
+core-final: core-route
 	$(STAGE) "nc_core finish" $(STAMPS)/nc_core.final $(CORE)/6_final.odb \
 	  $(STAMPS)/nc_core.route $(CORE_BASE) flow/nc_core/layer_rc.tcl \
 	  -- $(call orfs,nc_core) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
-	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.eco \
-	  -- $(call orfs,nc_core) do-gds ADDITIONAL_GDS=$(CLUSTER_ECO)/6_final.gds
+	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.gds \
+	  -- $(call orfs,nc_core) do-gds
 
-# The cluster's hand-off views, from its database after the bank clock ECO. The top's layout was
-# built on the views of the cluster before the ECO, which has the same pins and outline; sign-off
-# times the top with these.
+# The cluster's views from its database after the bank clock ECO, which has the same pins and
+# outline. The ECO's first round broke hold, so neither the top nor sign-off takes them yet.
 cluster-views: cluster-eco
 	$(STAGE) "nc_cluster views after the ECO, slow" $(STAMPS)/nc_cluster.views_slow $(CLUSTER_ECO)/nc_cluster_slow.lib \
 	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl -- $(call cluster_view,slow,FLOW_VARIANT=eco)
