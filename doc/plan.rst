@@ -1337,6 +1337,8 @@ flop, and each other synchronizer's first stage is stitched directly ahead of
 its own second stage, so that no chain takes a first stage's output anywhere
 else.
 
+Runs cluster-full-1 and core-full-1 stitched these chains.
+
 .. list-table:: Chains
    :header-rows: 1
 
@@ -1348,7 +1350,16 @@ else.
      - 1,743 or 1,744
    * - 16, the top's own
      - ``clk``
-     - 4,071
+     - 4,074
    * - 17, the top's own
      - ``reg_clk``
      - 125
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 60ec7e9. The first pass to GDS and sign-off at
+both levels (runs cluster-full-1 and core-full-1), the four-state run and the
+review table called for no RTL change. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in the run
+records.

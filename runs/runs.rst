@@ -60,6 +60,46 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - 0
      - -
      - cells 15,903 um2, 55%
+   * - cluster-full-1
+     - nc_cluster
+     - d2fedac
+     - GDS
+     - +5.0
+     - 0
+     - +0.02 (sign-off, slow corner)
+     - 0
+     - 0
+     - die 92.286 x 315.36 um, 62,195 cells, 55.4%
+   * - core-trial-1
+     - nc_core
+     - f781b86 with the SDC of d9d909e
+     - global route
+     - -62.7
+     - -115.4
+     - +10.0
+     - 0
+     - -
+     - as core-place-1
+   * - core-full-1
+     - nc_core
+     - fe817a4
+     - GDS
+     - +14.3 (flow)
+     - 0
+     - +3.1 (flow)
+     - 0
+     - 0
+     - die 400.032 x 358.992 um, 25,216 instances
+   * - cluster-eco-1
+     - nc_cluster
+     - fe817a4
+     - GDS (ECO, not taken)
+     - +5.1 (flow)
+     - 0
+     - -11.9 (flow)
+     - -
+     - 0
+     - as cluster-full-1, 17 buffers added
 
 Records
 -------
@@ -72,3 +112,13 @@ Records
   "Stock clock tree trial").
 - cluster-cts-trial-2: the project's clock tree step on the placed cluster
   (record "Project clock tree trial").
+- cluster-full-1: the cluster from scan stitching to GDS (record "Cluster to
+  GDS").
+- core-trial-1: the top through global route on early cluster views (record
+  "Top trial on an early cluster abstract").
+- core-full-1: the top from synthesis to GDS (record "Top to GDS").
+- cluster-eco-1: bank clock buffers by ECO on the routed cluster (record
+  "Bank clock ECO").
+- cluster-signoff-1, cluster-signoff-2, core-signoff-1 and flat-timing-1: the
+  whole sign-off runs and the project's own checks on them (record "Sign-off
+  runs").

@@ -1,0 +1,164 @@
+Sign-off runs
+=============
+
+Each run is a whole ``signoff run`` of one level, at 6 threads, on the
+databases that the run named in its row built. The figures are sign-off's own,
+from its ``report.json``; times are in ps unless a unit is given.
+
+Run cluster-signoff-1
+---------------------
+
+``signoff run signoff/nc_cluster.toml`` on run cluster-full-1 (commit
+d063c33), before the bank clock ECO. SIGNOFF FAIL in two checks, 26 passed:
+
+::
+
+   FAIL  clocks       8 of 10 items passed, 1131 s
+           fail slew/func/TT: 80.931 ps (at most 60), g_lane[0].u_lane/u_acc/read_payload[6]$_DFF_P_/CLK; 25 of 6973 pins over
+           fail slew/shift/TT: 80.931 ps (at most 60), g_lane[0].u_lane/u_acc/read_payload[6]$_DFF_P_/CLK; 25 of 6973 pins over
+   ERROR record       0 of 1 items passed, 0 s
+
+The 25 pins lie on five leaf nets of the lanes' gated branches, each of which
+also drives bank clock pins that the tree hook hung there after the tree was
+built (a session at the typical corner on the final database and SPEF):
+
+::
+
+   NET clknet_leaf_7_g_lane[0].u_lane/gated_clk  driver BUFx12  6 pins over  worst 80.9
+   NET clknet_leaf_6_g_lane[1].u_lane/gated_clk  driver BUFx12  8 pins over  worst 71.2
+   NET clknet_leaf_16_g_lane[3].u_lane/gated_clk driver BUFx12 10 pins over  worst 71.5
+   NET clknet_leaf_41_g_lane[4].u_lane/gated_clk driver BUFx12  2 pins over  worst 62.7
+   NET clknet_leaf_42_g_lane[6].u_lane/gated_clk driver BUFx12  2 pins over  worst 61.6
+
+The fix is the bank clock ECO (``make cluster-eco``), which gives the bank
+pins of every leaf that carries them a buffer of their own. ``record`` fails
+until runs/signoff.csv is written by a run with ``--record``.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow / typical / fast (func)
+     - +5.0 / +196.0 / +266.9
+   * - hold slack, slow / typical / fast (func)
+     - +0.02 / +1.4 / +2.0
+   * - clock latency, skew, port skew
+     - 271.3, 49.8, 14.2
+   * - clock slew at the typical corner
+     - 80.9 (limit 60)
+   * - power on the workload
+     - 87.9 mW (70.2 mW in the banks, from the specification's estimates)
+   * - static IR drop
+     - 0.30% (2.1 mV), limit 1.0%
+   * - DRC
+     - 0 violations in 64 of 320 windows; 19,090 markers in 14 rules that
+       stock blocks break too
+   * - routing, LVS, equivalence, RTL match, gate simulation, crossings
+     - pass
+   * - placed cells, cell area, utilization
+     - 62,195, 7,922.6 um2, 55.35%
+   * - coverage, mutants
+     - 100% of lines and branches; 93.3% of all mutants and 85% of control
+       mutants caught
+
+Run cluster-signoff-2
+---------------------
+
+The same database, run again with ``--record`` once the slew miss stood in
+signoff/pending (commit 7ffc665 with that row). SIGNOFF OPEN: 26 checks
+passed, ``clocks`` is open on the pending row, and ``record`` wrote its 17
+figures to runs/signoff.csv. Every figure above is unchanged.
+
+The project's own checks (run flat-timing-1 and the others)
+-----------------------------------------------------------
+
+Run on the final databases of runs cluster-full-1 and core-full-1, with the
+commands of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figures
+   * - flat timing, ``scripts/flat_timing.sh`` (run flat-timing-1)
+     - FAIL
+     - setup +5.04 (slow) and +230.9 (fast); hold -8.78 (slow) and -8.73
+       (fast) in both modes, TNS -73.3 and -94.7; 5 endpoints unconstrained
+       in shift mode
+   * - scan shift, ``tests/scan/run.sh cluster``
+     - PASS
+     - chains of 1,743, 1,743, 1,743 and 1,744 flops, 6,973 in all
+   * - scan shift, ``tests/scan/run.sh core``
+     - PASS
+     - 18 chains, 32,091 scan flops, chain 16 4,074 and chain 17 125
+   * - four-state run, ``tests/fourstate/run.sh``
+     - PASS
+     - 176 control bits known on every edge for 454 cycles after reset
+   * - latency probe
+     - PASS
+     - 10 cycles in every lane, limit 12
+   * - targets, ``scripts/check_targets.sh``
+     - PASS
+     - SLVT 0% at both levels; utilization 52.05%; aspect 1.114; channels
+       10.002 um; flop clock arrival at the slow corner 275.6 / 291.7 / 329.2
+       in the cluster (skew 53.6) and 439.4 / 460.1 / 496.7 at the top (skew
+       57.2); the band's 264 pins in the plan's order
+
+Flat timing's hold misses are all scan links (QN to SI) inside ``u_cluster0``,
+from lane FIFO flops to the spine and packer registers:
+
+::
+
+   func   slow    hold   1     -8.78    inside u_cluster0  u_cluster0/g_lane[4].u_lane/u_fifo/entries[225]$_DFFE_PP_/QN      u_cluster0/spine_data[121]$_DFF_P_/SI
+   func   fast    hold   1     -8.73    inside u_cluster0  u_cluster0/g_lane[4].u_lane/u_fifo/entries[225]$_DFFE_PP_/QN      u_cluster0/spine_data[121]$_DFF_P_/SI
+
+The cluster alone holds +0.02 ps on its worst hold path. Inside the top its
+clock pin is driven by the top's tree instead of the constraints' BUFx4, which
+is the likely cause of the missing 9 ps between its gated and ungated
+branches; this was not traced further. The 10 ps hold margin of the cluster's
+repair was used up by detailed routing. In shift mode
+the D pins of the four cluster reset registers and of the port reset
+synchronizer are unconstrained, because ``test_mode`` puts ``rst_n`` and
+``reg_rst_n`` on them and the flat script has no bound for that path.
+
+Run core-signoff-1
+------------------
+
+``signoff run signoff/nc_core.toml --record`` on run core-full-1, with the
+cluster's views and GDS from run cluster-full-1 (commit 7ffc665). The
+following checks failed:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 182 s
+           fail slew/func/SS: 4 pins over; worst u_clk_reset/_4_/B 0.5018 ns (at most 0.32), u_clk_reset/_5_/A2 0.5016 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 698 s
+           fail slew/func/TT: 67.246 ps (at most 60), u_ingress/spare_value[6][2]$_DFFE_PP_/CLK; 3 of 4203 pins over
+   FAIL  lvs          1 of 3 items passed, 970 s
+           fail gds/cells: 1 cells differ between the GDS and the database: nc_cluster is not drawn as in its library
+           error run: the connections were not traced, since the cells differ
+   FAIL  ir           0 of 2 items passed, 1032 s
+           fail drop/VDD: 2.7387 % (at most 2), 19.2 mV at u_event_queue/u_ram (159.376, 16.08)
+           fail drop/VSS: 4.1779 % (at most 2), 29.2 mV at u_layer_table/u_ram (156.193, 32.976)
+
+- The slew miss is the ``test_mode`` net, which runs from its west pin
+  across the whole strip to the four clusters' pins and both reset
+  synchronizers with no buffer. The flow's SDC holds ``test_mode`` at 0
+  since run core-trial-1, and repair does not buffer a constant net. The
+  fix is to buffer the net in the flow whatever its case analysis.
+- The clock slew miss is at three ingress registers on the typical corner.
+- LVS stops on the cluster's cell. The top's GDS holds an ``nc_cluster`` cell
+  with the same 630,222 shapes, 154 child cells and outline as the cluster's
+  own GDS (read with KLayout); the cause is not found yet.
+- The drop is worst at the pins of the event queue and the layer table, the
+  strip's memories, which the grid feeds through M5 straps over them only. The
+  bump array (signoff/nc_core_bumps.toml) feeds M9 at 476 points.
+
+Setup and hold pass in both modes at every corner: setup +14.3 ps at the slow
+corner, hold +4.8 ps at the fast one, with the clusters timed by their views.
+Placement, grid, routing, structure, crossings, equivalence, the RTL match,
+gate simulation, bench, coverage, power, parasitics, corners, sdc,
+exceptions and constrained pass. The top's mutant draw is open on its pending
+row.
