@@ -84,11 +84,11 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - nc_core
      - fe817a4
      - GDS
-     - +14.3 (flow)
+     - +14.3
      - 0
-     - +3.1 (flow)
+     - +4.8 (sign-off, fast corner)
      - 0
-     - 0
+     - 26 (sign-off, M6.AUX.3)
      - die 400.032 x 358.992 um, 25,216 instances
    * - cluster-eco-1
      - nc_cluster

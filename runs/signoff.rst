@@ -127,8 +127,10 @@ Run core-signoff-1
 ------------------
 
 ``signoff run signoff/nc_core.toml --record`` on run core-full-1, with the
-cluster's views and GDS from run cluster-full-1 (commit 7ffc665). The
-following checks failed:
+cluster's views and GDS from run cluster-full-1 (commit 7ffc665). It took 78
+minutes, 61 of them in DRC on 296 of the die's 1,476 windows. SIGNOFF FAIL:
+23 checks passed, ir, drc, lvs, clocks, electrical and levels failed, and
+mutants is open on its pending row. The failures:
 
 ::
 
@@ -142,6 +144,11 @@ following checks failed:
    FAIL  ir           0 of 2 items passed, 1032 s
            fail drop/VDD: 2.7387 % (at most 2), 19.2 mV at u_event_queue/u_ram (159.376, 16.08)
            fail drop/VSS: 4.1779 % (at most 2), 29.2 mV at u_layer_table/u_ram (156.193, 32.976)
+   FAIL  drc          2 of 4 items passed, 4598 s
+           fail gds/cells: 1 cells differ between the GDS and the database: nc_cluster is not drawn as in its library
+           fail rule/M6.AUX.3: 26 of 'M6 may not bend' at (178.57, 278.22) in nc_core, (178.67, 278.22) in nc_core, (183.97, 278.22) in nc_core and 23 more; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail nc_cluster: no run of its own has judged this GDS; see 'signoff help levels'
 
 - The slew miss is the ``test_mode`` net, which runs from its west pin
   across the whole strip to the four clusters' pins and both reset
@@ -155,10 +162,17 @@ following checks failed:
 - The drop is worst at the pins of the event queue and the layer table, the
   strip's memories, which the grid feeds through M5 straps over them only. The
   bump array (signoff/nc_core_bumps.toml) feeds M9 at 476 points.
+- DRC found 26 markers of 'M6 may not bend' in the top's own shapes over
+  cluster 1, and stops on the same cluster cell as LVS; ``levels`` fails for
+  that cell too, although the cluster's run read the same GDS file. Neither
+  cause was traced before this record.
 
 Setup and hold pass in both modes at every corner: setup +14.3 ps at the slow
 corner, hold +4.8 ps at the fast one, with the clusters timed by their views.
 Placement, grid, routing, structure, crossings, equivalence, the RTL match,
 gate simulation, bench, coverage, power, parasitics, corners, sdc,
-exceptions and constrained pass. The top's mutant draw is open on its pending
-row.
+exceptions, constrained, goals and faults (the latency and four-state
+patches) pass. The top's mutant draw is open on its pending row. Power on the
+workload is 25.9 mW for the top's own cells and memories, clock latency 432 ps
+and skew 53.6 ps at its own registers, and 18 figures went to
+runs/signoff.csv.

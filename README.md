@@ -25,7 +25,7 @@ named there, all on the layouts of runs cluster-full-1 and core-full-1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, base | 1.02 GHz (980 ps) at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.0 ps, hold +0.02 ps; nc_core: see runs/signoff.rst; flat: setup +5.0 ps, hold -8.8 ps | cluster-signoff-2, core-signoff-1, flat-timing-1 |
+| core clock, base | 1.02 GHz (980 ps) at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.0 ps, hold +0.02 ps; nc_core: setup +14.3 ps, hold +4.8 ps; flat: setup +5.0 ps, hold -8.8 ps | cluster-signoff-2, core-signoff-1, flat-timing-1 |
 | core clock, after ECO | 1.06 GHz (943 ps) | not started | |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | |
@@ -41,7 +41,7 @@ named there, all on the layouts of runs cluster-full-1 and core-full-1.
 | clock insertion and skew, slow corner | reported | cluster flops 291.7 ps mean, 53.6 ps spread; top flops 460.1 ps mean, 57.2 ps spread | target check |
 | routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | cluster-signoff-2, core-signoff-1 |
 | static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.30%; top 2.74% VDD, 4.18% VSS | cluster-signoff-2, core-signoff-1 |
-| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates | cluster-signoff-2 |
+| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; nc_core's own 25.9 mW | cluster-signoff-2, core-signoff-1 |
 
 The cell counts are 2.3 and 1.7 times the estimates, which made the cluster
 92.29 um wide instead of 70 and the block 400 um wide instead of 324. The count
@@ -115,7 +115,7 @@ prints every verdict:
 
 Each stage keeps a hash of its inputs under `build/flow/stamps` and runs again
 only when their content changes. `build/` may be a link to a cache folder. A
-whole build takes about four hours at 8 threads, most of it in the cluster's
+whole build takes about three and a half hours at 8 threads, most of it in the cluster's
 detailed routing (89 minutes).
 
 ## Open items
@@ -131,8 +131,9 @@ has the sign-off runs. In short:
 - nc_core: the `test_mode` net has 0.50 ns of slew, because the flow's SDC
   holds it at 0 and repair left it unbuffered; 3 flop clock pins see 67.2 ps
   of clock slew; the static drop is 2.74% on VDD and 4.18% on VSS at the
-  strip's memories against 2.0%; and LVS stops on the cluster's cell, whose
-  cause is not found yet.
+  strip's memories against 2.0%; LVS, DRC and the levels check stop on the
+  cluster's cell in the top's GDS, whose cause is not found yet; and DRC finds
+  26 markers of 'M6 may not bend' over cluster 1.
 - Flat timing: hold misses of up to 8.8 ps on scan links inside a cluster,
   which the cluster alone meets with 0.02 ps.
 - `nc_core:mutants`: 25 of 30 mutants are caught, against 26. The five
