@@ -21,5 +21,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export TREE_CLOCK_LAYER = M5
 
 # Hold margin in ps
-# A block's hold reads 4 to 6 ps worse inside the top than alone.
-export HOLD_SLACK_MARGIN = 10
+# A block's hold reads 4 to 6 ps worse inside the top than alone, and the cluster lost 10 ps from
+# global route to sign-off in its first routed run, so the cluster repairs to a wider margin.
+HOLD_MARGIN_nc_cluster   = 25
+HOLD_MARGIN_nc_core      = 10
+export HOLD_SLACK_MARGIN = $(HOLD_MARGIN_$(DESIGN_NAME))

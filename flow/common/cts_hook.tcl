@@ -113,29 +113,155 @@ if {![info exists ::tree_memory_clocks]} {
   return
 }
 
-# Hang each memory on the nearest leaf of its own branch, below its clock gate where it has one
-set detached $::tree_memory_clocks
-set ::tree_memory_clocks {}
-foreach entry $detached {
+# Give each memory clock pin a buffer of its own
+# A memory clock pin loads its buffer with 25 fF, so a buffer takes about 45 ps to drive it where a
+# leaf takes 15 ps to drive its registers. Each pin's buffer therefore hangs on the deepest net of
+# its branch, below the clock gate where there is one, from which it still clocks the memory no
+# later than the registers of the nearest leaf. It stands beside that net's driver, so that the
+# net carries no long stub, and drives the wire to the pin alone.
+proc tree_feed_net {net} {
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "POWER"
+          && [[$input getNet] getSigType] ne "GROUND"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return {}
+}
+
+proc tree_sta_pin {iterm} {
+  set name [[$iterm getMTerm] getName]
+  foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+  }
+  error "no timing pin for [[$iterm getInst] getName]/$name"
+}
+
+# Latest arrival at a net's driver, or at its port
+proc tree_net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [tree_sta_pin $iterm] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+proc tree_sink_arrival {net} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend times [get_property [tree_sta_pin $iterm] arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set memory_delay 55.0
+set feeds {}
+foreach entry $::tree_memory_clocks {
   lassign $entry pin iterm root
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best $root
+
+  # Find the nearest leaf and its registers' arrival
+  set leaf $root
   set best_distance -1
-  foreach leaf [tree_leaf_nets $root] {
-    set location [tree_driver_location $leaf]
+  foreach candidate [tree_leaf_nets $root] {
+    set location [tree_driver_location $candidate]
     if {$location eq {}} continue
     lassign $location leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
-      set best $leaf
+      set leaf $candidate
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set target [tree_sink_arrival $leaf]
+
+  # Climb from the leaf's feed until the memory would be clocked in time
+  set feed $leaf
+  while {$feed ne $root} {
+    set upper [tree_feed_net $feed]
+    if {$upper eq {}} break
+    set feed $upper
+    if {[tree_net_arrival $feed] + $memory_delay <= $target} break
+  }
+  lappend feeds [list $pin $iterm $feed $target]
+}
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set ::tree_memory_clocks {}
+set count 0
+foreach entry $feeds {
+  lassign $entry pin iterm feed target
+  set buffer [odb::dbInst_create $block $buffer_master "memory_clkbuf_$count"]
+  set net [odb::dbNet_create $block "memory_clknet_$count"]
+  $net setSigType CLOCK
+  foreach mterm [$buffer_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} { [$buffer findITerm [$mterm getName]] connect $feed }
+    if {[$mterm getIoType] eq "OUTPUT"} { [$buffer findITerm [$mterm getName]] connect $net }
+  }
+  set location [tree_driver_location $feed]
+  if {$location eq {}} {
+    set box [$iterm getBBox]
+    set location [list [$box xMin] [$box yMin]]
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  $iterm connect $net
   lappend ::tree_memory_clocks $pin
-  puts "tree: memory pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+  puts [format "tree: memory pin %s/%s on %s, fed from %s (leaf registers at %.1f ps)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$feed getName] $target]
+  incr count
+}
+detailed_placement
+global_connect
+
+# Give each hardened block's clock pin a buffer of its own
+# The tree builder hangs blocks 100 um apart on one buffer, and the far pin's slow edge would run
+# into the block's own tree, which its views time from a sharp one.
+set block_pins {}
+foreach pin [all_registers -clock_pins] {
+  set inst [[lindex [sta::sta_to_db_pin $pin] 0] getInst]
+  if {[[$inst getMaster] isBlock] && $pin ni $::tree_memory_clocks} { lappend block_pins $pin }
+}
+if {[llength $block_pins]} { estimate_parasitics -placement }
+set count 0
+foreach pin $block_pins {
+  set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set outline [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set gap 3000
+  set edges [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+    [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+  switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+    0 { set x [expr {[$outline xMin] - $gap}] }
+    1 { set x [expr {[$outline xMax] + $gap}] }
+    2 { set y [expr {[$outline yMin] - $gap}] }
+    3 { set y [expr {[$outline yMax] + $gap}] }
+  }
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -net [get_nets -of_objects $pin] \
+    -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name block_clkbuf_$count -net_name block_clknet_$count
+  [$iterm getNet] setSigType CLOCK
+  puts "tree: block pin [$inst getName]/[[$iterm getMTerm] getName] on [[$iterm getNet] getName]"
+  incr count
+}
+if {$count} {
+  detailed_placement
+  global_connect
 }
 
 # Count port budgets from the built tree
