@@ -121,3 +121,4 @@ check-floorplan: cluster-place
 include flow/nc_core/targets.mk
 include tests/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk

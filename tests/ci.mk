@@ -1,8 +1,8 @@
 # Continuous integration checks
 
-.PHONY: ci-function ci-latency ci-fourstate ci-early
+.PHONY: ci-function ci-latency ci-fourstate ci-early ci-pins
 
-ci: ci-function ci-latency ci-fourstate ci-early
+ci: ci-function ci-latency ci-fourstate ci-early ci-pins
 
 # Bench, coverage and mutants at both levels
 ci-function:
@@ -21,3 +21,14 @@ ci-fourstate:
 ci-early: ci-flow core-synth
 	signoff run -j 12 signoff/nc_cluster.toml --early $(CLUSTER)/3_3_place_gp.odb --out build/ci/nc_cluster_early
 	signoff run -j 12 signoff/nc_core.toml --early $(CORE)/1_2_yosys.v --out build/ci/nc_core_early
+
+# Pin plan against the pin scripts, and each of its faults caught
+ci-pins:
+	tclsh scripts/check_pin_plan.tcl doc/pin_plan.csv
+	@mkdir -p build/ci
+	@for fault in tests/faults/pin_plan_*.sed; do \
+	  sed -f $$fault doc/pin_plan.csv > build/ci/pin_plan_fault.csv; \
+	  if tclsh scripts/check_pin_plan.tcl build/ci/pin_plan_fault.csv > build/ci/pin_plan_fault.log 2>&1; then \
+	    echo "ci-pins: $$fault was not caught"; exit 1; fi; \
+	  echo "ci-pins: $$fault caught: $$(tail -n 1 build/ci/pin_plan_fault.log)"; \
+	done
