@@ -60,6 +60,14 @@ set_input_delay {*}$register_outside -min 0 $register_inputs
 set_output_delay {*}$register_outside -max 4500 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
 
+# Reset ports
+# With test_mode high, rst_n and reg_rst_n reach the D pins of the cluster reset registers and of
+# the port reset synchronizer through the bypass. The tester drives them on the shift clock like
+# the other test inputs, so they take the same budget, and the bound below still applies.
+set reset_inputs [get_ports {rst_n reg_rst_n}]
+set_input_delay {*}$core_outside -max [expr {0.38 * $clk_period}] $reset_inputs
+set_input_delay {*}$core_outside -min 0 $reset_inputs
+
 # Asynchronous resets
 # rst_n and reg_rst_n clear their synchronizers at once, and in scan test they drive the domain
 # resets through the bypass. One clk period bounds them.

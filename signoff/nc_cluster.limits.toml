@@ -28,3 +28,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 29104

@@ -54,3 +54,8 @@ output_ns = [0, 4.5]
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 24
+
+# outline of four clusters, their channels and the strip, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 143609
