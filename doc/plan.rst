@@ -1322,9 +1322,11 @@ Scan
 ----
 
 Every flop is a scan flop, and the chains are stitched by location after
-placement. A cluster has four chains. The top has two of its own, one for each
-clock domain, and its ``scan_in`` and ``scan_out`` reach the sixteen cluster
-chains and its own two. Clock gates take ``scan_en`` on their test enable. In
+placement. A cluster has four chains. At the top, each of ``scan_in[15:0]``
+runs through a segment of the top's ``clk`` flops into one cluster chain, and
+the top keeps two chains of its own, one for each clock domain. The segments
+are sized so that every ``clk`` chain holds the same number of flops, which
+cuts the longest chain from 4,074 flops to 1,882. Clock gates take ``scan_en`` on their test enable. In
 shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 The flops are swapped for their scan twins at the floorplan (ASAP7's SDFH has
@@ -1335,24 +1337,41 @@ of its stripe and back along the other, so that it starts and ends near the
 pin edge. Every scan port has a buffer. The reset synchronizers have no scan
 flop, and each other synchronizer's first stage is stitched directly ahead of
 its own second stage, so that no chain takes a first stage's output anywhere
-else.
+else. Each top segment is cut from the flops nearest its cluster's pins and
+ends beside the cluster's ``scan_in`` pin.
 
-Runs cluster-full-1 and core-full-1 stitched these chains.
+Run cluster-full-1 stitched the cluster's chains. The top's segments were
+stitched on the placement of core-full-1 in a trial; the next top run stitches
+them in the flow.
 
 .. list-table:: Chains
    :header-rows: 1
 
    * - chains
      - clock
+     - flops at the top
+     - flops in a cluster
      - flops a chain
-   * - 0 to 3 in each cluster (top ports 0 to 15)
+   * - 0 to 3 in each cluster
      - ``clk``
+     -
      - 1,743 or 1,744
+     - 1,743 or 1,744
+   * - 0 to 15 at the top, each a top segment ahead of cluster ``k / 4``,
+       chain ``k mod 4``
+     - ``clk``
+     - 137
+     - 1,743 or 1,744
+     - 1,880 or 1,881
    * - 16, the top's own
      - ``clk``
-     - 4,074
+     - 1,882
+     -
+     - 1,882
    * - 17, the top's own
      - ``reg_clk``
+     - 125
+     -
      - 125
 
 RTL freeze

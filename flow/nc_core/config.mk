@@ -38,4 +38,5 @@ include $(CORE_FLOW)/synth.mk
 include $(CORE_FLOW)/floorplan.mk
 include $(CORE_FLOW)/place.mk
 include $(COMMON_FLOW)/cts.mk
+include $(CORE_FLOW)/cts.mk
 include $(CORE_FLOW)/route.mk

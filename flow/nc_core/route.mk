@@ -1,6 +1,7 @@
 # nc_core routing and finish
 
 export SKIP_INCREMENTAL_REPAIR      = 0
+export PRE_GLOBAL_ROUTE_TCL         = $(CORE_FLOW)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1,6 +1,6 @@
 # nc_cluster abstract and nc_core layout stages
 
-.PHONY: cluster-abstract core-floorplan core-gplace core-place core-cts core-grt core-route core-final core-report cluster-views
+.PHONY: cluster-abstract core-floorplan core-gplace core-check-floorplan core-place core-cts core-grt core-route core-final core-report cluster-views
 
 # nc_cluster abstract, from the routed cluster
 # Each corner's timing view is written in a session that loads that corner alone. The cluster flow
@@ -27,24 +27,28 @@ core-floorplan: core-synth cluster-abstract
 	  $(CLUSTER)/nc_cluster.lef $(CORE_BASE) $(CORE_LAYOUT) \
 	  -- $(call orfs,nc_core) do-1_synth do-floorplan
 
+# The top's segments ahead of the cluster chains are sized from the cluster's netlist.
+CORE_PLACE_HOOKS = flow/nc_core/global_place.tcl flow/nc_core/reset_clone.tcl flow/nc_core/scan_balance.tcl \
+  flow/common/scan_stitch.tcl flow/common/global_connect.tcl $(CLUSTER)/6_final.v
+
 core-gplace: core-floorplan
 	$(STAGE) "nc_core global placement" $(STAMPS)/nc_core.gplace $(CORE)/3_3_place_gp.odb \
-	  $(STAMPS)/nc_core.floorplan $(CORE_BASE) flow/nc_core/place.mk $(PLACE_HOOKS) \
+	  $(STAMPS)/nc_core.floorplan $(CORE_BASE) flow/nc_core/place.mk $(CORE_PLACE_HOOKS) \
 	  -- $(call orfs,nc_core) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 core-place: core-gplace
 	$(STAGE) "nc_core placement" $(STAMPS)/nc_core.place $(CORE)/3_place.odb \
-	  $(STAMPS)/nc_core.gplace $(CORE_BASE) flow/nc_core/place.mk $(PLACE_HOOKS) \
+	  $(STAMPS)/nc_core.gplace $(CORE_BASE) flow/nc_core/place.mk flow/nc_core/resize.tcl $(CORE_PLACE_HOOKS) \
 	  -- $(call orfs,nc_core) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 core-cts: core-place
 	$(STAGE) "nc_core clock tree" $(STAMPS)/nc_core.cts $(CORE)/4_cts.odb \
-	  $(STAMPS)/nc_core.place $(CORE_BASE) flow/common/cts.mk flow/common/cts_hook.tcl \
+	  $(STAMPS)/nc_core.place $(CORE_BASE) flow/common/cts.mk flow/nc_core/cts.mk flow/common/cts_hook.tcl \
 	  -- $(call orfs,nc_core) do-4_1_cts do-4_cts
 
 core-grt: core-cts
 	$(STAGE) "nc_core global route" $(STAMPS)/nc_core.grt $(CORE)/5_1_grt.odb \
-	  $(STAMPS)/nc_core.cts $(CORE_BASE) flow/nc_core/route.mk \
+	  $(STAMPS)/nc_core.cts $(CORE_BASE) flow/nc_core/route.mk flow/nc_core/global_route.tcl \
 	  -- $(call orfs,nc_core) do-5_1_grt
 
 core-route: core-grt
@@ -70,6 +74,11 @@ cluster-views: cluster-eco
 	  -- $(call cluster_view,typical,FLOW_VARIANT=eco TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_LIBS)')
 	$(STAGE) "nc_cluster views after the ECO, fast" $(STAMPS)/nc_cluster.views_fast $(CLUSTER_ECO)/nc_cluster_fast.lib \
 	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl -- $(call cluster_view,fast,FLOW_VARIANT=eco)
+
+# Scan chains of the top after global placement
+core-check-floorplan: core-gplace
+	$(call orfs,nc_core) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_3_check_floorplan CHECK_ODB=3_3_place_gp.odb
 
 # Cells, timing, supplies and a picture of the placed top
 core-report: core-place

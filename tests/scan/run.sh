@@ -8,7 +8,7 @@ fail() {
 }
 
 usage() {
-  echo "usage: $0 cluster|core [--cluster NETLIST] [--core NETLIST] [--out DIR]"
+  echo "usage: $0 cluster|core [--cluster NETLIST] [--core NETLIST] [--out DIR] [--jobs N]"
   exit 2
 }
 
@@ -26,11 +26,13 @@ esac
 cluster_netlist=$results/nc_cluster/base/6_final.v
 core_netlist=$results/nc_core/base/6_final.v
 out=$root/build/scan/$level
+jobs=4
 while [ $# -gt 0 ]; do
   case $1 in
     --cluster) cluster_netlist=${2:?}; shift 2 ;;
     --core) core_netlist=${2:?}; shift 2 ;;
     --out) out=${2:?}; shift 2 ;;
+    --jobs) jobs=${2:?}; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -58,12 +60,12 @@ if [ "${PIPESTATUS[0]}" != 0 ]; then
 fi
 . "$out/config.sh" || fail "no $out/config.sh"
 
-# Compile with Verilator on 4 threads. The C++ is built without optimization, because the
+# Compile with Verilator. The C++ is built without optimization, because the
 # shift takes well under a second and the compiler's time dominates.
 echo "compiling $chains chains, $flops scan flops"
 start=$(date +%s)
 timeout 1200 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --x-initial unique --x-assign unique -j 4 --top-module scan_shift_tb \
+  --x-initial unique --x-assign unique -j "$jobs" --top-module scan_shift_tb \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
   -GCHAINS="$chains" -GFLOPS="$flops" -Mdir "$out/obj" -o scan_shift -f "$out/sources.f" \
   > "$out/build.log" 2>&1
@@ -103,5 +105,22 @@ run zero +verilator+rand+reset+0 +trace="$out/zero.trace"
 run one +verilator+rand+reset+1 +reference="$out/zero.trace"
 [ -n "$failure" ] && fail "$failure"
 grep -q '^compared [1-9][0-9]* cycles' "$out/one.log" || fail "the all-one run compared no cycles with the all-zero run"
+
+# Compare the lengths of the chains that share the longest shift. At the top these are the
+# cluster chains with the top's segments ahead of them and chain 16, the top's own on clk.
+case $level in
+  cluster) balanced="0 1 2 3" ;;
+  core) balanced="0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16" ;;
+esac
+tolerance=2
+lengths=$(for chain in $balanced; do
+  sed -n "s/^chain $chain: \([0-9][0-9]*\) flops, output .*/\1/p" "$out/zero.log"
+done)
+[ "$(echo "$lengths" | grep -c .)" = "$(echo $balanced | wc -w)" ] || fail "the all-zero run reports no length for some of chains $balanced"
+shortest=$(echo "$lengths" | sort -n | head -1)
+longest=$(echo "$lengths" | sort -n | tail -1)
+echo "chains ${balanced%% *} to ${balanced##* }: $shortest to $longest flops"
+[ $((longest - shortest)) -le $tolerance ] || \
+  fail "chains ${balanced%% *} to ${balanced##* } differ by $((longest - shortest)) flops, more than $tolerance"
 
 echo "scan shift PASS"
