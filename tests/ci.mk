@@ -1,8 +1,8 @@
 # Continuous integration checks
 
-.PHONY: ci-function ci-latency ci-fourstate ci-early ci-pins
+.PHONY: ci-function ci-latency ci-fourstate ci-early ci-pins ci-gds-merge
 
-ci: ci-function ci-latency ci-fourstate ci-early ci-pins
+ci: ci-function ci-latency ci-fourstate ci-early ci-pins ci-gds-merge
 
 # Bench, coverage and mutants at both levels
 ci-function:
@@ -32,3 +32,7 @@ ci-pins:
 	    echo "ci-pins: $$fault was not caught"; exit 1; fi; \
 	  echo "ci-pins: $$fault caught: $$(tail -n 1 build/ci/pin_plan_fault.log)"; \
 	done
+
+# The top's GDS merge keeps a clashing block cell apart, where a plain read joins it
+ci-gds-merge:
+	$(or $(PYTHON_EXE),python3) flow/nc_core/gds_merge_test.py

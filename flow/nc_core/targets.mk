@@ -61,8 +61,8 @@ core-final: core-route
 	  $(STAMPS)/nc_core.route $(CORE_BASE) flow/nc_core/layer_rc.tcl \
 	  -- $(call orfs,nc_core) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
-	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.gds \
-	  -- $(call orfs,nc_core) do-gds
+	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
+	  -- $(call orfs,nc_core) do-klayout_tech do-klayout do-klayout_wrap do-gds-blocks
 
 # The cluster's views from its database after the bank clock ECO, which has the same pins and
 # outline. The ECO's first round broke hold, so neither the top nor sign-off takes them yet.
