@@ -20,7 +20,7 @@ orfs = $(ORFS_MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = build/flow/results/asap7/$(1)/base
 
-.PHONY: all cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-eco cluster-report core-synth ci ci-flow check-floorplan
+.PHONY: all cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-eco cluster-report core-synth ci-flow check-floorplan
 
 all: cluster-report check-floorplan core-synth
 
@@ -97,9 +97,7 @@ core-synth:
 picture = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/placement_picture.tcl RUN_LOG_NAME_STEM=$(2)_picture \
   CHECK_ODB=$(2).odb IMAGE=$(WORK_HOME)/$(1)_$(2).png IMAGE_RESOLUTION=0.4
 
-# Continuous integration
-ci: ci-flow
-
+# Continuous integration (tests/ci.mk)
 # The cluster through global placement, then its constraints, banks, supplies, floorplan and scan
 ci-flow: cluster-gplace
 	$(call orfs,nc_cluster) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl \

@@ -1,8 +1,21 @@
 # Continuous integration checks
 
-.PHONY: ci-function ci-latency ci-fourstate ci-early ci-pins ci-gds-merge
+.PHONY: ci ci-layout ci-checks ci-function ci-latency ci-fourstate ci-early-cluster ci-early-core ci-pins ci-gds-merge
 
-ci: ci-function ci-latency ci-fourstate ci-early ci-pins ci-gds-merge
+# Two branches side by side: the cluster's flow with its checks, and the checks that need no layout.
+# Each branch runs to its end, and ci fails if either does.
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-checks > build/ci/checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	  wait $$checks; status=$$?; \
+	  cat build/ci/checks.log; \
+	  echo "ci: layout branch exit $$layout, checks branch exit $$status"; \
+	  test $$layout -eq 0 -a $$status -eq 0
+
+ci-layout: ci-flow ci-early-cluster
+
+ci-checks: ci-function ci-latency ci-fourstate ci-early-core ci-pins ci-gds-merge
 
 # Bench, coverage and mutants at both levels
 ci-function:
@@ -18,8 +31,10 @@ ci-fourstate:
 	bash tests/fourstate/run.sh
 
 # Constraints and taps before routing: the placed cluster, and the top's netlist
-ci-early: ci-flow core-synth
+ci-early-cluster: ci-flow
 	signoff run -j 12 signoff/nc_cluster.toml --early $(CLUSTER)/3_3_place_gp.odb --out build/ci/nc_cluster_early
+
+ci-early-core: core-synth
 	signoff run -j 12 signoff/nc_core.toml --early $(CORE)/1_2_yosys.v --out build/ci/nc_core_early
 
 # Pin plan against the pin scripts, and each of its faults caught
