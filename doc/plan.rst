@@ -1250,11 +1250,13 @@ carries no power.
 
 The chip's bump map is not part of this block, so the top's drop is judged
 against a regular array that a flip-chip die of this size would carry. Each
-rail has a bump every 50 um in both directions, the two rails' arrays offset
-by 25 um, and each bump's 16 um pad lands on the nearest M9 strap of its rail
-(the straps of one rail stand 21.6 um apart). Every strap under a pad is fed
-at four points along its overlap. ``scripts/bump_sources.tcl`` writes these
-points from the top's floorplan into the sign-off configuration. A cluster is
+rail has a bump every 50 um in both directions, VDD at (25 + 50i, 25 + 50j) um
+and VSS at (50i, 50j) um from the die's origin, and only pads wholly on the die
+count. A bump's 16 um pad stays where the array puts it and feeds every M9
+strap of its rail that it crosses, at points at most 2 um apart along the
+overlap; the straps of one rail stand 5.4 um apart, so every pad lands on at
+least one. ``scripts/bump_sources.tcl`` writes these points from the top's
+floorplan into the sign-off configuration. A cluster is
 fed at its own M6 supply pins.
 
 Floorplan

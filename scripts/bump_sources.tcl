@@ -2,14 +2,17 @@
 
 # Usage: openroad -exit scripts/bump_sources.tcl with BUMP_ODB (nc_core's floorplan or later) and
 # BUMP_TOML (the file to write) in the environment.
-#
-# Each rail has a bump every 50 um in both directions, and the two rails' arrays are offset by half
-# a pitch. A bump's 16 um pad lands on the M9 straps of its rail below it, so every strap that
-# crosses the pad is fed at four points along its overlap. The straps of a rail stand
-# 21.6 um apart, so a bump that would fall between two of them is moved across onto the nearer.
-set pitch 50.0
-set pad 16.0
-set offsets {VDD 25.0 VSS 50.0}
+
+# Bump array that the block assumes, in um from the die's origin. Each rail has a bump every
+# bump_pitch in both directions, on the centres given by its offset, and only pads that lie wholly
+# on the die are counted.
+set bump_pitch 50.0
+set pad_size 16.0
+set rail_offsets {VDD {25.0 25.0} VSS {50.0 50.0}}
+
+# A pad joins every M9 strap of its rail that it crosses, over the whole overlap, so each overlap
+# is fed at points no further apart than this.
+set feed_step 2.0
 
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
@@ -30,38 +33,27 @@ proc strap_boxes {net} {
   return $boxes
 }
 
-# Move a point across the straps onto the centre line of the nearest one
-proc snap_to_strap {boxes x y} {
-  global dbu
-  lassign [lindex $boxes 0] x0 y0 x1 y1
-  set horizontal [expr {($x1 - $x0) > ($y1 - $y0)}]
-  set best {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set centre [expr {($horizontal ? ($y0 + $y1) : ($x0 + $x1)) / 2.0 / $dbu}]
-    set distance [expr {abs($centre - ($horizontal ? $y : $x))}]
-    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $centre] }
-  }
-  set centre [lindex $best 1]
-  return [expr {$horizontal ? [list $x $centre] : [list $centre $y]}]
-}
-
 set output [open $::env(BUMP_TOML) w]
 puts $output "# Supply bump feed points of nc_core, written by scripts/bump_sources.tcl; do not edit"
+puts $output [format "# Bumps every %.1f um, %.1f um pads, fed at most %.1f um apart along each strap" \
+  $bump_pitch $pad_size $feed_step]
 puts $output ""
 puts $output "\[power\]"
-set half [expr {$pad / 2}]
-dict for {rail offset} $offsets {
+set half [expr {$pad_size / 2}]
+dict for {rail offset} $rail_offsets {
+  lassign $offset offset_x offset_y
   set net [$block findNet $rail]
   if {$net eq "NULL"} { error "bump sources: no net $rail" }
   set boxes [strap_boxes $net]
   if {![llength $boxes]} { error "bump sources: $rail has no M9 straps" }
 
+  # Place the pads and feed each strap under them along its overlap
   set points {}
   set bumps 0
-  for {set x $offset} {$x + $half <= $die_x} {set x [expr {$x + $pitch}]} {
-    for {set y $offset} {$y + $half <= $die_y} {set y [expr {$y + $pitch}]} {
-      lassign [snap_to_strap $boxes $x $y] x y
+  for {set x $offset_x} {$x + $half <= $die_x} {set x [expr {$x + $bump_pitch}]} {
+    if {$x - $half < 0} continue
+    for {set y $offset_y} {$y + $half <= $die_y} {set y [expr {$y + $bump_pitch}]} {
+      if {$y - $half < 0} continue
       set pad_box [list [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
         [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}]]
       set landed 0
@@ -71,9 +63,14 @@ dict for {rail offset} $offsets {
         set x1 [expr {min([lindex $box 2], [lindex $pad_box 2])}]
         set y1 [expr {min([lindex $box 3], [lindex $pad_box 3])}]
         if {$x0 >= $x1 || $y0 >= $y1} continue
-        # Feed the overlap at four points along the strap
-        for {set step 0} {$step < 4} {incr step} {
-          set fraction [expr {($step + 0.5) / 4}]
+
+        # Only a strap that crosses the pad whole counts
+        set strap_width [expr {min([lindex $box 2] - [lindex $box 0], [lindex $box 3] - [lindex $box 1])}]
+        if {min($x1 - $x0, $y1 - $y0) < $strap_width} continue
+        set along [expr {max($x1 - $x0, $y1 - $y0) / double($dbu)}]
+        set count [expr {int(ceil($along / $feed_step))}]
+        for {set step 0} {$step < $count} {incr step} {
+          set fraction [expr {($step + 0.5) / $count}]
           if {$x1 - $x0 > $y1 - $y0} {
             set point_x [expr {($x0 + $fraction * ($x1 - $x0)) / $dbu}]
             set point_y [expr {($y0 + $y1) / 2.0 / $dbu}]
@@ -85,7 +82,9 @@ dict for {rail offset} $offsets {
         }
         incr landed
       }
-      if {!$landed} { error "bump sources: the $rail bump at ($x, $y) lands on no strap" }
+
+      # The grid must put a strap of the rail under every pad
+      if {!$landed} { error "bump sources: the $rail pad at ($x, $y) crosses no M9 strap of its rail" }
       incr bumps
     }
   }
