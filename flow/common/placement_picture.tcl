@@ -1,7 +1,8 @@
 # Placement picture
 
-# Draw each lane's cells in its own color and its banks in a pale shade of it, the shared cells in
-# grey and the signal pins in white, and write the picture as a PNG. At a whole block the GUI's own
+# Draw each lane's cells in its own color and its banks in a pale shade of it, or at the top each
+# unit's cells in its own color, the other cells in grey, hardened blocks dark with a white outline
+# and the signal pins in white, and write the picture as a PNG. At a whole block the GUI's own
 # picture leaves out cells smaller than a pixel, so this one is drawn by hand.
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -13,6 +14,7 @@ set height [expr {int(ceil([$die dy] / $step))}]
 set palette {
   {230 25 75} {60 180 75} {255 225 25} {0 130 200}
   {245 130 48} {145 30 180} {70 240 240} {240 50 230}
+  {170 110 40} {128 128 0}
 }
 set shared {140 140 140}
 
@@ -20,13 +22,13 @@ set shared {140 140 140}
 set black [binary format c3 {0 0 0}]
 set canvas [lrepeat $height [lrepeat $width $black]]
 
-proc paint {box color} {
+proc paint_area {x0 y0 x1 y1 color} {
   global canvas die step width height
   set pixel [binary format c3 $color]
-  set left [expr {max(0, int(([$box xMin] - [$die xMin]) / $step))}]
-  set right [expr {min($width - 1, int(([$box xMax] - [$die xMin] - 1) / $step))}]
-  set lower [expr {max(0, int(([$box yMin] - [$die yMin]) / $step))}]
-  set upper [expr {min($height - 1, int(([$box yMax] - [$die yMin] - 1) / $step))}]
+  set left [expr {max(0, int(($x0 - [$die xMin]) / $step))}]
+  set right [expr {min($width - 1, int(($x1 - [$die xMin] - 1) / $step))}]
+  set lower [expr {max(0, int(($y0 - [$die yMin]) / $step))}]
+  set upper [expr {min($height - 1, int(($y1 - [$die yMin] - 1) / $step))}]
   for {set y $lower} {$y <= $upper} {incr y} {
     set row [expr {$height - 1 - $y}]
     for {set x $left} {$x <= $right} {incr x} {
@@ -35,7 +37,34 @@ proc paint {box color} {
   }
 }
 
-# Banks first, cells over them, pins last
+proc paint {box color} {
+  paint_area [$box xMin] [$box yMin] [$box xMax] [$box yMax] $color
+}
+
+proc outline {box color} {
+  global step
+  set line [expr {int($step)}]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  paint_area $x0 $y0 $x1 [expr {$y0 + $line}] $color
+  paint_area $x0 [expr {$y1 - $line}] $x1 $y1 $color
+  paint_area $x0 $y0 [expr {$x0 + $line}] $y1 $color
+  paint_area [expr {$x1 - $line}] $y0 $x1 $y1 $color
+}
+
+# Give the top's units their colors in name order
+set units {}
+foreach inst [$block getInsts] {
+  if {[$block getName] ne "nc_core"} break
+  if {[regexp {^(u_[A-Za-z_]+)[/.]} [$inst getName] -> unit]} { dict set units $unit 1 }
+}
+set index 0
+foreach unit [lsort [dict keys $units]] {
+  dict set units $unit [lindex $palette [expr {$index % [llength $palette]}]]
+  incr index
+}
+
+# Memories and blocks first, cells over them, pins last
+set blocks {}
 foreach pass {banks cells} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -44,12 +73,25 @@ foreach pass {banks cells} {
     set color $shared
     if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
       set color [lindex $palette [expr {$lane % [llength $palette]}]]
+    } elseif {[regexp {^(u_[A-Za-z_]+)[/.]} [$inst getName] -> unit] && [dict exists $units $unit]} {
+      set color [dict get $units $unit]
     }
     if {$pass eq "banks"} {
-      set color [lmap value $color { expr {(255 + $value) / 2} }]
+      if {![string match fake* [$master getName]]} {
+        lappend blocks $inst
+        set color {40 40 40}
+      } else {
+        set color [lmap value $color { expr {(255 + $value) / 2} }]
+      }
     }
     paint [$inst getBBox] $color
   }
+}
+foreach inst $blocks {
+  outline [$inst getBBox] {255 255 255}
+}
+if {[dict size $units]} {
+  puts "Placement picture: units [join [lmap unit [lsort [dict keys $units]] {format {%s %s} $unit [dict get $units $unit]}] {, }]"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
