@@ -117,6 +117,7 @@ check-floorplan: cluster-place
 	$(call orfs,nc_cluster) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=3_place_check_floorplan CHECK_ODB=3_place.odb
 include flow/nc_core/targets.mk
+include flow/raise/raise.mk
 include tests/ci.mk
 include flow/signoff.mk
 include flow/handoff.mk

@@ -14,6 +14,8 @@ usage: scripts/flat_timing.sh [options]
   --from-placement        write both netlists and placement-estimate SPEF from 3_place.odb first
   --clocks MODE           propagated or ideal (FLAT_CLOCKS), default ideal with --from-placement
   --out DIR               output folder, default build/flat_timing (FLAT_OUT)
+  --constraints DIR       folder of nc_core_func.sdc and nc_core_shift.sdc, default constraints
+                          (FLAT_CONSTRAINTS)
   --threads N             threads in all, default 4 (FLAT_THREADS)
 FLAT_SESSION_GB (default 5) is the memory kept for each session, and FLAT_TIME_LIMIT (default
 3600) the seconds that a session may take.
@@ -40,6 +42,7 @@ cluster_netlist=${FLAT_CLUSTER_NETLIST:+$(given "$FLAT_CLUSTER_NETLIST")}
 cluster_spef=${FLAT_CLUSTER_SPEF:+$(given "$FLAT_CLUSTER_SPEF")}
 clocks=${FLAT_CLOCKS:-}
 out=${FLAT_OUT:+$(given "$FLAT_OUT")}
+constraints=${FLAT_CONSTRAINTS:-constraints}
 threads=${FLAT_THREADS:-4}
 from_placement=0
 
@@ -59,6 +62,7 @@ while [ $# -gt 0 ]; do
     --cluster-spef) cluster_spef=$(given "$1") ;;
     --clocks) clocks=$1 ;;
     --out) out=$(given "$1") ;;
+    --constraints) constraints=$(given "$1") ;;
     --threads) threads=$1 ;;
     *) usage >&2; verdict_fail "unknown option $option" ;;
   esac
@@ -93,8 +97,8 @@ memory_libs=""
 for memory in fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28; do
   memory_libs="$memory_libs $platform/lib/NLDM/$memory.lib"
 done
-for input in $platform/config.mk $platform/setRC.tcl $memory_libs constraints/nc_core_func.sdc \
-    constraints/nc_core_shift.sdc scripts/flat_timing.tcl; do
+for input in $platform/config.mk $platform/setRC.tcl $memory_libs $constraints/nc_core_func.sdc \
+    $constraints/nc_core_shift.sdc scripts/flat_timing.tcl; do
   [ -s "$input" ] || verdict_fail "$input is missing"
 done
 mkdir -p "$out"
@@ -192,7 +196,7 @@ run_session() {
   rm -rf "$dir"
   mkdir -p "$dir"
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_CLOCKS=$clocks FLAT_LIBERTY="${liberty[$corner]}" \
-    FLAT_SDC=constraints/nc_core_$mode.sdc FLAT_CORE_NETLIST=$core_netlist FLAT_CORE_SPEF=$core_spef \
+    FLAT_SDC=$constraints/nc_core_$mode.sdc FLAT_CORE_NETLIST=$core_netlist FLAT_CORE_SPEF=$core_spef \
     FLAT_CLUSTER_NETLIST=$cluster_netlist FLAT_CLUSTER_SPEF=$cluster_spef \
     timeout "$time_limit" sta -no_init -no_splash -exit -threads "$session_threads" scripts/flat_timing.tcl \
     > "$dir/sta.log" 2>&1 &

@@ -1,0 +1,4 @@
+# nc_cluster scan shift mode, 1.06 GHz revision
+
+# Shift runs at 10 ns in both revisions, so the base constraints stand.
+source constraints/nc_cluster_shift.sdc

@@ -1,0 +1,309 @@
+Clock raise to 943 ps
+=====================
+
+The 1.06 GHz revision is made from the routed 1.02 GHz base by
+ECO rounds, the cluster first and then the top on the round's cluster views.
+Each round is the flow variant ``raiseN`` of its level (``make cluster-raise``,
+``make cluster-raise-views``, ``make core-raise``, from flow/raise/raise.mk),
+run on a copy of the level's ``6_final.odb``, its SPEF and its
+``route.guide``. The RTL, the base's scripts and the base's constraints stay
+as they are, so that ``make`` still rebuilds the base.
+
+The revision's constraints are in constraints/raise. They differ from the
+base's in the period (943 ps) and in what follows from it: the top's ingress
+and egress budgets (38% and 40%, 358 ps and 377 ps) and its one-period bounds
+on the register port crossings. The cluster's port budgets stay at 300 ps in
+and 400 ps out, because the outside of each port (the top's register, 150 um
+of buffered wire and the skew between the trees) does not change with the
+period, so the 37 ps come off the inside. Shift mode runs at 10 ns in both
+revisions and reads the base's files.
+
+Base at 943 ps
+--------------
+
+Run raise-base-1 timed the routed databases of runs cluster-full-1 and
+core-full-1 with the revision's constraints, on their own SPEF, one corner a
+session (flow/raise/level_timing.tcl), and flat with
+``scripts/flat_timing.sh --constraints constraints/raise``. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - setup WNS
+     - setup TNS
+     - failing endpoints
+     - hold WNS
+   * - nc_cluster
+     - slow
+     - -31.96
+     - -2,424.0
+     - 211
+     - +0.02
+   * - nc_cluster
+     - fast
+     - +229.86
+     - 0
+     - 0
+     - +1.97
+   * - nc_core, cluster views
+     - slow
+     - -22.67
+     - -203.3
+     - 31
+     - +21.29
+   * - nc_core, cluster views
+     - fast
+     - +210.79
+     - 0
+     - 0
+     - +4.85
+   * - flat, func
+     - slow
+     - -31.96
+     - -10,119.0
+     - 
+     - -8.78
+   * - flat, func
+     - fast
+     - +208.70
+     - 0
+     - 
+     - -8.73
+
+The flat hold misses are the scan links inside u_cluster0 that the base
+already lists as a miss at 980 ps, and the period does not change them.
+
+In the cluster, 167 of the 211 failing endpoints are ``u_acc/write_data``
+bits of the lanes, 25 are ``u_acc/spike_mask`` bits, 11 lie in one lane FIFO
+and 8 in the spike packer and the owed counters. The paths run about 20 cells
+deep from ``add_location[0]`` or ``fire_leak[*]``, in LVT and RVT, with
+about 40 ps of clock skew against them. Two nets stand out: the QN of
+``add_location[0]`` (an SDFHx1 with 10.5 fF and 113 ps of clock-to-output)
+and ``fire_leak[0]`` through one BUFx6f to 69 loads (207 ps of slew at the far
+pin). At the top, 16 endpoints are ``u_broadcast/cmd_data`` bits from
+``idle_seen``, and 15 are ``u_egress/buffer_write_data`` bits from
+``data_word``, whose path crosses the strip as a buffered wire (80 ps of wire
+into one BUFx2) with 64 ps of skew against it.
+
+The cells on the failing paths are well inside one round's budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells on failing paths
+     - instances of the base, without fill and taps (with)
+     - budget
+   * - nc_cluster
+     - 1,208 (849 LVT, 359 RVT)
+     - 62,211 (148,455)
+     - 4%, 2,488
+   * - nc_core
+     - 115 (83 LVT, 32 RVT)
+     - 23,505 own, the cluster and memory macros included (80,819)
+     - 6%, 1,410
+
+Neither level uses SLVT in the base.
+
+The round
+---------
+
+A round loads the base with the raise constraints (read as after the tree, so
+that the port budgets count from it) and both corners' Liberty with SLVT, and
+reads the base's SPEF at each corner. It then swaps every cell on a path
+within 5 ps of failing setup to its SLVT twin, clock gates aside. A twin has
+the same footprint and pins, so the base's placement, routing and parasitics
+stay exact. A swapped cell that then lies on a path within 3 ps of failing
+hold returns to its base flavour and is kept out of later passes. Only if
+setup or hold still fails does the round go on to sizing and buffering:
+fill out, ``repair_timing`` for setup and then hold, legalization with every
+other cell locked, new wires for every net whose pins changed, detailed
+routing with a retry on DRT-1231, and fill again. A round ends with the flow's
+final report and GDS, and flow/raise/count_changes.tcl compares its database
+with the base and stops the stage when the touched instances (added, removed,
+resized including Vt swaps, and moved) exceed the level's budget of the
+instances without fill and taps, or when SLVT exceeds 28% of the cells.
+
+Every way of running ``repair_timing`` on the routed base that was tried
+failed, which matters for any round that has to size or buffer. With the
+global router opened incrementally, the resizer builds each
+changed net from its global route, and the routed database keeps none:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'g_lane\[3\].u_lane/u_acc/place6954/Y' and net 'g_lane\[3\].u_lane/u_acc/net6953'
+   at grid (25365, 227145): found route to 1 pins, expected 17
+
+With the router never started, it crashed in the router's callback on the
+first resized cell (``grt::GlobalRouter::addDirtyNet`` from
+``odb::dbInst::swapMaster``). With the base's ``route.guide`` read first, it
+made three moves and stopped with RSZ-0074 on another placement buffer's net.
+The round therefore reads ``route.guide`` and sets dont_touch on any net that
+the resizer cannot build, with its cells. A trial of that path with the swap
+pass left out (run cluster-raise-try-1) showed that this does not serve: the
+resizer built ``g_lane[1].u_lane/u_acc/net7058`` from its global route again
+after dont_touch, so the round now stops there with an error. Legalization,
+new wires, detailed routing with the DRT-1231 retry and fill follow in the
+script but have not run. A round that needs sizing or buffering therefore
+needs another way of estimating the changed nets first.
+
+Round raise1 on the cluster
+---------------------------
+
+Run cluster-raise-1 took round raise1 on a copy of run cluster-full-1's
+databases, at 3 threads.
+One swap pass closed setup, and a second found nothing left:
+
+::
+
+   raise1 extracted     slow setup WNS   -31.96 TNS   -2424.03  hold WNS     0.02 TNS      0.00
+   raise1 extracted     fast setup WNS   226.29 TNS       0.00  hold WNS     1.97 TNS      0.00
+   raise1: swap pass 1: 270 endpoints under the setup margin, 1444 cells swapped to SLVT, 10 swapped back for hold
+   raise1: swap pass 2: 0 endpoints under the setup margin, 0 cells swapped to SLVT, 0 swapped back for hold
+   raise1 swapped       slow setup WNS     7.21 TNS       0.00  hold WNS     0.02 TNS      0.00
+   raise1 swapped       fast setup WNS   226.25 TNS       0.00  hold WNS     1.97 TNS      0.00
+   raise1: the swaps close timing, so no cell moves and the routing stands
+
+The 1,434 swapped cells are 291 scan flops and 1,143 gates and buffers, 1,016
+of them from LVT and 418 from RVT, 1,267 of them in the lanes' accumulators.
+No cell was added, removed or moved, and no wire changed. The stage took 727 s
+with the final report and GDS.
+
+.. list-table:: Cluster before and after, from the final SPEF of each
+   :header-rows: 1
+
+   * - figure
+     - base at 943
+     - raise1
+   * - setup WNS / TNS, slow
+     - -31.96 / -2,424.0
+     - +7.21 / 0
+   * - setup WNS, fast
+     - +229.86
+     - +229.84
+   * - hold WNS, slow / fast
+     - +0.02 / +1.97
+     - +0.02 / +1.97
+   * - touched instances
+     - 
+     - 1,434 resized (Vt swaps), 2.31% of 62,211 (budget 2,488)
+   * - SLVT
+     - 0
+     - 1,434 of 62,195 cells, 2.31% (cap 28%)
+
+Run cluster-raise-signoff-1 was ``signoff run --only timing`` at 2 threads,
+on a copy of signoff/nc_cluster_raise.toml with [files] and [frozen] on the
+copies of the base and the round. It passed slack, corners, parasitics, electrical, sdc, constrained
+and exceptions, with 7.2 ps of setup slack and 0.024 ps of hold slack at
+943 ps. It failed clocks only, on the base's own clock slew at the bank
+leaves (80.9 ps at the typical corner, limit 60), which the round does not
+touch. Run cluster-raise-logic-1, ``--only equiv,rtl,frozen``, passed all
+three, and frozen counted 1,434 cells resized, none added, removed or moved,
+and no net rerouted.
+
+Round raise1 on the top
+-----------------------
+
+Run core-raise-1 took the top's round raise1 on a copy of run core-full-1's
+databases, with the views of run cluster-raise-1 (``CLUSTER_ABSTRACT``), at 1
+thread. One
+swap pass of 129 cells (96 from LVT, 33 from RVT, 39 of them scan flops), in
+``u_egress`` (75) and ``u_broadcast`` (54), closed setup:
+
+::
+
+   raise1 extracted     slow setup WNS   -22.67 TNS    -203.30  hold WNS     8.55 TNS      0.00
+   raise1 extracted     fast setup WNS   363.77 TNS       0.00  hold WNS     4.04 TNS      0.00
+   raise1: swap pass 1: 37 endpoints under the setup margin, 129 cells swapped to SLVT, 0 swapped back for hold
+   raise1 swapped       slow setup WNS     7.57 TNS       0.00  hold WNS     8.55 TNS      0.00
+   raise1 swapped       fast setup WNS   391.79 TNS       0.00  hold WNS     4.04 TNS      0.00
+
+.. list-table:: Top before and after, one corner a session, on the cluster's views
+   :header-rows: 1
+
+   * - figure
+     - base at 943
+     - raise1
+   * - setup WNS / TNS, slow
+     - -22.67 / -203.3
+     - +7.57 / 0
+   * - setup WNS, fast
+     - +210.79
+     - +210.85
+   * - hold WNS, slow / fast
+     - +21.29 / +4.85
+     - +18.67 / +4.12
+   * - touched instances
+     - 
+     - 129 resized (Vt swaps), 0.55% of 23,505 (budget 1,410)
+   * - SLVT
+     - 0
+     - 129 of 23,498 cells, 0.55% (cap 28%)
+
+The base's column is timed on the base cluster's views and the round's on the
+round's, which explains the small change in hold.
+
+Run core-raise-signoff-1 was ``signoff run --only timing`` at 2 threads, on a
+copy of signoff/nc_core_raise.toml pointed at both rounds. It passed slack,
+corners, parasitics, constrained, exceptions and sdc, with 7.6 ps of setup
+slack and 4.1 ps of hold slack. It failed electrical (0.50 ns of slew at the slow corner on
+``u_clk_reset/_4_/B`` and ``_5_/A2``, the figure of the base's test_mode miss) and
+clocks (67.2 ps of clock slew on 3 ``u_ingress/spare_value`` flops), both as in
+the base's sign-off at 980 ps. Run core-raise-logic-1, ``--only equiv,rtl,frozen``,
+passed all three, with 129 cells resized and none
+added, removed or moved.
+
+Flat timing
+-----------
+
+Run flat-raise-1 was ``scripts/flat_timing.sh --constraints constraints/raise``
+on both rounds' netlists and SPEF, at 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - unconstrained
+   * - func, slow
+     - +4.19
+     - -8.78
+     - 0
+   * - func, fast
+     - +210.04
+     - -8.73
+     - 0
+   * - shift, slow
+     - +4282.22
+     - -8.78
+     - 0
+   * - shift, fast
+     - +5167.63
+     - -8.73
+     - 0
+
+The worst flat setup path now lies inside u_cluster0 (``u_fifo/head[0]`` to
+``owed[12]``), 3 ps worse than the cluster alone, where the top's tree
+reaches the cluster pin. The hold misses are the base's scan links inside
+u_cluster0, unchanged by the rounds. The five shift-mode endpoints that the
+base leaves unconstrained (the D pins of the cluster reset registers and of
+the port reset synchronizer) are constrained in the rounds' netlists; the
+cause was not looked into.
+
+What was not run
+----------------
+
+The rounds ran on copies of the snapshot of runs cluster-full-1 and
+core-full-1, not on the new base that ``make`` is building. The figures above
+come from runs whose views and top round were started by hand from the
+commands that ``make -n`` printed. Run raise-make-1 then ran ``make
+core-raise`` at 3 threads, with the base, stamps and work folder set to
+copies, through all three stages (the cluster's round in 641 s, its three
+views in 297 s, the top's round in 330 s), on the final scripts, and gave the
+same swaps and slack at both levels. Of sign-off, only timing, equiv, rtl and
+frozen were run, at both levels. DRC and LVS were not run on either round's
+GDS, which carry the SLVT cells' layouts (the merge read the SLVT GDS).
