@@ -68,9 +68,19 @@ cluster-final: cluster-route
 	$(STAGE) "nc_cluster finish" $(STAMPS)/nc_cluster.final $(CLUSTER)/6_final.odb \
 	  $(STAMPS)/nc_cluster.route $(CLUSTER_BASE) \
 	  -- $(call orfs,nc_cluster) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(STAGE) "nc_cluster setup ECO" $(STAMPS)/nc_cluster.setup_eco $(CLUSTER)/6_final.odb \
+	  $(STAMPS)/nc_cluster.final flow/common/setup_vt.tcl \
+	  -- sh -c "$(call setup_eco,nc_cluster)"
 	$(STAGE) "nc_cluster GDS" $(STAMPS)/nc_cluster.gds $(CLUSTER)/6_final.gds \
-	  $(STAMPS)/nc_cluster.final \
+	  $(STAMPS)/nc_cluster.setup_eco \
 	  -- $(call orfs,nc_cluster) do-gds
+
+# Setup ECO on the routed database
+# The last few ps of setup are closed by swapping RVT cells on the failing paths to LVT, which keeps
+# the routing, and the final report then extracts the database again. A swap that brings a path
+# under 10 ps of hold goes back.
+setup_eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/setup_vt.tcl RUN_LOG_NAME_STEM=6_setup_eco \
+  VT_ECO_SETUP_MARGIN=5 VT_ECO_HOLD_MARGIN=10 && $(call orfs,$(1)) do-6_report
 
 # Bank clock buffers by ECO on the routed cluster, as the variant eco, then its final report and GDS
 CLUSTER_ECO := $(WORK_HOME)/results/asap7/nc_cluster/eco

@@ -7,7 +7,7 @@
 # has no typical corner of its own, so its libraries are named here.
 cluster_view = $(call orfs,nc_cluster) run RUN_SCRIPT=$(CURDIR)/flow/nc_core/cluster_abstract.tcl \
   RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1) $(2)
-CLUSTER_VIEW_INPUTS = $(STAMPS)/nc_cluster.final $(CLUSTER_BASE) flow/nc_core/cluster_abstract.tcl
+CLUSTER_VIEW_INPUTS = $(STAMPS)/nc_cluster.setup_eco $(CLUSTER_BASE) flow/nc_core/cluster_abstract.tcl
 
 cluster-abstract: cluster-final
 	$(STAGE) "nc_cluster abstract, slow" $(STAMPS)/nc_cluster.abstract_slow $(CLUSTER)/nc_cluster_slow.lib \
