@@ -13,8 +13,9 @@ pictures: cluster-final core-final
 	$(call picture,nc_cluster,6_final)
 	$(call picture,nc_core,6_final)
 
-# Every level to GDS, the sign-off command at both levels, then the project's own checks. Each step
-# runs even when an earlier one fails, and the summary lists every verdict.
+# Every level to GDS, the sign-off command at both levels, then the project's own checks, first for
+# the base and then for the 943 ps revision. Each step runs even when an earlier one fails, and the
+# summary lists every verdict.
 signoff: cluster-abstract core-final
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
@@ -31,5 +32,15 @@ signoff: cluster-abstract core-final
 	step fourstate bash tests/fourstate/run.sh; \
 	step latency bash tests/latency/run.sh; \
 	step targets bash scripts/check_targets.sh; \
+	step raise_build $(MAKE) --no-print-directory core-raise; \
+	step nc_cluster_raise signoff run -j 12 signoff/nc_cluster_raise.toml; \
+	step nc_core_raise signoff run -j 12 signoff/nc_core_raise.toml; \
+	step flat_raise bash scripts/flat_timing.sh --constraints constraints/raise --out build/flat_timing_raise \
+	  --core-netlist $(CORE_RAISE)/6_final.v --core-spef $(CORE_RAISE)/6_final.spef \
+	  --cluster-netlist $(CLUSTER_RAISE)/6_final.v --cluster-spef $(CLUSTER_RAISE)/6_final.spef; \
+	step scan_raise bash tests/scan/run.sh core --core $(CORE_RAISE)/6_final.v --cluster $(CLUSTER_RAISE)/6_final.v \
+	  --out build/scan_raise; \
+	step targets_raise bash scripts/check_targets.sh --only slvt --cluster $(CLUSTER_RAISE)/6_final.odb \
+	  --core $(CORE_RAISE)/6_final.odb; \
 	cat $(SIGNOFF_OUT)/summary.txt; \
 	! grep -q ' FAIL ' $(SIGNOFF_OUT)/summary.txt

@@ -100,6 +100,16 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - 0
      - as cluster-full-1, 17 buffers added
+   * - cluster-full-2
+     - nc_cluster
+     - a0dc5ba
+     - GDS, with the setup ECO
+     - +5.67 (flow, after 13 Vt swaps; -4.57 before)
+     - 0
+     - +11.53 (flow)
+     - 0
+     - 0
+     - as cluster-full-1, 70,790 cells without fill, 57%
 
 Records
 -------
@@ -119,6 +129,14 @@ Records
 - core-full-1: the top from synthesis to GDS (record "Top to GDS").
 - cluster-eco-1: bank clock buffers by ECO on the routed cluster (record
   "Bank clock ECO").
+- cluster-full-2: the cluster from the clock tree to GDS, with the banks on
+  buffers of their own and the setup ECO (record "Cluster clock tree for the
+  banks").
+- core-ir-1: the top's drop on a redrawn grid with bumps as pads (record
+  "Static drop in the strip").
+- raise-base-1, cluster-raise-1, core-raise-1: the base at 943 ps and the first
+  raise round at both levels, on the databases of cluster-full-1 and
+  core-full-1 (record "Clock raise to 943 ps").
 - cluster-signoff-1, cluster-signoff-2, core-signoff-1 and flat-timing-1: the
   whole sign-off runs and the project's own checks on them (record "Sign-off
   runs").
