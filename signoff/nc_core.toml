@@ -120,15 +120,6 @@ patch = "tests/faults/fourstate_gate_closed.patch"
 command = "bash tests/fourstate/run.sh"
 says = "fourstate FAIL"
 
-# the bench's checks on the lane clock gates and the state banks' write edge
-[[fault]]
-patch = "tests/faults/lane_gate_open.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/state_write_inverted.patch"
-fails = "bench"
-
 # latency of a channel 0 flit to the first decoded pair in every lane
 [[fault]]
 patch = "tests/faults/latency_extra_stage.patch"

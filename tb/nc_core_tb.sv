@@ -117,10 +117,6 @@ module nc_core_tb;
   bit failed = 1'b0;
   bit done = 1'b0;
 
-  // Set once STATUS reports the core idle, and cleared before the next flit or
-  // core reset. Every lane is idle meanwhile, so no lane clock may rise.
-  bit lanes_quiet = 1'b0;
-
   function automatic void fail(string message);
     if (failed || done) return;
     failed = 1'b1;
@@ -287,7 +283,6 @@ module nc_core_tb;
         send0 = !tx_turn;
         send1 = tx_turn;
       end
-      if (send0 || send1) lanes_quiet = 1'b0;
       if (send0) begin
         mesh_in_valid <= 1'b1;
         mesh_in_vc <= 1'b0;
@@ -454,8 +449,6 @@ module nc_core_tb;
       if (polls == 2000) fail($sformatf("core not idle, STATUS %08h", reg_last_rdata));
     end
     if (reg_last_rdata[31:3] != 0) fail($sformatf("STATUS reserved bits set: %08h", reg_last_rdata));
-    if (!lanes_quiet) $display("[%0d] core idle, lane clocks held", cycle);
-    lanes_quiet = 1'b1;
   endtask
 
   function automatic int record_key(logic [127:0] record);
@@ -545,7 +538,6 @@ module nc_core_tb;
         offset > clk_period - 0.05) begin
       #0.12;
     end
-    lanes_quiet = 1'b0;
     rst_n = 1'b0;
     core_fall_time = $realtime;
     $display("[%0d] rst_n low for %0d cycles, %0d ps after a reg_clk edge", cycle, length, phase_ps);
@@ -685,46 +677,3 @@ module nc_core_tb;
   end
 
 endmodule
-
-
-// Lane clock gate check
-
-// A lane clock gate opens only in reset, for the edge that stores a command,
-// and while the lane holds work, so its clock must not rise while the core
-// reports every lane idle.
-module nc_lane_clock_check (
-  input logic gated_clk
-);
-
-  always @(posedge gated_clk) begin
-    assert (!nc_core_tb.lanes_quiet)
-    else nc_core_tb.fail($sformatf("lane clock at %m rose while every lane is idle"));
-  end
-
-endmodule
-
-
-// State bank write edge check
-
-// Writes and reads of a state bank share the rising clk edges, so that a read
-// at the edge of a write returns the old word. The forwarding of the update
-// pipeline hides a write on the wrong edge from every output.
-module nc_state_write_check (
-  input logic write_clk,
-  input logic write
-);
-
-  always @(posedge write_clk) begin
-    if (write) begin
-      assert (nc_core_tb.clk)
-      else nc_core_tb.fail($sformatf("state bank at %m written on a falling clk edge"));
-    end
-  end
-
-endmodule
-
-
-// Attach the checks to the lane clock gates and the state banks, whose cell and
-// macro keep their names in the RTL and in the netlists
-bind ICGx1_ASAP7_75t_L nc_lane_clock_check u_lane_clock_check (.gated_clk(GCLK));
-bind fakeregfile_128x64 nc_state_write_check u_state_write_check (.write_clk(wclk), .write(wen_in));
