@@ -20,7 +20,7 @@ orfs = $(ORFS_MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 results = build/flow/results/asap7/$(1)/base
 
-.PHONY: all cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-eco cluster-report core-synth ci-flow check-floorplan
+.PHONY: all cluster-synth cluster-floorplan cluster-gplace cluster-place cluster-cts cluster-grt cluster-route cluster-final cluster-report core-synth ci-flow check-floorplan
 
 all: cluster-report check-floorplan core-synth
 
@@ -81,18 +81,6 @@ cluster-final: cluster-route
 # under 10 ps of hold goes back.
 setup_eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/setup_vt.tcl RUN_LOG_NAME_STEM=6_setup_eco \
   VT_ECO_SETUP_MARGIN=5 VT_ECO_HOLD_MARGIN=10 && $(call orfs,$(1)) do-6_report
-
-# Bank clock buffers by ECO on the routed cluster, as the variant eco, then its final report and GDS
-CLUSTER_ECO := $(WORK_HOME)/results/asap7/nc_cluster/eco
-
-cluster-eco: cluster-final
-	$(STAGE) "nc_cluster bank clock ECO" $(STAMPS)/nc_cluster.eco $(CLUSTER_ECO)/6_final.gds \
-	  $(STAMPS)/nc_cluster.gds $(CLUSTER_BASE) flow/nc_cluster/eco/bank_clocks.tcl \
-	  -- sh -c "mkdir -p $(CLUSTER_ECO) && cp $(CLUSTER)/6_final.odb $(CLUSTER_ECO)/6_eco_source.odb && \
-	  cp $(CLUSTER)/6_final.sdc $(CLUSTER_ECO)/6_eco_source.sdc && \
-	  $(call orfs,nc_cluster) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/nc_cluster/eco/bank_clocks.tcl \
-	    RUN_LOG_NAME_STEM=6_eco_bank_clocks && \
-	  $(call orfs,nc_cluster) FLOW_VARIANT=eco do-6_report do-gds"
 
 # nc_core synthesis, with the clusters as black boxes
 CORE      := $(call results,nc_core)

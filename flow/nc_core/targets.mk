@@ -1,6 +1,6 @@
 # nc_cluster abstract and nc_core layout stages
 
-.PHONY: cluster-abstract core-floorplan core-gplace core-check-floorplan core-place core-cts core-grt core-route core-final core-report cluster-views
+.PHONY: cluster-abstract core-floorplan core-gplace core-check-floorplan core-place core-cts core-grt core-route core-final core-report
 
 # nc_cluster abstract, from the routed cluster
 # Each corner's timing view is written in a session that loads that corner alone. The cluster flow
@@ -63,17 +63,6 @@ core-final: core-route
 	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
 	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
 	  -- $(call orfs,nc_core) do-klayout_tech do-klayout do-klayout_wrap do-gds-blocks
-
-# The cluster's views from its database after the bank clock ECO, which has the same pins and
-# outline. The ECO's first round broke hold, so neither the top nor sign-off takes them yet.
-cluster-views: cluster-eco
-	$(STAGE) "nc_cluster views after the ECO, slow" $(STAMPS)/nc_cluster.views_slow $(CLUSTER_ECO)/nc_cluster_slow.lib \
-	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl -- $(call cluster_view,slow,FLOW_VARIANT=eco)
-	$(STAGE) "nc_cluster views after the ECO, typical" $(STAMPS)/nc_cluster.views_typical $(CLUSTER_ECO)/nc_cluster_typical.lib \
-	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl \
-	  -- $(call cluster_view,typical,FLOW_VARIANT=eco TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_LIBS)')
-	$(STAGE) "nc_cluster views after the ECO, fast" $(STAMPS)/nc_cluster.views_fast $(CLUSTER_ECO)/nc_cluster_fast.lib \
-	  $(STAMPS)/nc_cluster.eco flow/nc_core/cluster_abstract.tcl -- $(call cluster_view,fast,FLOW_VARIANT=eco)
 
 # Scan chains of the top after global placement
 core-check-floorplan: core-gplace
