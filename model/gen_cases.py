@@ -598,6 +598,25 @@ def case_order():
         for word in range(base, base + 4):
             case.read_state(cluster, lane, word)
     case.check()
+
+    # A state load that reaches the lane head as an event retires must still
+    # wait for the event's last updates, which are in the read, flight and add
+    # stages then. The word lies outside layer 14, so arrival order does not
+    # change the result.
+    case.note("load after event")
+    spare = 90
+    targets = [(0, 4), (1, 1), (2, 6), (3, 3)]
+    for cluster, lane in targets:
+        case.load_state(cluster, lane, spare, random_potentials(rng))
+    case.wait_idle()
+    for cluster, lane in targets:
+        case.events([(layer, 1, rng.randint(-20, 20)) for _ in range(4)])
+        case.wait(12)
+        case.load_state(cluster, lane, spare, random_potentials(rng))
+        case.wait_idle()
+    for cluster, lane in targets:
+        case.read_state(cluster, lane, spare)
+    case.check()
     case.counters()
     case.end()
 

@@ -120,6 +120,11 @@ patch = "tests/faults/fourstate_gate_closed.patch"
 command = "bash tests/fourstate/run.sh"
 says = "fourstate FAIL"
 
+# a state load that runs ahead of its lane's updates, caught by the order case's last section
+[[fault]]
+patch = "tests/faults/state_load_early.patch"
+fails = "bench"
+
 # latency of a channel 0 flit to the first decoded pair in every lane
 [[fault]]
 patch = "tests/faults/latency_extra_stage.patch"
