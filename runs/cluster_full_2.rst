@@ -139,3 +139,43 @@ record), and 30 ps at the pin at the slow corner. The top's edge is the faster
 one, so the cluster's constraint stays the slower, and the hold between two
 registers of a cluster depends on their skew, which the pin's edge moves alike
 for both.
+
+Sign-off
+--------
+
+Run cluster-signoff-4 (``signoff run -j 6 --record signoff/nc_cluster.toml``
+on commit 814d035) gave SIGNOFF PASS, 28 checks passed. Run
+cluster-signoff-3, on the same layout, had failed the design check on a bench
+that reached inside the design (since taken out) and the clocks check on the
+pending row of the old slew miss, which nothing failed any more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster-signoff-2 (run cluster-full-1)
+     - cluster-signoff-4 (run cluster-full-2)
+   * - setup slack, slow corner
+     - +5.0 ps
+     - +5.67 ps
+   * - hold slack, fast / typical / slow corner
+     - +0.02 ps (worst)
+     - +12.4 / +19.6 / +25.6 ps
+   * - clock slew at the typical corner
+     - 80.9 ps on 25 pins (limit 60)
+     - 23.1 ps
+   * - clock skew, slow corner
+     - 49.8 ps
+     - 32.4 ps
+   * - static drop VDD / VSS (limit 1%)
+     - 0.30%
+     - 0.29% / 0.33%
+   * - power on the workload
+     - 87.9 mW
+     - 87.9 mW (70.2 mW of it the banks)
+   * - cell area, utilization
+     - 7,922.6 um2
+     - 8,299.1 um2, 56.7%
+   * - mutants (all / control)
+     -
+     - 93.3% / 85%

@@ -130,8 +130,9 @@ Records
 - cluster-eco-1: bank clock buffers by ECO on the routed cluster (record
   "Bank clock ECO").
 - cluster-full-2: the cluster from the clock tree to GDS, with the banks on
-  buffers of their own and the setup ECO (record "Cluster clock tree for the
-  banks").
+  buffers of their own and the setup ECO, and its sign-off runs
+  cluster-signoff-3 and cluster-signoff-4 (SIGNOFF PASS) (record "Cluster
+  clock tree for the banks").
 - core-ir-1: the top's drop on a redrawn grid with bumps as pads (record
   "Static drop in the strip").
 - raise-base-1, cluster-raise-1, core-raise-1: the base at 943 ps and the first

@@ -4,18 +4,18 @@ nc_cluster,bench_load_cycles,13988
 nc_cluster,bench_updates_per_cycle,30.26
 nc_cluster,bench_window_end_ns,48038.6
 nc_cluster,bench_window_start_ns,14149.2
-nc_cluster,cell_area_um2,7922.58
+nc_cluster,cell_area_um2,8299.08
 nc_cluster,core_area_um2,28704.6
 nc_cluster,die_area_um2,29103.3
 nc_cluster,excepted_endpoints,0
 nc_cluster,exceptions,2
-nc_cluster,hold_slack_ns,2.4e-05
+nc_cluster,hold_slack_ns,0.012425
 nc_cluster,period_ns,0.98
-nc_cluster,power_mw,87.8945
-nc_cluster,setup_slack_ns,0.005042
+nc_cluster,power_mw,87.948
+nc_cluster,setup_slack_ns,0.005672
 nc_cluster,synth_cells,59171
 nc_cluster,timed_endpoints,31564
-nc_cluster,wire_length_um,385015
+nc_cluster,wire_length_um,385973
 nc_core,bench_cycles,49435
 nc_core,bench_load_cycles,13988
 nc_core,bench_updates_per_cycle,30.26
