@@ -60,8 +60,12 @@ core-final: core-route
 	$(STAGE) "nc_core finish" $(STAMPS)/nc_core.final $(CORE)/6_final.odb \
 	  $(STAMPS)/nc_core.route $(CORE_BASE) flow/nc_core/layer_rc.tcl \
 	  -- $(call orfs,nc_core) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(STAGE) "nc_core slew ECO" $(STAMPS)/nc_core.slew_eco $(CORE)/6_final.odb \
+	  $(STAMPS)/nc_core.final flow/nc_core/slew_vt.tcl \
+	  -- sh -c "$(call orfs,nc_core) run RUN_SCRIPT=$(CURDIR)/flow/nc_core/slew_vt.tcl \
+	    RUN_LOG_NAME_STEM=6_slew_eco SLEW_ECO_LIMIT=300 && $(call orfs,nc_core) do-6_report"
 	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
-	  $(STAMPS)/nc_core.final $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
+	  $(STAMPS)/nc_core.slew_eco $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
 	  -- $(call orfs,nc_core) do-klayout_tech do-klayout do-klayout_wrap do-gds-blocks
 
 # Scan chains of the top after global placement
