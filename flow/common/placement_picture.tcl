@@ -63,13 +63,15 @@ foreach unit [lsort [dict keys $units]] {
   incr index
 }
 
-# Memories and blocks first, cells over them, pins last
+# Memories and blocks first, fill over them, the other cells over the fill, pins last
 set blocks {}
-foreach pass {banks cells} {
+foreach pass {banks fill cells} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] != ($pass eq "banks")} continue
     if {[string match TAPCELL* [$master getName]]} continue
+    set fill [regexp {^(FILLER|DECAP)} [$master getName]]
+    if {($pass eq "fill") != $fill} continue
     set color $shared
     if {[regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
       set color [lindex $palette [expr {$lane % [llength $palette]}]]
