@@ -307,3 +307,39 @@ views in 297 s, the top's round in 330 s), on the final scripts, and gave the
 same swaps and slack at both levels. Of sign-off, only timing, equiv, rtl and
 frozen were run, at both levels. DRC and LVS were not run on either round's
 GDS, which carry the SLVT cells' layouts (the merge read the SLVT GDS).
+
+Rounds on the signed-off base
+-----------------------------
+
+Runs cluster-raise-2 and core-raise-2 ran ``make cluster-raise-views`` and
+``make core-raise`` at 8 threads on the base of runs cluster-full-2 (SIGNOFF
+PASS, run cluster-signoff-4) and core-full-2, on the scripts of commit
+4c1c2c2. The shift-mode endpoints that the earlier section found constrained in
+the rounds' netlists were constrained by the base's shift constraints from
+commit 63c4884 on, which gives the reset ports a budget in shift mode.
+
+The cluster's round swapped the same 1,434 cells as on the first base, and
+closed setup in one pass:
+
+::
+
+   raise1 extracted     slow setup WNS   -31.33 TNS   -1850.17  hold WNS    25.63 TNS      0.00
+   raise1 extracted     fast setup WNS   245.55 TNS       0.00  hold WNS    12.43 TNS      0.00
+   raise1: swap pass 1: 269 endpoints under the setup margin, 1434 cells swapped to SLVT, 0 swapped back for hold
+   raise1 swapped       slow setup WNS     6.70 TNS       0.00  hold WNS    25.63 TNS      0.00
+   touched: 1434 (2.13% of 67325), added 0, removed 0, resized 1434 (Vt swaps included), moved 0
+   cells: 67309, LVT 20728, RVT 45147, SLVT 1434 (2.13%, cap 28%)
+
+The top's round read the base at -15.59 ps of setup at 943 ps, two endpoints,
+and -2.18 ps of hold at the fast corner in the round's own timing (sign-off
+found hold met on the base at 980 ps, run core-signoff-4). One swap pass of
+25 cells closed setup at +10.72 ps, and hold repair added 4 buffers (+3.04 ps
+at the fast corner), so the round went on to legalization and detailed
+routing, the first time that this part of the script ran:
+
+::
+
+   raise1 extracted     slow setup WNS   -15.59 TNS     -16.48  hold WNS    12.86 TNS      0.00
+   raise1 extracted     fast setup WNS   379.57 TNS       0.00  hold WNS    -2.18 TNS     -2.18
+   raise1: swap pass 1: 2 endpoints under the setup margin, 25 cells swapped to SLVT, 0 swapped back for hold
+   raise1 hold          fast setup WNS   385.88 TNS       0.00  hold WNS     3.04 TNS      0.00

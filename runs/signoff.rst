@@ -176,3 +176,33 @@ patches) pass. The top's mutant draw is open on its pending row. Power on the
 workload is 25.9 mW for the top's own cells and memories, clock latency 432 ps
 and skew 53.6 ps at its own registers, and 18 figures went to
 runs/signoff.csv.
+
+Run cluster-signoff-3 and cluster-signoff-4
+-------------------------------------------
+
+``signoff run -j 6 --record signoff/nc_cluster.toml`` on run cluster-full-2.
+Run cluster-signoff-3 (commit a0dc5ba with the bench of 1566c8b) gave SIGNOFF
+FAIL on two checks, 26 passed:
+
+::
+
+   FAIL  design       13 of 14 items passed, 83 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/nc_core_tb.sv:729 bind ICGx1_ASAP7_75t_L, tb/nc_core_tb.sv:730 bind fakeregfile_128x64
+   FAIL  clocks       10 of 11 items passed, 841 s
+           fail pending/slew/*: nothing fails under the pending row nc_cluster:clocks:slew/*: remove the row
+
+The bench's bound checks were taken out and the slew row removed. Run
+cluster-signoff-4 (commit 814d035) on the same layout gave SIGNOFF PASS, 28
+checks passed; its figures are in runs/signoff.csv and in the record "Cluster
+clock tree for the banks".
+
+Runs core-signoff-2 and core-signoff-3
+--------------------------------------
+
+Both were stopped early. Run core-signoff-2 (commit 6561dd8, layout of run
+core-full-2 before the top's slew ECO) failed electrical on three egress pins
+(up to 342.7 ps at the slow corner, limit 320), which the slew ECO stage then
+fixed (commit 4c1c2c2). Run core-signoff-3 on the ECO's database passed
+electrical, slack, corners, crossings, bench and gatesim, and failed only on
+pending rows that nothing failed any more; it was stopped so that the rows
+could be taken out before the whole run.
