@@ -273,12 +273,9 @@ if {!$repair} {
   }
 
   # Fill the rows as the flow leaves them
-  # SLVT fill would only add to the SLVT count, so the base's flavours fill the rows.
-  set fill {}
-  foreach master $::env(FILL_CELLS) {
-    if {![string match *_SL $master]} { lappend fill $master }
-  }
-  filler_placement $fill
+  # The placer needs a filler of each threshold voltage's implant beside its cells, so SLVT fill
+  # stands beside the swapped cells. Fill is left out of the SLVT count.
+  filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   if {![design_is_routed]} {
     error "$round: the design has unrouted nets"
