@@ -9,10 +9,14 @@ router abuts its south edge, and the register host and the test controller
 reach its west edge. Every signal pin is on those two edges, and the supplies
 enter from above through M9.
 
-The block is delivered in two revisions with the same layout, pins and clock
-structure: the base at 980 ps (1.02 GHz) and a revision at 943 ps (1.06 GHz)
-made from it by ECO. Neither revision has passed sign-off yet. The open items
-are listed at the end of this page.
+The block is delivered in two revisions with the same floorplan, pins and
+clock structure: the base at 980 ps (1.02 GHz) and a revision at 943 ps (1.06 GHz)
+made from it by ECO. The cluster of the base has passed sign-off (SIGNOFF
+PASS, run cluster-signoff-4 on the layout of run cluster-full-2). The top of
+the base, built in run core-full-2, goes through its whole sign-off in run
+core-signoff-4, whose verdict and figures are in runs/signoff.rst, section "Run core-signoff-4".
+The 943 ps revision has not been signed off. The open items are listed at the
+end of this page.
 
 Hand-off views
 --------------
@@ -119,10 +123,18 @@ Clocks and resets
      - scan shift, with ``scan_en`` and ``test_mode`` at 1
 
 ``clk`` enters at the middle of the band and its tree is built inside the
-block. In run core-signoff-1 the mean arrival at the core's registers is
-432 ps after the ``clk`` pin at the slow corner, 323 ps at the typical corner
-and 262 ps at the fast corner, with 53.6 ps of skew. ``reg_clk`` arrives
-after 98, 74 and 61 ps. The timing models carry these delays. You must treat
+block. Each cluster's clock pin is driven by a BUFx12 of its own about 3 um
+away, and each memory clock pin by a buffer of its own, hung where it is
+clocked no later than the registers of its leaf. The mean arrival of ``clk``
+at the core's registers and of ``reg_clk`` at the register port, at each
+corner, and the skew are given for run core-signoff-4 in runs/signoff.rst,
+section "Run core-signoff-4". At the slow corner the check of the targets on
+the layout of run core-full-2 (run targets-2) reads 412.5 to 485.6 ps, with a
+mean of 441.6 ps, at the top's 4,076 ``clk`` flops and 165.8 to 183.9 ps at
+the four cluster clock pins. Inside the cluster, run cluster-signoff-4 reads a
+mean arrival of 273.7, 207.0 and 169.5 ps after the cluster's pin at the slow,
+typical and fast corners, with 32.4 ps of skew and 23.1 ps of clock slew at
+the typical corner (limit 60 ps). The timing models carry these delays. You must treat
 ``clk`` and ``reg_clk`` as asynchronous. Every crossing between them is a
 two-flop synchronizer or held data inside the block, which the block's own
 constraints bound.
@@ -161,22 +173,43 @@ Power
 -----
 
 The block has one supply, VDD (0.7 V at the typical corner), and ground,
-VSS. Both are M9 straps 1.6 um wide that run from y = 2.151 to 358.569 um, 19
-a rail, 21.6 um apart on each rail. The VSS straps stand at x = 4.432 + 21.6k um and the VDD straps at
-x = 8.032 + 21.6k um (k = 0 to 18). Below them the block's own grid runs on M8
-(21.6 um pitch), M7 (10.88 um), M6 and M5 (5.4 um) and the M1 and M2 rails,
-and M7 crosses each cluster's M6 supply pins.
+VSS. Both are M9 straps 1.6 um wide that run from y = 2.151 to 358.569 um,
+5.4 um apart on each rail. In the database of run core-full-2 the 74 VSS
+straps have their west edges at x = 3.632 + 5.4k um (k = 0 to 73) and the 73
+VDD straps at x = 6.332 + 5.4k um (k = 0 to 72). Below them the block's own
+grid runs on M8 (1.2 um wide, 5.4 um pitch), M7 (5.44 um), M6 and M5 (5.4 um)
+and the M1 and M2 rails, and M7 crosses each cluster's M6 supply pins. Over
+each of the strip's memories, M5 straps 0.216 um wide at a pitch of 1.08 um
+pick up the memory's M4 supply rails.
 
 The static drop is shared between the levels, 1.0% inside a cluster and 2.0%
 in the top's grid, so that the two add to the 3% of the specification on each
-rail. The top's figure assumes bumps that the chip places over the M9 straps:
-a bump every 50 um in both directions on each rail, centred at
-(25 + 50i, 25 + 50j) um on VDD and (50 + 50i, 50 + 50j) um on VSS from the
-die's origin, each with a 16 um pad that feeds every strap of its rail under
-it. ``scripts/bump_sources.tcl`` writes these feed points. A different bump
-map changes the top's figure, and you must run the drop again with it. Run
-core-signoff-1 fed each pad at four points along each strap under it, an
-earlier form of the same array.
+rail. The top's figure assumes bumps that the chip places over the M9 straps,
+as ``scripts/bump_sources.tcl`` models them:
+
+.. list-table:: Bump array assumed by nc_core
+   :header-rows: 1
+   :widths: 45 55
+
+   * - parameter
+     - value
+   * - bump pitch, each rail, both directions
+     - 50 um
+   * - pad size
+     - 16 um square
+   * - VDD bump centres
+     - (25 + 50i, 25 + 50j) um from the die's origin
+   * - VSS bump centres
+     - (50 + 50i, 50 + 50j) um from the die's origin
+   * - pads counted
+     - only those that lie wholly on the die
+   * - feed points
+     - along every M9 strap of the pad's rail that crosses the pad whole, at
+       most 2 um apart
+
+The script stops if a pad crosses no strap of its rail, so each rail's M9
+pitch must stay below the pad size less the strap width. A different bump map
+changes the top's figure, and you must run the drop again with it.
 
 .. list-table:: Static drop at the typical corner on the workload
    :header-rows: 1
@@ -188,18 +221,25 @@ earlier form of the same array.
      - run
    * - nc_cluster
      - 1.0%
-     - 0.25% VDD, 0.30% VSS (2.1 mV)
-     - cluster-signoff-2
-   * - nc_core's own grid
+     - 0.29% VDD (2.0 mV), 0.33% VSS (2.3 mV)
+     - cluster-signoff-4
+   * - nc_core's own grid, with the clusters at 87.9 mW each
      - 2.0%
-     - 2.74% VDD, 4.18% VSS (29.2 mV)
-     - core-signoff-1, over the limit
+     - 1.16% VDD (8.1 mV), 1.46% VSS (10.2 mV), both at the layer table's
+       pins
+     - core-ir-1
 
-Sign-off draws each cluster at the top with the power of the cluster's own
-run, but only once its levels check has matched that run to the cluster cell
-in the top's GDS. In run core-signoff-1 it had not (see Open items), so the
-four clusters drew 0 W, and the top's figure holds the strip's load alone and
-not the clusters' current through the top's M7 to M9.
+Run core-ir-1 redrew the new grid on the routed database of run core-full-1
+and fed it at 2,240 points on 105 pads. The top's figure on the layout of run
+core-full-2, in its whole sign-off run core-signoff-4, is in runs/signoff.rst,
+section "Run core-signoff-4".
+
+Sign-off draws each cluster at its M6 supply pins with the power figure of the
+cluster's own sign-off run, read from that run's report. The top must
+therefore be signed off after the cluster's run has ended, as ``make
+signoff`` does. Run core-ir-1 drew 87.9 mW for each copy (run
+cluster-signoff-2), and run core-signoff-4 draws 87.95 mW for each copy (run
+cluster-signoff-4).
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +251,7 @@ placeholders whose Liberty gives some power of its own, and sign-off adds the
 specification's estimate for each memory on top of it. Both parts go into the
 power and into the drop.
 
-.. list-table:: Memory power, mW a memory
+.. list-table:: Memory power, mW a memory, banks in run cluster-signoff-4 and the strip's memories in run core-signoff-4
    :header-rows: 1
    :widths: 22 18 10 14 16 20
 
@@ -259,17 +299,11 @@ power and into the drop.
      - 87.9
      - 70.2
      - 21.6
-     - cluster-signoff-2
-   * - nc_core, own cells and memories
-     - 25.9
-     - 16.2
-     - 2.1
-     - core-signoff-1
-   * - nc_core with four clusters
-     - 377.5
-     - 297.0
-     - 88.5
-     - sum of the two runs
+     - cluster-signoff-4
+
+The top's own cells and memories, and the core with its four clusters, are
+given for run core-signoff-4 in runs/signoff.rst, section "Run
+core-signoff-4".
 
 Timing at the ports
 -------------------
@@ -302,19 +336,66 @@ BUFx4 and every output to see 5 fF. Both revisions use 30 ps of setup and
 
 The delays count from the mean clock arrival at the core's own registers, so
 the router's registers on the facing ports must be clocked at that arrival
-(432 ps after ``clk`` at the slow corner in the base). Every mesh input is
-registered at the band and every mesh output leaves a register. The base's
-timing models show what a router clocked at the ``clk`` pin would see: each
-mesh input must then hold for 251 to 294 ps after the edge at the slow corner
-and 184 to 202 ps at the fast corner. Balance the router's facing registers
-against the core's insertion delay, which the models carry, rather than
-against the ``clk`` pin.
+(see Clocks and resets). Every mesh input is registered at the band and every
+mesh output leaves a register. A router clocked at the ``clk`` pin would have
+to hold each mesh input for most of the core's insertion delay, as the timing
+models show. Balance the router's facing registers against the core's
+insertion delay, which the models carry, rather than against the ``clk`` pin.
 
-In run core-signoff-1 the base meets setup with +14.3 ps at the slow corner
-and hold with +4.8 ps at the fast corner, with the clusters timed by their
-models. Flat timing over both netlists and each copy's parasitics (run
-flat-timing-1) gives setup +5.0 ps and hold -8.8 ps, which is open. The
-943 ps revision has no sign-off figure yet.
+.. list-table:: Worst slack of the base at 980 ps, ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level
+     - setup, slow corner
+     - hold, slow / typical / fast corner
+     - run
+   * - nc_cluster alone
+     - +5.67
+     - +25.6 / +19.6 / +12.4
+     - cluster-signoff-4
+   * - flat, functional mode
+     - +5.67
+     - +14.14 / not run / +2.35
+     - flat-timing-3
+   * - flat, shift mode
+     - +4,367.69
+     - +15.24 / not run / +1.38
+     - flat-timing-3
+
+Flat timing reads both netlists and each copy's parasitics, and leaves no
+endpoint unconstrained in either mode. Its worst setup path lies inside
+``u_cluster0`` (``fire_leak[3]`` to ``spike_mask[3]`` of lane 2), at the
+cluster's own figure, and its worst hold paths are scan links inside the top.
+The top with the clusters timed by their models passed setup and hold at
+every corner in run core-signoff-4, and its figures are in runs/signoff.rst,
+section "Run core-signoff-4".
+
+The 943 ps revision is made by one round of Vt swaps to SLVT at each level on
+the base of runs cluster-full-2 and core-full-2:
+
+.. list-table:: 943 ps revision, slow corner, ps
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - setup, base at 943 ps
+     - setup, after the round
+     - round
+   * - nc_cluster
+     - -31.33
+     - +6.70
+     - cluster-raise-2: 1,434 cells to SLVT (2.13% of 67,325 instances),
+       none added or moved, hold +25.63 (slow) and +12.43 (fast)
+   * - nc_core, cluster views
+     - -15.59
+     - +10.72
+     - core-raise-2: 25 cells to SLVT, and hold repair with 4 buffers took
+       the fast corner's hold from -2.18 to +3.04
+
+Because the top's round added buffers, it goes on to legalization and
+detailed routing, and its result after routing is not yet recorded. Neither
+round has had a sign-off run.
 
 Scan and test
 -------------
@@ -326,30 +407,46 @@ selects the reset bypasses.
 
 .. list-table:: Chains
    :header-rows: 1
-   :widths: 30 15 15 40
+   :widths: 34 12 16 18 20
 
-   * - ports
+   * - chains
      - clock
+     - flops at the top
+     - flops in a cluster
      - flops a chain
-     - through
-   * - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 15
+   * - 0 to 3 in each cluster
      - ``clk``
+     -
+     - 1,743 or 1,744
+     - 1,743 or 1,744
+   * - 0 to 15 at the top (``scan_in[k]``, ``scan_out[k]``), each a top
+       segment ahead of cluster ``k / 4``, chain ``k mod 4``
+     - ``clk``
+     - 137
+     - 1,743 or 1,744
      - 1,880 or 1,881
-     - 137 of the top's flops, then chain k mod 4 of cluster k / 4 (1,743
-       or 1,744 flops)
-   * - ``scan_in[16]``, ``scan_out[16]``
+   * - 16, the top's own (``scan_in[16]``, ``scan_out[16]``)
      - ``clk``
      - 1,882
-     - the rest of the top's ``clk`` flops
-   * - ``scan_in[17]``, ``scan_out[17]``
+     -
+     - 1,882
+   * - 17, the top's own (``scan_in[17]``, ``scan_out[17]``)
      - ``reg_clk``
      - 125
-     - the register port's flops
+     -
+     - 125
 
-The SDFH scan flop of ASAP7 has only an inverted output, so every stage
-inverts. A shift simulation through every chain passed on the layouts of runs
-cluster-full-1 and core-full-1, which held all 4,074 of the top's ``clk``
-flops in chain 16.
+Each top segment is cut from the flops nearest its cluster's pins. The top has
+few flops east of cluster 3's pins, so in run core-full-2 three segments end
+47 to 89 um from the ``scan_in`` pin that they feed. ``test_mode`` is buffered from its pin
+(a BUFx16f) to the clusters and both reset synchronizers. The SDFH scan flop
+of ASAP7 has only an inverted output, so every stage inverts, and a chain's
+output is true or inverted with the parity of its length.
+
+A shift simulation from the all-zero and the all-one state passed through the
+four chains of run cluster-full-2 (run scan-cluster-2, 6,973 scan flops) and
+through all 18 chains of run core-full-2 (run scan-core-2, 32,091 scan flops,
+with chains 0 to 16 holding 1,880 to 1,882 flops).
 
 Estimates
 ---------
@@ -359,10 +456,16 @@ derate by 10% instead of 5%, and their power is their Liberty figure plus the
 specification's estimate. Every timing path through a memory, every power
 figure and every drop figure on this page therefore rests on typical-only
 memory models and is an estimate. At the top, the clusters are timed through
-their timing models, and the top's drop leaves out their current.
+their timing models, and each cluster enters the top's power and drop as the
+total of its own sign-off run, drawn at its supply pins.
 
 Open items
 ----------
+
+The list holds the misses that sign-off accepts as open at the top and the
+943 ps revision's work that has not been run. Every other check of the top is
+given for run core-signoff-4 in runs/signoff.rst, section "Run
+core-signoff-4".
 
 .. list-table::
    :header-rows: 1
@@ -371,36 +474,23 @@ Open items
    * - item
      - figure
      - run
-   * - top's static drop
-     - 2.74% VDD and 4.18% VSS against 2.0%, worst at the strip's event
-       queue and descriptor table, without the clusters' current
-     - core-signoff-1
-   * - cluster cell in the top's layout
-     - LVS and DRC report the ``nc_cluster`` cell as not drawn as in its
-       library, so the connections were not traced, and the levels check
-       finds no run of the cluster that judged this cell. The cause is not
-       found.
-     - core-signoff-1
-   * - DRC over cluster 1
-     - 26 markers of M6.AUX.3 (M6 may not bend) in the top's own shapes near
-       (178.6, 278.2) um
-     - core-signoff-1
-   * - ``test_mode`` slew
-     - 0.50 ns against 0.32 ns, on the unbuffered net from its pin to the
-       clusters and both reset synchronizers
-     - core-signoff-1
-   * - clock slew
-     - 80.9 ps against 60 ps on 25 flop clock pins in the cluster, 67.2 ps
-       on 3 in the top, at the typical corner
-     - cluster-signoff-2, core-signoff-1
-   * - flat hold
-     - -8.8 ps on scan links inside ``u_cluster0``, which the cluster alone
-       meets with +0.02 ps
-     - flat-timing-1
    * - mutants at the top
-     - 25 of 30 caught against 26. The five survivors change logic that no
-       input at the core's ports reaches.
-     - core-signoff-1
-   * - 943 ps revision
-     - not signed off
-     -
+     - 25 of 30 caught (83.3%) against 85%. The five survivors change logic
+       that no input at the core's ports reaches.
+     - mutants-3 of the bench, core-signoff-4
+   * - equivalence at the cluster inputs
+     - the 16 cluster ``scan_in`` pins that the top's scan segments drive
+       read as changed macro inputs, because the tool's list of inserted
+       logic takes top-level ports only. Every other macro input matches, the
+       cluster's own sign-off holds its ``scan_in`` pins as inserted with
+       ``scan_en`` at 0, and the shift simulation traces each segment into
+       its cluster chain.
+     - core-signoff-4, cluster-signoff-4, scan-core-2
+   * - 943 ps revision, sign-off
+     - no sign-off check has run on the rounds of the signed-off base. On the
+       earlier rounds only timing, equivalence, the RTL match and the frozen
+       check were run.
+     - cluster-raise-2, core-raise-2
+   * - 943 ps revision, DRC and LVS
+     - not run on either round's GDS, which carries the SLVT cells' layouts
+     - cluster-raise-2, core-raise-2
