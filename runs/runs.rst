@@ -110,6 +110,26 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - as cluster-full-1, 70,790 cells without fill, 57%
+   * - core-trial-2
+     - nc_core
+     - 6787fba with the grid of the record "Static drop in the strip"
+     - global route
+     - +29.4 (tree step)
+     - 0
+     - +9.96 (tree step)
+     - 0
+     - -
+     - views and databases of cluster-full-1
+   * - core-full-2
+     - nc_core
+     - a0dc5ba, 4c1c2c2 for the slew ECO
+     - GDS, with the slew ECO
+     - +21.41 (flow)
+     - 0
+     - +1.15 (flow)
+     - 0
+     - 0
+     - 80,721 instances with fill, 85% with the clusters
 
 Records
 -------
@@ -133,6 +153,10 @@ Records
   buffers of their own and the setup ECO, and its sign-off runs
   cluster-signoff-3 and cluster-signoff-4 (SIGNOFF PASS) (record "Cluster
   clock tree for the banks").
+- core-trial-2, core-full-2: the top through global route on the old cluster,
+  then from synthesis to GDS on the cluster of cluster-full-2, with its slew
+  ECO, and its sign-off runs core-signoff-2 to core-signoff-4 (record "Top on
+  the new cluster").
 - core-ir-1: the top's drop on a redrawn grid with bumps as pads (record
   "Static drop in the strip").
 - raise-base-1, cluster-raise-1, core-raise-1: the base at 943 ps and the first
