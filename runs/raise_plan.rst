@@ -343,3 +343,14 @@ routing, the first time that this part of the script ran:
    raise1 extracted     fast setup WNS   379.57 TNS       0.00  hold WNS    -2.18 TNS     -2.18
    raise1: swap pass 1: 2 endpoints under the setup margin, 25 cells swapped to SLVT, 0 swapped back for hold
    raise1 hold          fast setup WNS   385.88 TNS       0.00  hold WNS     3.04 TNS      0.00
+
+Run cluster-raise-signoff-2 was ``signoff run -j 4
+signoff/nc_cluster_raise.toml --only timing,equiv,rtl,frozen`` on the
+cluster's round: all 11 checks passed (SIGNOFF PARTIAL, since the others were
+left out), with setup +6.71 ps at 943 ps, hold +12.4 ps at the fast corner,
+23.1 ps of clock slew, and no change to ports, logic, clock tree, pins, pin
+order or outline against the base.
+
+The top's round had to reach its fill step again after the fill fix of commit
+b639302 (run core-raise-2); its cluster stages were stamped without running,
+since the fix lies on a path that the cluster's round does not take.
