@@ -122,3 +122,12 @@ output, 342.7 ps at the far pin). The new stage after the finish
    slew ECO: 8 drivers swapped, 1 pins left over 300 ps
 
 The pin left over 300 ps is under 320, and its driver is LVT already.
+
+Sign-off
+--------
+
+Run core-signoff-4 passed 27 checks, among them slack (+21.4 ps setup, +2.2 ps
+hold at the fast corner), clocks (51.9 ps of slew at the typical corner),
+electrical, IR (1.16% VDD, 1.46% VSS), LVS, DRC and levels, and failed equiv
+and rtl on the clusters' scan_in pins that the balanced chains drive, now
+``tool:`` rows (runs/signoff.rst).

@@ -21,16 +21,16 @@ nc_core,bench_load_cycles,13988
 nc_core,bench_updates_per_cycle,30.26
 nc_core,bench_window_end_ns,48038.6
 nc_core,bench_window_start_ns,14149.2
-nc_core,cell_area_um2,3281.33
+nc_core,cell_area_um2,3252.8
 nc_core,core_area_um2,142263
 nc_core,die_area_um2,143608
 nc_core,excepted_endpoints,1226
 nc_core,exceptions,18
-nc_core,hold_slack_ns,0.004848
+nc_core,hold_slack_ns,0.002213
 nc_core,max_delays_ns,10.98
 nc_core,period_ns,0.98
-nc_core,power_mw,25.8958
-nc_core,setup_slack_ns,0.014329
+nc_core,power_mw,377.031
+nc_core,setup_slack_ns,0.02141
 nc_core,synth_cells,21426
 nc_core,timed_endpoints,18188
-nc_core,wire_length_um,188065
+nc_core,wire_length_um,188412

@@ -206,3 +206,61 @@ fixed (commit 4c1c2c2). Run core-signoff-3 on the ECO's database passed
 electrical, slack, corners, crossings, bench and gatesim, and failed only on
 pending rows that nothing failed any more; it was stopped so that the rows
 could be taken out before the whole run.
+
+Run core-signoff-4
+------------------
+
+``signoff run -j 10 --record signoff/nc_core.toml`` on run core-full-2 after
+its slew ECO (commit 4c1c2c2, pending list of commit 4c1c2c2 with the rows
+that nothing failed any more taken out). SIGNOFF FAIL, 27 checks passed,
+mutants open:
+
+::
+
+   FAIL  equiv        5 of 6 items passed, 343 s
+           fail macros: 16 of 685 macro inputs differ from the synthesised netlist: u_cluster3/scan_in[0], u_cluster3/scan_in[1], u_cluster3/scan_in[2], u_cluster3/scan_in[3], u_cluster2/scan_in[0] and 11 more
+   FAIL  rtl          5 of 6 items passed, 1081 s
+           fail macros: 16 of 685 macro inputs differ from the RTL: u_cluster3/scan_in[0], ...
+   OPEN  mutants      1 of 2 items passed, 1020 s
+
+The two failures are the clusters' scan_in pins that the top's balanced scan
+segments now drive. ``[[inserted]]`` takes top-level ports only (a trial with
+``u_cluster*/scan_in*`` in its list: "matches no port of the final netlist"),
+so both stand in signoff/pending as ``tool:`` rows from commit b639302 on, and
+a run with that list reads them as open. Every other check passed, among them
+LVS, DRC (0 violations, 0 cells differing from the database) and levels
+("nc_cluster build/signoff/nc_cluster/report.json says PASS").
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - figure
+     - core-signoff-1 (run core-full-1)
+     - core-signoff-4 (run core-full-2)
+   * - setup slack, slow corner
+     - +14.3
+     - +21.4
+   * - hold slack, fast / slow corner
+     - +4.8 (worst)
+     - +2.2 / +17.0
+   * - clock latency, skew, port skew (slow corner)
+     -
+     - 414.0, 66.1, 35.0
+   * - clock slew at the typical corner
+     - 67.2 on 3 pins (limit 60)
+     - 51.9
+   * - worst data slew at the slow corner
+     - 502 (test_mode, limit 320)
+     - 301.3
+   * - static drop VDD / VSS (limit 2%)
+     - 2.74% / 4.18%, clusters drawn at 0 W
+     - 1.16% / 1.46% (8.1 / 10.2 mV), clusters drawn at their 87.9 mW
+   * - power on the workload, with the four clusters
+     - 25.9 mW (top alone)
+     - 377.0 mW
+   * - DRC, LVS, levels
+     - stopped on the cluster's cell
+     - pass
+   * - mutants, all / control
+     - 83.3% / 85%
+     - 83.3% / 90%

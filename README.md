@@ -13,7 +13,7 @@ cycle. There are 67 memories in all.
 
 nc_cluster is **signed off** at 1.02 GHz: run cluster-signoff-4 gave SIGNOFF
 PASS on the layout of run cluster-full-2 (commit 814d035). nc_core is **not
-signed off**: its whole sign-off run on the layout of run core-full-2 is recorded in runs/signoff.rst, and its misses stand in `signoff/pending`. The 1.06 GHz revision has been made by one ECO
+signed off**: its whole sign-off run core-signoff-4 on the layout of run core-full-2 passed 27 checks, among them slack, clocks, electrical, IR, LVS, DRC and levels, and failed equivalence and the RTL match on the clusters' `scan_in` pins that the balanced scan segments drive, which sign-off cannot be told about (`tool:` rows in `signoff/pending`); the mutant bar stays open at 25 of 30. The 1.06 GHz revision has been made by one ECO
 round of Vt swaps at each level on these layouts (runs cluster-raise-2 and
 core-raise-2), and its timing passes at both levels, but neither level of it
 has had a whole sign-off run, so it is not signed off either
@@ -27,7 +27,7 @@ named there, all on the layouts of runs cluster-full-2 and core-full-2.
 
 | target | specification | base, 980 ps | 943 ps revision | run |
 |---|---|---|---|---|
-| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: see run core-signoff-4; flat: setup +5.67 ps, hold +2.35 ps, no unconstrained endpoint | nc_cluster: setup +6.70 ps, hold +12.4 ps (flow's timing, sign-off timing check in runs/raise_plan.rst); nc_core: see runs/raise_plan.rst | cluster-signoff-4, core-signoff-3, flat-timing-3; cluster-raise-2, core-raise-2 |
+| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.70 ps, hold +12.4 ps (flow's timing, sign-off timing check in runs/raise_plan.rst); nc_core: see runs/raise_plan.rst | cluster-signoff-4, core-signoff-3, flat-timing-4; cluster-raise-2, core-raise-2 |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | same RTL | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | same | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
@@ -41,10 +41,10 @@ named there, all on the layouts of runs cluster-full-2 and core-full-2.
 | block outline | near square, aspect 1.2 at most | die 400.032 x 358.992 um (143,608 um2), aspect 1.114 | same | target check |
 | channels between clusters | 12 um at most | 10.002 um | same | target check |
 | clock insertion and skew, slow corner | reported | cluster 273.7 ps mean, 32.4 ps skew; top flops 441.6 ps mean, 73.1 ps spread (target check) | same tree | cluster-signoff-4, core-signoff-3 |
-| clock slew at the typical corner | 60 ps | cluster 23.1 ps; top see run core-signoff-4 | same tree | cluster-signoff-4, core-signoff-3 |
+| clock slew at the typical corner | 60 ps | cluster 23.1 ps; top 51.9 ps | same tree | cluster-signoff-4, core-signoff-3 |
 | routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-4, core-signoff-3 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS on the redrawn grid (run core-ir-1) | | cluster-signoff-4, core-signoff-3 |
-| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; nc_core's own see run core-signoff-4 | | cluster-signoff-4, core-signoff-3 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | | cluster-signoff-4, core-signoff-3 |
+| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; the core with four clusters 377.0 mW | | cluster-signoff-4, core-signoff-3 |
 | scan chains | | 16 chains of 1,880 or 1,881 flops through the clusters, the top's own 1,882 and 125; shift passes through every chain | same connectivity | scan-core-2, scan-cluster-2 |
 
 The cell counts are 2.3 and 1.7 times the estimates, which made the cluster
