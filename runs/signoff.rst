@@ -264,3 +264,25 @@ LVS, DRC (0 violations, 0 cells differing from the database) and levels
    * - mutants, all / control
      - 83.3% / 85%
      - 83.3% / 90%
+
+Runs flat-timing-3 and flat-timing-4
+------------------------------------
+
+``bash scripts/flat_timing.sh`` at 3 threads on the final netlists and SPEF of
+runs cluster-full-2 and core-full-2, before (flat-timing-3) and after
+(flat-timing-4) the top's slew ECO, gave the same figures and PASS in both
+modes at both corners, with no unconstrained endpoint:
+
+::
+
+   mode   corner  setup WNS  setup TNS  hold WNS  hold TNS  unconstrained  verdict
+   func   slow    5.67       0.00       14.14     0.00      0              PASS
+   func   fast    243.86     0.00       2.35      0.00      0              PASS
+   shift  slow    4367.69    0.00       15.24     0.00      0              PASS
+   shift  fast    5218.15    0.00       1.38      0.00      0              PASS
+
+The worst hold paths lie inside the top (``scan_in[7]`` to the SI pin of an
+ingress flop in shift mode); inside the clusters hold now holds with margin.
+Scan shift passed at both levels on the same netlists (runs scan-core-2: 16
+chains of 1,880 or 1,881 flops, 1,882 and 125; scan-cluster-2: 1,743 or 1,744),
+and the target checks passed (run targets-2).

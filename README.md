@@ -22,29 +22,29 @@ has had a whole sign-off run, so it is not signed off either
 ## Targets and results
 
 The cluster's figures are from run cluster-signoff-4 and the top's from run
-core-signoff-3 (runs/signoff.rst), the project's own checks from the runs
+core-signoff-4 (runs/signoff.rst), the project's own checks from the runs
 named there, all on the layouts of runs cluster-full-2 and core-full-2.
 
 | target | specification | base, 980 ps | 943 ps revision | run |
 |---|---|---|---|---|
-| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.70 ps, hold +12.4 ps (flow's timing, sign-off timing check in runs/raise_plan.rst); nc_core: see runs/raise_plan.rst | cluster-signoff-4, core-signoff-3, flat-timing-4; cluster-raise-2, core-raise-2 |
+| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.70 ps, hold +12.4 ps (flow's timing, sign-off timing check in runs/raise_plan.rst); nc_core: see runs/raise_plan.rst | cluster-signoff-4, core-signoff-4, flat-timing-4; cluster-raise-2, core-raise-2 |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | same RTL | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | same | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
 | cluster starting utilization | 52% | 52.05% of the synthesized netlist (53.82% after the scan swap) | same | target check |
 | cluster cells, estimate | about 26,000 | 59,171 at synthesis, 67,309 placed (54,168 logic) | 1,434 of them swapped to SLVT | cluster-signoff-4, cluster-raise-2 |
-| top cells, estimate | about 14,000 | 23,204 of its own with 3,070 repair buffers, 80,721 instances with fill | 25 swapped to SLVT and 4 hold buffers added | core-signoff-3, core-raise-2 |
+| top cells, estimate | about 14,000 | 23,204 of its own with 3,070 repair buffers, 80,721 instances with fill | 25 swapped to SLVT and 4 hold buffers added | core-signoff-4, core-raise-2 |
 | memories | 16 a cluster, 3 at the top, 67 in all | 67 | 67 | |
 | SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.13%, top 0.11% | target check, count_changes |
 | ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,434 resized of 67,325 (2.13%), top 29 of 23,200, nothing added, moved or rerouted | cluster-raise-2, core-raise-2 |
 | cluster outline | about 70 x 306 um | die 92.286 x 315.36 um (29,103 um2), core 92.286 x 311.04 um (28,705 um2) | same | cluster-signoff-4 |
 | block outline | near square, aspect 1.2 at most | die 400.032 x 358.992 um (143,608 um2), aspect 1.114 | same | target check |
 | channels between clusters | 12 um at most | 10.002 um | same | target check |
-| clock insertion and skew, slow corner | reported | cluster 273.7 ps mean, 32.4 ps skew; top flops 441.6 ps mean, 73.1 ps spread (target check) | same tree | cluster-signoff-4, core-signoff-3 |
-| clock slew at the typical corner | 60 ps | cluster 23.1 ps; top 51.9 ps | same tree | cluster-signoff-4, core-signoff-3 |
-| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-4, core-signoff-3 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | | cluster-signoff-4, core-signoff-3 |
-| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; the core with four clusters 377.0 mW | | cluster-signoff-4, core-signoff-3 |
+| clock insertion and skew, slow corner | reported | cluster 273.7 ps mean, 32.4 ps skew; top flops 441.6 ps mean, 73.1 ps spread (target check) | same tree | cluster-signoff-4, core-signoff-4 |
+| clock slew at the typical corner | 60 ps | cluster 23.1 ps; top 51.9 ps | same tree | cluster-signoff-4, core-signoff-4 |
+| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-4, core-signoff-4 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | | cluster-signoff-4, core-signoff-4 |
+| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; the core with four clusters 377.0 mW | | cluster-signoff-4, core-signoff-4 |
 | scan chains | | 16 chains of 1,880 or 1,881 flops through the clusters, the top's own 1,882 and 125; shift passes through every chain | same connectivity | scan-core-2, scan-cluster-2 |
 
 The cell counts are 2.3 and 1.7 times the estimates, which made the cluster
