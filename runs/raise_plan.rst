@@ -354,3 +354,7 @@ order or outline against the base.
 The top's round had to reach its fill step again after the fill fix of commit
 b639302 (run core-raise-2); its cluster stages were stamped without running,
 since the fix lies on a path that the cluster's round does not take.
+Its detailed routing of the 8 changed nets runs the router's passes over the
+whole top, about 10 minutes a pass, with 35 violations after the first; the
+round was still routing at the end of the session, so the top's round has no
+final database, views, flat timing or sign-off yet.

@@ -13,10 +13,11 @@ cycle. There are 67 memories in all.
 
 nc_cluster is **signed off** at 1.02 GHz: run cluster-signoff-4 gave SIGNOFF
 PASS on the layout of run cluster-full-2 (commit 814d035). nc_core is **not
-signed off**: its whole sign-off run core-signoff-4 on the layout of run core-full-2 passed 27 checks, among them slack, clocks, electrical, IR, LVS, DRC and levels, and failed equivalence and the RTL match on the clusters' `scan_in` pins that the balanced scan segments drive, which sign-off cannot be told about (`tool:` rows in `signoff/pending`); the mutant bar stays open at 25 of 30. The 1.06 GHz revision has been made by one ECO
-round of Vt swaps at each level on these layouts (runs cluster-raise-2 and
-core-raise-2), and its timing passes at both levels, but neither level of it
-has had a whole sign-off run, so it is not signed off either
+signed off**: its whole sign-off run core-signoff-4 on the layout of run core-full-2 passed 27 checks, among them slack, clocks, electrical, IR, LVS, DRC and levels, and failed equivalence and the RTL match on the clusters' `scan_in` pins that the balanced scan segments drive, which sign-off cannot be told about (`tool:` rows in `signoff/pending`); the mutant bar stays open at 25 of 30. The 1.06 GHz revision is made by ECO rounds on these layouts. The cluster's
+round (run cluster-raise-2, 1,434 Vt swaps) passes sign-off's timing,
+equivalence, RTL and frozen checks at 943 ps. The top's round (run
+core-raise-2, 25 Vt swaps and 4 hold buffers) was still in detailed routing
+at the end of this session, so the revision is not signed off at either level
 (runs/raise_plan.rst).
 
 ## Targets and results
@@ -27,13 +28,13 @@ named there, all on the layouts of runs cluster-full-2 and core-full-2.
 
 | target | specification | base, 980 ps | 943 ps revision | run |
 |---|---|---|---|---|
-| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.70 ps, hold +12.4 ps (flow's timing, sign-off timing check in runs/raise_plan.rst); nc_core: see runs/raise_plan.rst | cluster-signoff-4, core-signoff-4, flat-timing-4; cluster-raise-2, core-raise-2 |
+| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.71 ps, hold +12.4 ps (sign-off timing checks); nc_core: +10.72 ps setup, +3.04 ps hold in the round's own timing before routing, round not finished | cluster-signoff-4, core-signoff-4, flat-timing-4; cluster-raise-2, core-raise-2 |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | same RTL | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | same | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
 | cluster starting utilization | 52% | 52.05% of the synthesized netlist (53.82% after the scan swap) | same | target check |
 | cluster cells, estimate | about 26,000 | 59,171 at synthesis, 67,309 placed (54,168 logic) | 1,434 of them swapped to SLVT | cluster-signoff-4, cluster-raise-2 |
-| top cells, estimate | about 14,000 | 23,204 of its own with 3,070 repair buffers, 80,721 instances with fill | 25 swapped to SLVT and 4 hold buffers added | core-signoff-4, core-raise-2 |
+| top cells, estimate | about 14,000 | 23,204 of its own with 3,070 repair buffers, 80,721 instances with fill | 25 swapped to SLVT and 4 hold buffers added (round not finished) | core-signoff-4, core-raise-2 |
 | memories | 16 a cluster, 3 at the top, 67 in all | 67 | 67 | |
 | SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.13%, top 0.11% | target check, count_changes |
 | ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,434 resized of 67,325 (2.13%), top 29 of 23,200, nothing added, moved or rerouted | cluster-raise-2, core-raise-2 |
