@@ -478,7 +478,7 @@ core-signoff-4".
      - 25 of 30 caught (83.3%) against 85%. The five survivors change logic
        that no input at the core's ports reaches.
      - mutants-3 of the bench, core-signoff-4
-   * - equivalence at the cluster inputs
+   * - equivalence and RTL match at the cluster inputs
      - the 16 cluster ``scan_in`` pins that the top's scan segments drive
        read as changed macro inputs, because the tool's list of inserted
        logic takes top-level ports only. Every other macro input matches, the
@@ -487,10 +487,11 @@ core-signoff-4".
        its cluster chain.
      - core-signoff-4, cluster-signoff-4, scan-core-2
    * - 943 ps revision, sign-off
-     - no sign-off check has run on the rounds of the signed-off base. On the
-       earlier rounds only timing, equivalence, the RTL match and the frozen
-       check were run.
-     - cluster-raise-2, core-raise-2
+     - the cluster's round on the signed-off base passes sign-off's timing,
+       equivalence, RTL match and frozen checks (+6.71 ps setup at 943 ps);
+       the top's round was still routing at the end of the session, and
+       neither level has had a whole sign-off run.
+     - cluster-raise-signoff-2, core-raise-2
    * - 943 ps revision, DRC and LVS
      - not run on either round's GDS, which carries the SLVT cells' layouts
      - cluster-raise-2, core-raise-2

@@ -34,7 +34,7 @@ named there, all on the layouts of runs cluster-full-2 and core-full-2.
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
 | cluster starting utilization | 52% | 52.05% of the synthesized netlist (53.82% after the scan swap) | same | target check |
 | cluster cells, estimate | about 26,000 | 59,171 at synthesis, 67,309 placed (54,168 logic) | 1,434 of them swapped to SLVT | cluster-signoff-4, cluster-raise-2 |
-| top cells, estimate | about 14,000 | 23,204 of its own with 3,070 repair buffers, 80,721 instances with fill | 25 swapped to SLVT and 4 hold buffers added (round not finished) | core-signoff-4, core-raise-2 |
+| top cells, estimate | about 14,000 | 23,200 placed of its own with 3,070 repair buffers, 80,721 instances with fill | 25 swapped to SLVT and 4 hold buffers added (round not finished) | core-signoff-4, core-raise-2 |
 | memories | 16 a cluster, 3 at the top, 67 in all | 67 | 67 | |
 | SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.13%, top 0.11% | target check, count_changes |
 | ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,434 resized of 67,325 (2.13%), top 29 of 23,200, nothing added, moved or rerouted | cluster-raise-2, core-raise-2 |
