@@ -9,10 +9,10 @@ gds = "build/flow/results/asap7/nc_core/base/6_final.gds"
 
 # scan flops and the top's own chains come after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_cluster*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops at the floorplan and the top's two chains are stitched by location after global placement"
+reason = "the flops are swapped for scan flops at the floorplan and the top's chains are stitched by location after global placement; scan_in[0] to [15] then run through the top's flops into the clusters' scan_in pins, which the clusters read only under scan_en (their own sign-off holds them as inserted), so they are held at 0 in both designs"
 
 # fields that the interface specification leaves reserved or ignores
 [[allow]]

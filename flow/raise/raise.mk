@@ -12,7 +12,7 @@ RAISE_CLUSTER_NEEDS ?= cluster-final
 RAISE_CORE_NEEDS    ?= core-final
 CLUSTER_RAISE := $(WORK_HOME)/results/asap7/nc_cluster/$(RAISE_ROUND)
 CORE_RAISE    := $(WORK_HOME)/results/asap7/nc_core/$(RAISE_ROUND)
-RAISE_SCRIPTS := flow/raise/raise.mk flow/raise/round.tcl flow/raise/count_changes.tcl
+RAISE_SCRIPTS := flow/raise/raise.mk flow/raise/round.tcl flow/raise/judge.tcl flow/raise/count_changes.tcl
 
 # Round settings
 # The base has no SLVT, which the raise may use up to 28% of cells at every level. A round may
@@ -29,7 +29,8 @@ RAISE_REPAIR := RAISE_SETUP_MARGIN=5 RAISE_HOLD_MARGIN=3 RAISE_SWAP_PASSES=8 RAI
 raise_round = mkdir -p $(3) && cp $(2)/6_final.odb $(3)/6_raise_source.odb && \
   cp $(2)/6_final.spef $(3)/6_raise_source.spef && cp $(2)/route.guide $(3)/6_raise_source.guide && \
   $(call orfs,$(1)) FLOW_VARIANT=$(RAISE_ROUND) $(RAISE_VT) $(4) run RUN_SCRIPT=$(CURDIR)/flow/raise/round.tcl \
-    RUN_LOG_NAME_STEM=6_raise_round RAISE_SDC=$(CURDIR)/constraints/raise/$(1)_func.sdc $(RAISE_REPAIR) && \
+    RUN_LOG_NAME_STEM=6_raise_round RAISE_SDC=$(CURDIR)/constraints/raise/$(1)_func.sdc \
+    RAISE_JUDGE=$(CURDIR)/flow/raise/judge.tcl $(RAISE_REPAIR) && \
   mkdir -p $(WORK_HOME)/logs/asap7/$(1)/$(RAISE_ROUND) && \
   COUNT_LEVEL=$(1) COUNT_BASE=$(3)/6_raise_source.odb COUNT_ROUND=$(3)/6_1_fill.odb \
     COUNT_LIMIT_PCT=$(RAISE_BUDGET_$(1)) COUNT_SLVT_LIMIT_PCT=$(RAISE_SLVT_PCT) \

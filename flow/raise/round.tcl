@@ -129,13 +129,29 @@ for {set pass 1} {$pass <= $::env(RAISE_SWAP_PASSES)} {incr pass} {
 }
 round_report swapped
 
-# Repair what the swaps leave
-# Sizing and buffering move cells and change nets, so the rest of the round is taken only when
-# setup or hold still fails at some corner.
+# Judge the swaps one corner at a time
+# This session loads both corners, and its port budgets then count from another register than
+# sign-off's at the fast corner (a scan_in port of the top read -2.18 ps of hold here and +2.13
+# with one corner loaded). Each corner is judged in a session of its own on the swapped database.
+orfs_write_db $::env(RESULTS_DIR)/6_raise_swapped.odb
 set repair 0
 foreach corner $::env(CORNERS) {
-  if {[worst_slack -corner $corner -max] < 0 || [worst_slack -corner $corner -min] < 0} { set repair 1 }
+  set libs $::env([string toupper $corner]_LIB_FILES)
+  set judged [exec env JUDGE_CORNER=$corner JUDGE_ODB=$::env(RESULTS_DIR)/6_raise_swapped.odb \
+    JUDGE_LIBS=$libs JUDGE_SPEF=$::env(RESULTS_DIR)/6_raise_source.spef \
+    JUDGE_SDC=$::env(RESULTS_DIR)/6_raise_constraints.sdc \
+    openroad -no_init -no_splash -exit -threads 1 $::env(RAISE_JUDGE) 2>@1]
+  set line [lsearch -inline [split $judged \n] "judge $corner *"]
+  if {![regexp {setup WNS (\S+) TNS \S+ hold WNS (\S+) TNS} $line -> setup hold]} {
+    error "$round: the $corner corner's judgement gave no slack:\n$judged"
+  }
+  puts "$round: $line"
+  if {$setup < 0 || $hold < 0} { set repair 1 }
 }
+
+# Repair what the swaps leave
+# Sizing and buffering move cells and change nets, so the rest of the round is taken only when
+# setup or hold still fails at some corner, judged alone.
 if {!$repair} {
   puts "$round: the swaps close timing, so no cell moves and the routing stands"
 } else {
