@@ -15,6 +15,7 @@ usage: scripts/check_targets.sh [options]
   --cluster-fault TCL  check a copy of the cluster database that TCL has altered, nc_cluster only
   --core-fault TCL     check a copy of the core database that TCL has altered, nc_core only
   --only LIST          targets, comma separated: slvt,utilization,aspect,channels,clock,pins,latency
+  --out DIR            reports (build/targets)
 USAGE
 }
 
@@ -29,6 +30,7 @@ core_spef=""
 cluster_fault=""
 core_fault=""
 only=""
+out=$root/build/targets
 while [ $# -gt 0 ]; do
   case $1 in
     --cluster) cluster_odb=$2; shift 2 ;;
@@ -39,6 +41,7 @@ while [ $# -gt 0 ]; do
     --cluster-fault) cluster_fault=$2; shift 2 ;;
     --core-fault) core_fault=$2; shift 2 ;;
     --only) only=${2//,/ }; shift 2 ;;
+    --out) out=$2; shift 2 ;;
     -h|--help) usage; exit 0 ;;
     *) usage >&2; echo "Targets: FAIL (unknown option $1)"; exit 2 ;;
   esac
@@ -50,7 +53,6 @@ for target in $only; do
   esac
 done
 
-out=$root/build/targets
 mkdir -p "$out"
 threads=2
 failures=()
