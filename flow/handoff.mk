@@ -30,7 +30,8 @@ handoff_session = $(call orfs,nc_core) FLOW_VARIANT=$(CORE_VARIANT) CLUSTER_ABST
   $(HANDOFF_FLOW_VARS) run RUN_SCRIPT=$(abspath $(HANDOFF_WORK)/$(1).tcl) RUN_LOG_NAME_STEM=handoff_$(REVISION)_$(2) \
   HANDOFF_FOLDER=$(abspath $(HANDOFF_FOLDER)) $(3)
 core_view = $(call handoff_session,core_view,$(1),CORNERS=$(1) HANDOFF_SDC=$(HANDOFF_SDC)/nc_core_func.sdc $(2))
-core_sdc  = $(call handoff_session,core_sdc,$(1),HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_SDC)/nc_core_$(1).sdc)
+core_sdc  = $(call handoff_session,core_sdc,$(1),HANDOFF_MODE=$(1) HANDOFF_SDC=$(HANDOFF_SDC)/nc_core_$(1).sdc \
+  HANDOFF_ROOT=$(CURDIR))
 
 HANDOFF_VIEW_INPUTS = $(HANDOFF_CORE)/6_final.odb $(HANDOFF_CORE)/6_final.spef $(HANDOFF_SDC)/nc_core_func.sdc \
   $(HANDOFF_WORK)/core_view.tcl
@@ -136,6 +137,8 @@ read_spef $$::env(RESULTS_DIR)/6_final.spef
 # written file names as each delay's reference pin.
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
 set ::clock_tree_built 1
+# The revision's shift constraints source the base's by a path from the project's root.
+cd $$::env(HANDOFF_ROOT)
 source $$::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
