@@ -1,6 +1,10 @@
 include = "signoff/nc_cluster.limits.toml"
 design = "designs/nc_cluster.json"
 
+# The workload runs at the revision's period, so that power and drop are those at 943 ps.
+[power]
+workload = "case=workload,reg_phase_ps=2300 +period_ns=0.943"
+
 # layout of the raise round, from the frozen synthesis
 [files]
 synth = "build/flow/results/asap7/nc_cluster/base/1_2_yosys.v"
