@@ -22,9 +22,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the base revision's views to ``build/handoff/base/``
-from the final databases of both levels. The 943 ps revision's views will go
-to ``build/handoff/raise/`` the same way. ``SHA256SUMS`` in each folder lists
-its files.
+from the final databases of both levels, and ``make handoff-raise`` writes the
+943 ps revision's to ``build/handoff/raise/`` from the rounds' databases.
+Both were written from the layouts of runs cluster-full-2 and core-full-2 and
+of the rounds cluster-raise-3 and core-raise-3 (runs handoff-base-3 and
+handoff-raise-2), and both pin plans equal ``doc/pin_plan.csv``.
+``SHA256SUMS`` in each folder lists its files.
 
 .. list-table::
    :header-rows: 1
@@ -385,17 +388,25 @@ the base of runs cluster-full-2 and core-full-2:
    * - nc_cluster
      - -31.33
      - +6.70
-     - cluster-raise-2: 1,434 cells to SLVT (2.13% of 67,325 instances),
+     - cluster-raise-3: 1,434 cells to SLVT (2.13% of 67,325 instances),
        none added or moved, hold +25.63 (slow) and +12.43 (fast)
    * - nc_core, cluster views
      - -15.59
      - +10.72
-     - core-raise-2: 25 cells to SLVT, and hold repair with 4 buffers took
-       the fast corner's hold from -2.18 to +3.04
+     - core-raise-3: 25 cells to SLVT (0.11% of 23,207 instances), none
+       added or moved, hold +17.02 (slow) and +2.21 (fast), each corner
+       judged in a session of its own
+   * - flat, functional mode
+     - -31.33
+     - +7.19
+     - flat-raise-2 (base: flat-base943-1), hold +17.07 (slow) and +2.35
+       (fast); shift mode +4,367.69 setup and +1.38 hold, as in the base
 
-Because the top's round added buffers, it goes on to legalization and
-detailed routing, and its result after routing is not yet recorded. Neither
-round has had a sign-off run.
+Neither round adds, removes or moves a cell or changes a wire, so the 943 ps
+revision has the base's placement, routing, pins and clock tree; only the
+threshold voltage of 1,434 cells in the cluster (in each of its four copies)
+and of 25 cells at the top differs.
+Its sign-off runs are in runs/signoff.rst.
 
 Scan and test
 -------------

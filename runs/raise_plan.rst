@@ -358,3 +358,101 @@ Its detailed routing of the 8 changed nets runs the router's passes over the
 whole top, about 10 minutes a pass, with 35 violations after the first; the
 round was still routing at the end of the session, so the top's round has no
 final database, views, flat timing or sign-off yet.
+
+Rounds judged one corner at a time
+----------------------------------
+
+The top's hold miss of -2.18 ps in run core-raise-2 was not sign-off's. The
+round loads both corners in one session, and the constraints' port budgets
+then count from the register whose arrival lies nearest the mean at every
+corner (``cluster_rst_n``, 232.06 ps at the fast corner), where sign-off,
+with one corner loaded, takes the register nearest the fast corner's own mean
+(``u_egress/slot_addr[0][14]``, 236.37 ps). The same path, ``scan_in[7]`` into
+``u_ingress/flit_body[19]``, read +2.21 ps with the fast corner alone and
++2.13 ps with both corners read by hand. Commit a433947 therefore has the
+round write the swapped database and judge it in a session of its own a
+corner (flow/raise/judge.tcl), and repair only what fails there.
+
+Runs cluster-raise-3 and core-raise-3 ran ``make core-raise`` at 8 threads
+on commit a433947, on the base of runs cluster-full-2 and core-full-2. The
+cluster's round made the same 1,434 swaps as run cluster-raise-2:
+
+::
+
+   raise1 swapped       slow setup WNS     6.70 TNS       0.00  hold WNS    25.63 TNS      0.00
+   raise1 swapped       fast setup WNS   245.38 TNS       0.00  hold WNS    12.43 TNS      0.00
+   raise1: judge slow setup WNS 6.70 TNS 0.00 hold WNS 25.63 TNS 0.00
+   raise1: judge fast setup WNS 243.58 TNS 0.00 hold WNS 12.43 TNS 0.00
+   raise1: the swaps close timing, so no cell moves and the routing stands
+
+The top's round swapped 25 cells to SLVT (17 gates and buffers from RVT, 4
+scan flops and 4 gates from LVT, in ``u_egress`` and ``u_broadcast``), and
+the judgement found nothing left to repair, so no buffer was added and no wire
+changed:
+
+::
+
+   raise1 extracted     slow setup WNS   -15.59 TNS     -16.48  hold WNS    12.86 TNS      0.00
+   raise1 extracted     fast setup WNS   379.57 TNS       0.00  hold WNS    -2.18 TNS     -2.18
+   raise1: swap pass 1: 2 endpoints under the setup margin, 25 cells swapped to SLVT, 0 swapped back for hold
+   raise1 swapped       slow setup WNS    10.72 TNS       0.00  hold WNS    12.86 TNS      0.00
+   raise1: judge slow setup WNS 10.72 TNS 0.00 hold WNS 17.02 TNS 0.00
+   raise1: judge fast setup WNS 385.88 TNS 0.00 hold WNS 2.21 TNS 0.00
+   raise1: the swaps close timing, so no cell moves and the routing stands
+   touched: 25 (0.11% of 23207), added 0, removed 0, resized 25 (Vt swaps included), moved 0
+   cells: 23200, LVT 6240, RVT 16935, SLVT 25 (0.11%, cap 28%)
+
+The stages took 594 s (cluster round), 64 to 99 s a view, and 496 s (top
+round, with its final report and GDS).
+
+Flat timing at 943 ps, ``scripts/flat_timing.sh --constraints
+constraints/raise``, ran on the base's netlists and SPEF (run
+flat-base943-1) and on both rounds' (run flat-raise-2), at 4 threads.
+
+.. list-table:: Round raise1, before and after (ps; setup at the slow corner, hold at the fast corner unless named)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - base at 943 ps
+     - raise1
+   * - nc_cluster setup WNS / TNS
+     - -31.33 / -1,850.17
+     - +6.70 / 0
+   * - nc_cluster hold WNS, slow / fast
+     - +25.63 / +12.43
+     - +25.63 / +12.43
+   * - nc_cluster instances touched
+     -
+     - 1,434 resized (Vt swaps), none added, removed or moved: 2.13% of
+       67,325 without fill and taps (budget 4%: 2,693), 0.93% of 154,437
+       with them
+   * - nc_core setup WNS / TNS (cluster views of each column)
+     - -15.59 / -16.48
+     - +10.72 / 0
+   * - nc_core hold WNS, slow / fast
+     - +12.86 / +2.21 (fast alone; -2.18 with both corners loaded)
+     - +17.02 / +2.21
+   * - nc_core instances touched
+     -
+     - 25 resized (Vt swaps), none added, removed or moved: 0.11% of 23,207
+       without fill and taps (budget 6%: 1,392), 0.03% of 80,721 with them
+   * - flat, func: setup WNS / TNS; hold slow / fast
+     - -31.33 / -7,398.21; +14.14 / +2.35
+     - +7.19 / 0; +17.07 / +2.35
+   * - flat, shift: setup WNS; hold slow / fast
+     - +4,367.69; +15.24 / +1.38
+     - +4,367.69; +15.24 / +1.38
+   * - SLVT share
+     - 0
+     - cluster 2.13%, top 0.11%, and 1.97% of the core's 292,436 cells
+       with four clusters (cap 28% at every level)
+
+Both flat runs leave no endpoint unconstrained in either mode. The worst flat
+setup path after the round lies inside ``u_cluster2`` (lane 1's
+``u_fifo/head[0]`` to ``u_spike_packer/hold_addr[1]``), 0.5 ps better than
+the cluster alone. The worst hold paths are the top's scan links, which the
+round does not touch. The scan shift test on both rounds' netlists passed
+(run scan-raise-1, 18 chains, 32,091 scan flops), and the SLVT check of the
+targets passed at both levels (run targets-raise-1). One round was enough;
+no second round was needed.

@@ -16,6 +16,23 @@ nc_cluster,setup_slack_ns,0.005672
 nc_cluster,synth_cells,59171
 nc_cluster,timed_endpoints,31564
 nc_cluster,wire_length_um,385973
+nc_cluster_raise,bench_cycles,49435
+nc_cluster_raise,bench_load_cycles,13988
+nc_cluster_raise,bench_updates_per_cycle,30.26
+nc_cluster_raise,bench_window_end_ns,48038.6
+nc_cluster_raise,bench_window_start_ns,14149.2
+nc_cluster_raise,cell_area_um2,8299.08
+nc_cluster_raise,core_area_um2,28704.6
+nc_cluster_raise,die_area_um2,29103.3
+nc_cluster_raise,excepted_endpoints,0
+nc_cluster_raise,exceptions,2
+nc_cluster_raise,hold_slack_ns,0.012425
+nc_cluster_raise,period_ns,0.943
+nc_cluster_raise,power_mw,90.4742
+nc_cluster_raise,setup_slack_ns,0.006705
+nc_cluster_raise,synth_cells,59171
+nc_cluster_raise,timed_endpoints,31564
+nc_cluster_raise,wire_length_um,385973
 nc_core,bench_cycles,49435
 nc_core,bench_load_cycles,13988
 nc_core,bench_updates_per_cycle,30.26

@@ -286,3 +286,40 @@ ingress flop in shift mode); inside the clusters hold now holds with margin.
 Scan shift passed at both levels on the same netlists (runs scan-core-2: 16
 chains of 1,880 or 1,881 flops, 1,882 and 125; scan-cluster-2: 1,743 or 1,744),
 and the target checks passed (run targets-2).
+
+Retrying the tool rows
+----------------------
+
+The ``tool:`` rows ``nc_core:equiv:macros`` and ``nc_core:rtl:macros`` were
+tried again with signoff 1.6d. ``u_cluster*/scan_in*`` in the ``ports`` of
+``[[inserted]]`` still matches no port (run try-equiv-1). The tool's ``hold``
+table takes instance pins as well as ports, so a copy of
+signoff/nc_core.toml held ``u_cluster*/scan_in*`` at 0 beside ``scan_en``:
+the clusters read those pins only under ``scan_en``, which the cluster's own
+sign-off holds the same way. equiv passed 6 of 6 items (run try-equiv-2,
+"compared only with scan_en = 0, u_cluster*/scan_in* = 0") and rtl 6 of 6
+(run try-rtl-1). Commit a433947 puts that hold in both top configurations and
+takes the two rows off the pending list.
+
+Run core-signoff-5
+------------------
+
+``signoff run -j 4 signoff/nc_core.toml`` on the layout of run core-full-2
+after its slew ECO, with the configuration and pending list of commit
+a433947. SIGNOFF OPEN: 30 checks passed, mutants open (25 of 30, 83.3%; control
+90%), frozen, antenna and rebuilt not applicable. Its figures equal those of
+run core-signoff-4: setup +21.4 ps at the slow corner, hold +2.2 ps at the
+fast corner, clock slew 51.9 ps at the typical corner, skew 66.1 ps, drop
+1.16% VDD and 1.46% VSS, 377.0 mW on the workload, DRC 0 violations, LVS and
+levels passed.
+
+Run cluster-release-1
+---------------------
+
+``signoff run -j 4 --release signoff/nc_cluster.toml`` on the layout of run
+cluster-full-2, commit d010ef9, the release bars applied. SIGNOFF PASS, 29
+checks passed (frozen, antenna, rebuilt, levels and faults not applicable),
+``"release": true`` in its report, and the record check passed all 19 figures
+against runs/signoff.csv. Its figures equal run cluster-signoff-4's: setup
++5.67 ps, hold +12.4 ps, clock slew 23.1 ps, drop 0.33%, 87.9 mW, mutants
+93.3%.
