@@ -12,11 +12,14 @@ enter from above through M9.
 The block is delivered in two revisions with the same floorplan, pins and
 clock structure: the base at 980 ps (1.02 GHz) and a revision at 943 ps (1.06 GHz)
 made from it by ECO. The cluster of the base has passed sign-off (SIGNOFF
-PASS, run cluster-signoff-4 on the layout of run cluster-full-2). The top of
-the base, built in run core-full-2, goes through its whole sign-off in run
-core-signoff-4, whose verdict and figures are in runs/signoff.rst, section "Run core-signoff-4".
-The 943 ps revision has not been signed off. The open items are listed at the
-end of this page.
+PASS, run cluster-signoff-4 on the layout of run cluster-full-2, and release
+run cluster-release-1). The cluster of the 943 ps revision has passed sign-off
+too (SIGNOFF PASS, run cluster-raise-signoff-4, and release run
+cluster-raise-release-2). The top is not signed off in either revision: the
+base's whole run core-signoff-5 reads SIGNOFF OPEN on the mutant bar alone,
+and the revision's run core-raise-signoff-2 reads SIGNOFF FAIL on the
+cluster abstract held in the top's database (runs/signoff.rst). The open
+items are listed at the end of this page.
 
 Hand-off views
 --------------
@@ -473,10 +476,9 @@ total of its own sign-off run, drawn at its supply pins.
 Open items
 ----------
 
-The list holds the misses that sign-off accepts as open at the top and the
-943 ps revision's work that has not been run. Every other check of the top is
-given for run core-signoff-4 in runs/signoff.rst, section "Run
-core-signoff-4".
+The list holds the items that keep the top from sign-off in either revision.
+Every other check of the top is given for runs core-signoff-5 and
+core-raise-signoff-2 in runs/signoff.rst.
 
 .. list-table::
    :header-rows: 1
@@ -485,24 +487,19 @@ core-signoff-4".
    * - item
      - figure
      - run
-   * - mutants at the top
+   * - mutants at the top, both revisions
      - 25 of 30 caught (83.3%) against 85%. The five survivors change logic
-       that no input at the core's ports reaches.
-     - mutants-3 of the bench, core-signoff-4
-   * - equivalence and RTL match at the cluster inputs
-     - the 16 cluster ``scan_in`` pins that the top's scan segments drive
-       read as changed macro inputs, because the tool's list of inserted
-       logic takes top-level ports only. Every other macro input matches, the
-       cluster's own sign-off holds its ``scan_in`` pins as inserted with
-       ``scan_en`` at 0, and the shift simulation traces each segment into
-       its cluster chain.
-     - core-signoff-4, cluster-signoff-4, scan-core-2
-   * - 943 ps revision, sign-off
-     - the cluster's round on the signed-off base passes sign-off's timing,
-       equivalence, RTL match and frozen checks (+6.71 ps setup at 943 ps);
-       the top's round was still routing at the end of the session, and
-       neither level has had a whole sign-off run.
-     - cluster-raise-signoff-2, core-raise-2
-   * - 943 ps revision, DRC and LVS
-     - not run on either round's GDS, which carries the SLVT cells' layouts
-     - cluster-raise-2, core-raise-2
+       that no input at the core's ports reaches. The revision has the same
+       RTL and bench.
+     - mutants-3 of the bench, core-signoff-5, core-raise-signoff-2
+   * - 943 ps revision, the cluster's abstract in the top's database
+     - the top's round starts from the base's routed database, whose cluster
+       master is the base cluster's abstract. The round's abstract differs
+       from it only by two whole-area obstructions on the SLVTN and SLVTP
+       implant layers, which sign-off's macros check reads as a changed
+       view. Pins, size and routing-layer obstructions are the same, and the
+       revision's GDS carries the round's cluster layout.
+     - core-raise-signoff-2
+   * - 943 ps revision, release of the top
+     - not run, since the top's run is not a pass
+     - none

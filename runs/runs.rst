@@ -130,6 +130,26 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 80,721 instances with fill, 85% with the clusters
+   * - cluster-raise-3
+     - nc_cluster
+     - a433947
+     - 943 ps round, GDS and views
+     - +6.70 (round, slow alone)
+     - 0
+     - +12.43 (round, fast alone)
+     - -
+     - 0 (sign-off)
+     - as cluster-full-2; 1,434 Vt swaps
+   * - core-raise-3
+     - nc_core
+     - a433947
+     - 943 ps round, GDS
+     - +10.72 (round, slow alone)
+     - 0
+     - +2.21 (round, fast alone)
+     - -
+     - -
+     - as core-full-2; 25 Vt swaps
 
 Records
 -------
@@ -165,3 +185,11 @@ Records
 - cluster-signoff-1, cluster-signoff-2, core-signoff-1 and flat-timing-1: the
   whole sign-off runs and the project's own checks on them (record "Sign-off
   runs").
+- cluster-raise-3, core-raise-3, flat-base943-1, flat-raise-2, scan-raise-1,
+  targets-raise-1: the 943 ps rounds judged one corner at a time, flat timing
+  of the base and of the rounds at 943 ps, and the rounds' scan and SLVT
+  checks (record "Clock raise to 943 ps", section "Rounds judged one corner
+  at a time").
+- core-signoff-5, cluster-release-1, cluster-raise-signoff-3 and -4,
+  cluster-raise-release-1 and -2, core-raise-signoff-2: whole sign-off runs of
+  this round of work (record "Sign-off runs").

@@ -51,3 +51,21 @@ nc_core,setup_slack_ns,0.02141
 nc_core,synth_cells,21426
 nc_core,timed_endpoints,18188
 nc_core,wire_length_um,188412
+nc_core_raise,bench_cycles,49435
+nc_core_raise,bench_load_cycles,13988
+nc_core_raise,bench_updates_per_cycle,30.26
+nc_core_raise,bench_window_end_ns,48038.6
+nc_core_raise,bench_window_start_ns,14149.2
+nc_core_raise,cell_area_um2,3252.8
+nc_core_raise,core_area_um2,142263
+nc_core_raise,die_area_um2,143608
+nc_core_raise,excepted_endpoints,1226
+nc_core_raise,exceptions,18
+nc_core_raise,hold_slack_ns,0.002213
+nc_core_raise,max_delays_ns,10.943
+nc_core_raise,period_ns,0.943
+nc_core_raise,power_mw,388.002
+nc_core_raise,setup_slack_ns,0.010063
+nc_core_raise,synth_cells,21426
+nc_core_raise,timed_endpoints,18188
+nc_core_raise,wire_length_um,188412

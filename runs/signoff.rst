@@ -323,3 +323,82 @@ checks passed (frozen, antenna, rebuilt, levels and faults not applicable),
 against runs/signoff.csv. Its figures equal run cluster-signoff-4's: setup
 +5.67 ps, hold +12.4 ps, clock slew 23.1 ps, drop 0.33%, 87.9 mW, mutants
 93.3%.
+
+943 ps revision, nc_cluster
+---------------------------
+
+Three whole runs of ``signoff run -j 4 signoff/nc_cluster_raise.toml`` on
+round cluster-raise-3:
+
+- cluster-raise-signoff-3 (commit a433947): SIGNOFF FAIL, 27 checks passed;
+  power and ir stopped because the workload ran at 980 ps while the mode is
+  signed off at 943 ps ("pass the bench that period in power.workload"), and
+  record found no row for the configuration. Commit d010ef9 passes the bench
+  ``+period_ns=0.943`` in ``power.workload`` at both levels' raise
+  configurations; ``--only power`` then passed (cluster-raise-power-1).
+- cluster-raise-release-1 (commit d010ef9, ``--release``): SIGNOFF FAIL on
+  record alone, 29 checks passed; a release compares the figures with a
+  record row, which ``--record`` writes in a run of its own.
+- cluster-raise-signoff-4 (commit 0a151b8, ``--record``): **SIGNOFF PASS**,
+  29 checks passed (antenna, rebuilt, levels, faults and record not
+  applicable), and its figures are the configuration's row in
+  runs/signoff.csv.
+
+.. list-table:: nc_cluster, base and 943 ps revision
+   :header-rows: 1
+
+   * - figure
+     - cluster-signoff-4 (980 ps)
+     - cluster-raise-signoff-4 (943 ps)
+   * - setup slack, slow corner
+     - +5.67
+     - +6.71
+   * - hold slack, fast corner
+     - +12.4
+     - +12.4
+   * - clock latency, skew, port skew (slow corner)
+     - 273.7, 32.4, 16.1
+     - 273.7, 32.4, 16.1
+   * - clock slew at the typical corner
+     - 23.1
+     - 23.1
+   * - power on the workload, leakage
+     - 87.9 mW
+     - 90.5 mW at 943 ps, 2.12 mW of it leakage
+   * - static drop VDD / VSS (limit 1%)
+     - 0.29% / 0.33%
+     - 0.30% / 0.34%
+   * - DRC, LVS
+     - pass
+     - 0 violations, pass; 0 cells differ between the GDS and the database
+   * - frozen against the base
+     -
+     - 1,434 cells resized, 0 added, removed or moved, 0 nets rerouted;
+       ports, logic, clock tree, pins, pin order and outline unchanged
+   * - mutants, all
+     - 93.3%
+     - 93.3%
+
+943 ps revision, nc_core
+------------------------
+
+Run core-raise-signoff-2 (commit 0a151b8, ``signoff run -j 6 --record
+signoff/nc_core_raise.toml``) on round core-raise-3, after run
+cluster-raise-signoff-4: **SIGNOFF FAIL**, 29 checks passed. The failures:
+
+- macros: ``lef/nc_cluster`` differs from the abstract in the top's database
+  by the obstructions on SLVTN and SLVTP. The top's round starts from the
+  base's routed database, whose nc_cluster master was read from the base
+  cluster's abstract; the round's abstract, which the configuration names,
+  has two whole-area obstructions on those implant layers, brought by the
+  swapped cells. Pins, size and routing-layer obstructions are equal. The item
+  is listed in signoff/pending as ``nc_core_raise:macros:lef/nc_cluster``; a
+  run with the row reads OPEN on it.
+- mutants: open at 25 of 30, as at the base (``nc_core_raise:mutants:all``).
+
+Its figures, written by ``--record`` as the configuration's rows in
+runs/signoff.csv: setup slack +10.06 ps at the slow corner, hold slack
++2.21 ps at the fast corner, 388.0 mW on the workload at 943 ps with the four
+clusters drawn at their sign-off power, and the bench's 30.26 updates a cycle.
+The IR check passed; its percentages were not copied here before the run's
+build folder was lost with its machine.

@@ -12,40 +12,53 @@ cycle. There are 67 memories in all.
 ![Routed nc_cluster (run cluster-full-2): banks along both edges, each lane's cells in its own color, shared and repair cells in grey](runs/nc_cluster_routed.png)
 
 nc_cluster is **signed off** at 1.02 GHz: run cluster-signoff-4 gave SIGNOFF
-PASS on the layout of run cluster-full-2 (commit 814d035). nc_core is **not
-signed off**: its whole sign-off run core-signoff-4 on the layout of run core-full-2 passed 27 checks, among them slack, clocks, electrical, IR, LVS, DRC and levels, and failed equivalence and the RTL match on the clusters' `scan_in` pins that the balanced scan segments drive, which sign-off cannot be told about (`tool:` rows in `signoff/pending`); the mutant bar stays open at 25 of 30. The 1.06 GHz revision is made by ECO rounds on these layouts. The cluster's
-round (run cluster-raise-2, 1,434 Vt swaps) passes sign-off's timing,
-equivalence, RTL and frozen checks at 943 ps. The top's round (run
-core-raise-2, 25 Vt swaps and 4 hold buffers) was still in detailed routing
-at the end of this session, so the revision is not signed off at either level
-(runs/raise_plan.rst).
+PASS on the layout of run cluster-full-2 (commit 814d035), and its release run cluster-release-1 (commit d010ef9) read release true.
+nc_core is **not signed off** at 1.02 GHz on one item: its whole sign-off run
+core-signoff-5 on the layout of run core-full-2 (commit a433947) gave SIGNOFF
+OPEN, with 30 checks passed, among them slack, clocks, electrical, IR, LVS,
+DRC, levels, equivalence and the RTL match, and the mutant bar open at 25 of
+30 against 26 (`signoff/pending`).
+
+The 1.06 GHz (943 ps) revision is made by one ECO round of Vt swaps at each
+level on these layouts (runs cluster-raise-3 and core-raise-3: 1,434 cells in
+the cluster and 25 at the top to SLVT, nothing added, moved or rerouted).
+nc_cluster's revision is **signed off** at 943 ps: run
+cluster-raise-signoff-4 (commit 0a151b8) gave SIGNOFF PASS, DRC and LVS on
+the round's GDS among its checks, and its release run cluster-raise-release-2
+read release true. nc_core's revision is **not signed off**: run
+core-raise-signoff-2 (commit 0a151b8) gave SIGNOFF FAIL with 29 checks
+passed, timing, IR, DRC and LVS among them. Its macros check finds that the
+cluster master in the top's database is the base cluster's abstract, which
+lacks the round's two SLVT implant obstructions, and its mutant bar is open as
+at the base (`signoff/pending`). Flat timing of the revision passes at 943 ps
+in both modes at both corners (run flat-raise-2).
 
 ## Targets and results
 
 The cluster's figures are from run cluster-signoff-4 and the top's from run
-core-signoff-4 (runs/signoff.rst), the project's own checks from the runs
+core-signoff-5 (runs/signoff.rst), the project's own checks from the runs
 named there, all on the layouts of runs cluster-full-2 and core-full-2.
 
 | target | specification | base, 980 ps | 943 ps revision | run |
 |---|---|---|---|---|
-| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.71 ps, hold +12.4 ps (sign-off timing checks); nc_core: +10.72 ps setup, +3.04 ps hold in the round's own timing before routing, round not finished | cluster-signoff-4, core-signoff-4, flat-timing-4; cluster-raise-2, core-raise-2 |
+| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.71 ps, hold +12.4 ps; nc_core: setup +10.06 ps, hold +2.21 ps; flat: setup +7.19 ps, hold +1.38 ps, no unconstrained endpoint | cluster-signoff-4, core-signoff-5, flat-timing-4; cluster-raise-signoff-4, core-raise-signoff-2, flat-raise-2 |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | same RTL | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | same | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
 | cluster starting utilization | 52% | 52.05% of the synthesized netlist (53.82% after the scan swap) | same | target check |
-| cluster cells, estimate | about 26,000 | 59,171 at synthesis, 67,309 placed (54,168 logic) | 1,434 of them swapped to SLVT | cluster-signoff-4, cluster-raise-2 |
-| top cells, estimate | about 14,000 | 23,200 placed of its own with 3,070 repair buffers, 80,721 instances with fill | 25 swapped to SLVT and 4 hold buffers added (round not finished) | core-signoff-4, core-raise-2 |
+| cluster cells, estimate | about 26,000 | 59,171 at synthesis, 67,309 placed (54,168 logic) | 1,434 of them swapped to SLVT | cluster-signoff-4, cluster-raise-3 |
+| top cells, estimate | about 14,000 | 23,200 placed of its own with 3,070 repair buffers, 80,721 instances with fill | 25 of them swapped to SLVT | core-signoff-5, core-raise-3 |
 | memories | 16 a cluster, 3 at the top, 67 in all | 67 | 67 | |
-| SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.13%, top 0.11% | target check, count_changes |
-| ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,434 resized of 67,325 (2.13%), top 29 of 23,200, nothing added, moved or rerouted | cluster-raise-2, core-raise-2 |
+| SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.13%, top 0.11%, 1.97% of the core's cells with four clusters | targets-raise-1, core-raise-3 |
+| ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,434 resized of 67,325 (2.13%), top 25 of 23,207 (0.11%), nothing added, removed, moved or rerouted | cluster-raise-3, core-raise-3 |
 | cluster outline | about 70 x 306 um | die 92.286 x 315.36 um (29,103 um2), core 92.286 x 311.04 um (28,705 um2) | same | cluster-signoff-4 |
 | block outline | near square, aspect 1.2 at most | die 400.032 x 358.992 um (143,608 um2), aspect 1.114 | same | target check |
 | channels between clusters | 12 um at most | 10.002 um | same | target check |
-| clock insertion and skew, slow corner | reported | cluster 273.7 ps mean, 32.4 ps skew; top flops 441.6 ps mean, 73.1 ps spread (target check) | same tree | cluster-signoff-4, core-signoff-4 |
-| clock slew at the typical corner | 60 ps | cluster 23.1 ps; top 51.9 ps | same tree | cluster-signoff-4, core-signoff-4 |
-| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-4, core-signoff-4 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | | cluster-signoff-4, core-signoff-4 |
-| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; the core with four clusters 377.0 mW | | cluster-signoff-4, core-signoff-4 |
+| clock insertion and skew, slow corner | reported | cluster 273.7 ps mean, 32.4 ps skew; top flops 441.6 ps mean, 73.1 ps spread (target check) | same tree | cluster-signoff-4, core-signoff-5 |
+| clock slew at the typical corner | 60 ps | cluster 23.1 ps; top 51.9 ps | same tree | cluster-signoff-4, core-signoff-5 |
+| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-4, core-signoff-5 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | cluster 0.30% VDD, 0.34% VSS; top within its check in run core-raise-signoff-2, whose figures were not copied before the build machine was replaced | cluster-signoff-4, core-signoff-5 |
+| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; the core with four clusters 377.0 mW | nc_cluster 90.5 mW at 943 ps, 2.12 mW of it leakage; the core with four clusters 388.0 mW | cluster-signoff-4, core-signoff-5 |
 | scan chains | | 16 chains of 1,880 or 1,881 flops through the clusters, the top's own 1,882 and 125; shift passes through every chain | same connectivity | scan-core-2, scan-cluster-2 |
 
 The cell counts are 2.3 and 1.7 times the estimates, which made the cluster
@@ -130,28 +143,46 @@ detailed routing (85 minutes in run cluster-full-2).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and runs/signoff.rst
-has the sign-off runs. In short:
+Every miss stands in `signoff/pending` with its figure and cause, and
+runs/signoff.rst has the sign-off runs. In short:
 
-- `nc_core:mutants`: 25 of 30 mutants are caught, against 26. No sequence at
-  the core's ports reaches the five survivors; two of them (a lane clock gate
+- `nc_core:mutants` and `nc_core_raise:mutants`: 25 of 30 mutants are caught,
+  against 26, in both revisions (same RTL and bench). No sequence at the
+  core's ports reaches the five survivors; two of them (a lane clock gate
   held open, a state bank's inverted write clock) were caught by checks bound
   inside the design, which the bench may not use, so they were taken out
   (runs/signoff.rst).
-- `nc_core:equiv:macros` and `nc_core:rtl:macros` are `tool:` rows. Sign-off
-  compares the clusters' inputs with the synthesized netlist and the RTL, and
-  its `[[inserted]]` list takes top-level ports only, so the 16 cluster
-  `scan_in` pins that the top's balanced scan segments drive read as changed.
-  What stands in: every other cluster input matches, the cluster's own
-  sign-off holds its `scan_in` pins as inserted under `scan_en` = 0 (run
-  cluster-signoff-4), and the scan shift test traces each segment from its
-  port into its cluster chain (run scan-core-2).
-- The 943 ps revision has had sign-off's timing, equivalence, RTL and frozen
-  checks only, and no whole run at either level; DRC and LVS have not run on
-  its GDS (runs/raise_plan.rst).
-- `make signoff` has not been run end to end from a clean checkout; its parts
-  were run one by one on the commits named in the records. A whole build takes
-  about three and a half hours at 8 threads, and the sign-off runs another two.
-- The hand-off views (`make handoff`) were written and checked on the layouts
-  of runs cluster-full-1 and core-full-1 only; the notes' figures name the
-  current runs.
+- `nc_core_raise:macros`: the top's round keeps the base cluster's abstract
+  as the cluster master in its database, and sign-off reads the round's
+  abstract, which adds two whole-area obstructions on the SLVTN and SLVTP
+  implant layers. Pins, size and routing obstructions are equal. The round
+  does not yet replace the master's obstructions.
+- `make signoff` has not run to its end from a clean checkout. Its run of the
+  last session was stopped with the machine after the cluster's build, whose
+  netlist, DEF and abstract came out bit-identical to the records' build; a
+  new run started from commit ae95179 is recorded in runs/signoff.rst,
+  section "Clean checkout". The figures in this README come from the runs
+  named beside them, each run on its own.
+- The top's IR drop of the 943 ps revision passed its check in run
+  core-raise-signoff-2, but its percentages were not copied to the records
+  before that run's build folder was lost with its machine.
+
+## Release 1.0
+
+Release 1.0 is commit 0a151b8: the RTL, the flow with its ECO rounds and the
+sign-off configurations of both revisions, with the records of the later
+commits. It rests on these runs (runs/signoff.rst):
+
+| level | revision | run | verdict |
+|---|---|---|---|
+| nc_cluster | base, 980 ps | cluster-signoff-4, cluster-release-1 (`--release`) | SIGNOFF PASS, release true |
+| nc_cluster | 943 ps | cluster-raise-signoff-4, cluster-raise-release-2 (`--release`) | SIGNOFF PASS, release true |
+| nc_core | base, 980 ps | core-signoff-5 | SIGNOFF OPEN: mutant bar, 25 of 30 against 26 |
+| nc_core | 943 ps | core-raise-signoff-2 | SIGNOFF FAIL: macros (cluster abstract in the database), mutant bar 25 of 30 |
+| flat | both | flat-timing-4, flat-raise-2 | pass in both modes at both corners |
+
+The cluster is signed off and released in both revisions. The core is
+released with its open items listed above and is **not signed off** in
+either revision: not on the mutant bar, and for the 943 ps revision not on the
+cluster view that its database holds. `signoff run --release` was not run at
+nc_core, since neither revision's run is a pass there.
