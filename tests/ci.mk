@@ -1,6 +1,6 @@
 # Continuous integration checks
 
-.PHONY: ci ci-layout ci-checks ci-function ci-latency ci-fourstate ci-early-cluster ci-early-core ci-pins ci-gds-merge
+.PHONY: ci ci-layout ci-checks ci-function ci-latency ci-fourstate ci-early-cluster ci-early-core ci-pins ci-gds-merge ci-block-views
 
 # Two branches side by side: the cluster's flow with its checks, and the checks that need no layout.
 # Each branch runs to its end, and ci fails if either does.
@@ -15,7 +15,7 @@ ci:
 
 ci-layout: ci-flow ci-early-cluster
 
-ci-checks: ci-function ci-latency ci-fourstate ci-early-core ci-pins ci-gds-merge
+ci-checks: ci-function ci-latency ci-fourstate ci-early-core ci-pins ci-gds-merge ci-block-views
 
 # Bench, coverage and mutants at both levels
 ci-function:
@@ -51,3 +51,7 @@ ci-pins:
 # The top's GDS merge keeps a clashing block cell apart, where a plain read joins it
 ci-gds-merge:
 	$(or $(PYTHON_EXE),python3) flow/nc_core/gds_merge_test.py
+
+# The round's update of a block master to the round's view, with its two bad views caught
+ci-block-views:
+	bash tests/block_views/run.sh

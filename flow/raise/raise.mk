@@ -12,7 +12,8 @@ RAISE_CLUSTER_NEEDS ?= cluster-final
 RAISE_CORE_NEEDS    ?= core-final
 CLUSTER_RAISE := $(WORK_HOME)/results/asap7/nc_cluster/$(RAISE_ROUND)
 CORE_RAISE    := $(WORK_HOME)/results/asap7/nc_core/$(RAISE_ROUND)
-RAISE_SCRIPTS := flow/raise/raise.mk flow/raise/round.tcl flow/raise/judge.tcl flow/raise/count_changes.tcl
+RAISE_SCRIPTS := flow/raise/raise.mk flow/raise/round.tcl flow/raise/judge.tcl flow/raise/count_changes.tcl \
+  flow/raise/block_views.tcl
 
 # Round settings
 # The base has no SLVT, which the raise may use up to 28% of cells at every level. A round may
@@ -77,7 +78,7 @@ cluster-raise-views: cluster-raise
 	  $(CLUSTER_RAISE)/nc_cluster_fast.lib $(RAISE_VIEW_INPUTS) -- $(call raise_view,fast)
 
 # nc_core round on the round's cluster views, then its final report and GDS
-cluster_round_views = CLUSTER_ABSTRACT=$(CLUSTER_RAISE)
+cluster_round_views = CLUSTER_ABSTRACT=$(CLUSTER_RAISE) RAISE_BLOCK_LEFS=$(CLUSTER_RAISE)/nc_cluster.lef
 
 core-raise: cluster-raise-views $(RAISE_CORE_NEEDS)
 	$(STAGE) "nc_core $(RAISE_ROUND)" $(STAMPS)/nc_core.$(RAISE_ROUND) $(CORE_RAISE)/6_final.gds \

@@ -9,6 +9,15 @@ file copy -force $::env(RAISE_SDC) $::env(RESULTS_DIR)/6_raise_constraints.sdc
 load_design 6_raise_source.odb 6_raise_constraints.sdc
 set block [ord::get_db_block]
 set round $::env(FLOW_VARIANT)
+
+# Hold the round's views of the hardened blocks
+# The base's database holds each block master as the base's abstract read it. The round's
+# abstract of the cluster adds the SLVT implant obstructions, and sign-off compares the database's
+# master with the view it is given.
+if {[info exists ::env(RAISE_BLOCK_LEFS)] && $::env(RAISE_BLOCK_LEFS) ne ""} {
+  source [file dirname [info script]]/block_views.tcl
+  block_views_update $::env(RAISE_BLOCK_LEFS)
+}
 set setup_margin $::env(RAISE_SETUP_MARGIN)
 set hold_margin $::env(RAISE_HOLD_MARGIN)
 
