@@ -113,7 +113,9 @@ side by side and fails if either does:
   levels, the latency probe (`bash tests/latency/run.sh`), the four-state run
   after reset (`bash tests/fourstate/run.sh`), `signoff run --early` on the
   top's netlist, the pin plan check with its two faults
-  (`scripts/check_pin_plan.tcl`) and the test of the top's GDS merge
+  (`scripts/check_pin_plan.tcl`), the test of the top's GDS merge, and the
+  test of the raise round's update of a block master
+  (`bash tests/block_views/run.sh`, with its two bad views)
 
 The layout targets run outside CI. `make cluster-final` takes nc_cluster to
 GDS, through a last setup ECO by Vt swaps on the routed database, `make
@@ -155,8 +157,10 @@ runs/signoff.rst has the sign-off runs. In short:
 - `nc_core_raise:macros`: the top's round keeps the base cluster's abstract
   as the cluster master in its database, and sign-off reads the round's
   abstract, which adds two whole-area obstructions on the SLVTN and SLVTP
-  implant layers. Pins, size and routing obstructions are equal. The round
-  does not yet replace the master's obstructions.
+  implant layers. Pins, size and routing obstructions are equal. Since
+  commit a96bf6e the round adds the round's obstructions to the master
+  (flow/raise/block_views.tcl); the row stays until a sign-off run on that
+  round passes the macros check.
 - `make signoff` has not run to its end from a clean checkout. Its run of the
   last session was stopped with the machine after the cluster's build, whose
   netlist, DEF and abstract came out bit-identical to the records' build; a
