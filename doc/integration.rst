@@ -17,8 +17,7 @@ run cluster-release-1). The cluster of the 943 ps revision has passed sign-off
 too (SIGNOFF PASS, run cluster-raise-signoff-4, and release run
 cluster-raise-release-2). The top is not signed off in either revision: the
 base's whole run core-signoff-5 reads SIGNOFF OPEN on the mutant bar alone,
-and the revision's run core-raise-signoff-2 reads SIGNOFF FAIL on the
-cluster abstract held in the top's database (runs/signoff.rst). The open
+and so does the revision's run core-raise-signoff-3 (runs/signoff.rst). The open
 items are listed at the end of this page.
 
 Hand-off views
@@ -29,7 +28,8 @@ from the final databases of both levels, and ``make handoff-raise`` writes the
 943 ps revision's to ``build/handoff/raise/`` from the rounds' databases.
 Both were written from the layouts of runs cluster-full-2 and core-full-2 and
 of the rounds cluster-raise-3 and core-raise-3 (runs handoff-base-3 and
-handoff-raise-2), and both pin plans equal ``doc/pin_plan.csv``.
+handoff-raise-2, and again from a clean checkout in runs handoff-base-4 and
+handoff-raise-3), and both pin plans equal ``doc/pin_plan.csv``.
 ``SHA256SUMS`` in each folder lists its files.
 
 .. list-table::
@@ -478,7 +478,7 @@ Open items
 
 The list holds the items that keep the top from sign-off in either revision.
 Every other check of the top is given for runs core-signoff-5 and
-core-raise-signoff-2 in runs/signoff.rst.
+core-raise-signoff-3 in runs/signoff.rst.
 
 .. list-table::
    :header-rows: 1
@@ -491,15 +491,7 @@ core-raise-signoff-2 in runs/signoff.rst.
      - 25 of 30 caught (83.3%) against 85%. The five survivors change logic
        that no input at the core's ports reaches. The revision has the same
        RTL and bench.
-     - mutants-3 of the bench, core-signoff-5, core-raise-signoff-2
-   * - 943 ps revision, the cluster's abstract in the top's database
-     - the top's round starts from the base's routed database, whose cluster
-       master is the base cluster's abstract. The round's abstract differs
-       from it only by two whole-area obstructions on the SLVTN and SLVTP
-       implant layers, which sign-off's macros check reads as a changed
-       view. Pins, size and routing-layer obstructions are the same, and the
-       revision's GDS carries the round's cluster layout.
-     - core-raise-signoff-2
+     - mutants-3 of the bench, core-signoff-5, core-raise-signoff-3
    * - 943 ps revision, release of the top
-     - not run, since the top's run is not a pass
+     - not run, since the top's run is not a pass in either revision
      - none

@@ -193,3 +193,6 @@ Records
 - core-signoff-5, cluster-release-1, cluster-raise-signoff-3 and -4,
   cluster-raise-release-1 and -2, core-raise-signoff-2: whole sign-off runs of
   this round of work (record "Sign-off runs").
+- clean-signoff-1, core-raise-signoff-3, handoff-base-4, handoff-raise-3:
+  make signoff from a clean checkout and the 943 ps top's sign-off after the
+  stale row was dropped (record "Sign-off runs", section "Clean checkout").

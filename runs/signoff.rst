@@ -402,3 +402,78 @@ runs/signoff.csv: setup slack +10.06 ps at the slow corner, hold slack
 clusters drawn at their sign-off power, and the bench's 30.26 updates a cycle.
 The IR check passed; its percentages were not copied here before the run's
 build folder was lost with its machine.
+
+Clean checkout
+--------------
+
+Run clean-signoff-1: ``make signoff`` in a fresh clone of the repository on a
+new machine, with ``build`` linked to an empty folder. It started at commit
+ae95179 and was stopped after its build_cluster step (58 minutes) to take
+commit a96bf6e, which changes only the top's round; ``make signoff`` then
+started again in the same checkout, and build_cluster found every stage up to
+date by its input hashes. The steps after the restart took 1 h 47 min, with
+four steps side by side. ``make handoff`` and ``make handoff-raise`` ran in
+the same checkout afterwards (runs handoff-base-4 and handoff-raise-3; both
+pin plan checks PASS).
+
+.. list-table:: Steps of clean-signoff-1 (commit a96bf6e)
+   :header-rows: 1
+
+   * - step
+     - verdict and last line
+     - figures, equal to the records' unless said
+   * - build_cluster, build_core
+     - pass
+     - cluster and top to GDS
+   * - nc_cluster
+     - SIGNOFF PASS, 28 passed
+     - setup +5.67 ps, hold +12.4 ps, 87.95 mW; record 19 of 19
+   * - nc_core
+     - SIGNOFF OPEN, 29 passed, open: mutants
+     - setup +21.41 ps, hold +2.21 ps, 377.0 mW, drop 1.16% VDD and 1.46%
+       VSS, clock slew 51.9 ps; mutants 25 of 30; record 20 of 20
+   * - bump_sources
+     - pass
+     - bump sources match signoff/nc_core_bumps.toml
+   * - flat_timing
+     - flat timing PASS
+     - func slow setup +5.67, hold +14.14; func fast hold +2.35; shift fast
+       hold +1.38; 0 unconstrained
+   * - scan_cluster, scan_core, fourstate, latency, targets
+     - pass
+     - chains of 1,743 to 1,744 flops in the cluster, 1,880 to 1,882 at the
+       top; worst lane 10 cycles
+   * - cluster_raise_build
+     - pass
+     - 1,434 swaps (2.13%), judged slow setup +6.70, fast hold +12.43
+   * - raise_build
+     - pass
+     - 25 swaps (0.11%); "block views: nc_cluster: 12 obstructions in
+       .../raise1/nc_cluster.lef, 2 added to the master"; count changes PASS
+   * - nc_cluster_raise
+     - SIGNOFF PASS, 29 passed
+     - setup +6.71 ps, hold +12.4 ps, 90.47 mW; record 19 of 19
+   * - nc_core_raise
+     - SIGNOFF FAIL, 29 passed, failed: macros, open: mutants
+     - macros: "nothing fails under the pending row
+       nc_core_raise:macros:lef/nc_cluster: remove the row"
+   * - flat_raise
+     - flat timing PASS
+     - func slow setup +7.19, hold +17.07; func fast hold +2.35; 0
+       unconstrained
+   * - scan_raise, targets_raise
+     - pass
+     - SLVT 0.11% of 23,200 cells at the top
+
+Lock reads not applicable in every run of this checkout, since no lock of the
+specification stands beside it; the configurations include the committed
+limits.
+
+Run core-raise-signoff-3 (commit 19a3f47, which drops the stale row;
+``signoff run -j 4 --out build/signoff/nc_core_raise_2
+signoff/nc_core_raise.toml`` on the build of clean-signoff-1): **SIGNOFF
+OPEN**, 30 checks passed, open: mutants (25 of 30). Macros: 0 differences
+from the LEF for nc_cluster. Setup +10.06 ps at the slow corner, hold
++2.21 ps at the fast corner, 388.0 mW, static drop 1.19% VDD (8.35 mV) and
+1.50% VSS (10.5 mV) against 2%, clock slew 51.9 ps; DRC: 0 cells differ
+between the GDS and the database; LVS pass.

@@ -25,12 +25,13 @@ the cluster and 25 at the top to SLVT, nothing added, moved or rerouted).
 nc_cluster's revision is **signed off** at 943 ps: run
 cluster-raise-signoff-4 (commit 0a151b8) gave SIGNOFF PASS, DRC and LVS on
 the round's GDS among its checks, and its release run cluster-raise-release-2
-read release true. nc_core's revision is **not signed off**: run
-core-raise-signoff-2 (commit 0a151b8) gave SIGNOFF FAIL with 29 checks
-passed, timing, IR, DRC and LVS among them. Its macros check finds that the
-cluster master in the top's database is the base cluster's abstract, which
-lacks the round's two SLVT implant obstructions, and its mutant bar is open as
-at the base (`signoff/pending`). Flat timing of the revision passes at 943 ps
+read release true. nc_core's revision is **not signed off** on one item: run
+core-raise-signoff-3 (commit 19a3f47) gave SIGNOFF OPEN with 30 checks
+passed, timing, IR, macros, DRC and LVS among them, and the mutant bar open
+at 25 of 30 as at the base (`signoff/pending`). Since commit a96bf6e the
+top's round holds the round's cluster view in its database
+(flow/raise/block_views.tcl); run core-raise-signoff-2 before it had failed
+the macros check on that. Flat timing of the revision passes at 943 ps
 in both modes at both corners (run flat-raise-2).
 
 ## Targets and results
@@ -41,7 +42,7 @@ named there, all on the layouts of runs cluster-full-2 and core-full-2.
 
 | target | specification | base, 980 ps | 943 ps revision | run |
 |---|---|---|---|---|
-| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.71 ps, hold +12.4 ps; nc_core: setup +10.06 ps, hold +2.21 ps; flat: setup +7.19 ps, hold +1.38 ps, no unconstrained endpoint | cluster-signoff-4, core-signoff-5, flat-timing-4; cluster-raise-signoff-4, core-raise-signoff-2, flat-raise-2 |
+| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.71 ps, hold +12.4 ps; nc_core: setup +10.06 ps, hold +2.21 ps; flat: setup +7.19 ps, hold +1.38 ps, no unconstrained endpoint | cluster-signoff-4, core-signoff-5, flat-timing-4; cluster-raise-signoff-4, core-raise-signoff-3, flat-raise-2 |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | same RTL | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | same | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
@@ -57,7 +58,7 @@ named there, all on the layouts of runs cluster-full-2 and core-full-2.
 | clock insertion and skew, slow corner | reported | cluster 273.7 ps mean, 32.4 ps skew; top flops 441.6 ps mean, 73.1 ps spread (target check) | same tree | cluster-signoff-4, core-signoff-5 |
 | clock slew at the typical corner | 60 ps | cluster 23.1 ps; top 51.9 ps | same tree | cluster-signoff-4, core-signoff-5 |
 | routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-4, core-signoff-5 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | cluster 0.30% VDD, 0.34% VSS; top within its check in run core-raise-signoff-2, whose figures were not copied before the build machine was replaced | cluster-signoff-4, core-signoff-5 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | cluster 0.30% VDD, 0.34% VSS; top 1.19% VDD, 1.50% VSS | cluster-signoff-4, core-signoff-5 |
 | power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; the core with four clusters 377.0 mW | nc_cluster 90.5 mW at 943 ps, 2.12 mW of it leakage; the core with four clusters 388.0 mW | cluster-signoff-4, core-signoff-5 |
 | scan chains | | 16 chains of 1,880 or 1,881 flops through the clusters, the top's own 1,882 and 125; shift passes through every chain | same connectivity | scan-core-2, scan-cluster-2 |
 
@@ -154,39 +155,38 @@ runs/signoff.rst has the sign-off runs. In short:
   held open, a state bank's inverted write clock) were caught by checks bound
   inside the design, which the bench may not use, so they were taken out
   (runs/signoff.rst).
-- `nc_core_raise:macros`: the top's round keeps the base cluster's abstract
-  as the cluster master in its database, and sign-off reads the round's
-  abstract, which adds two whole-area obstructions on the SLVTN and SLVTP
-  implant layers. Pins, size and routing obstructions are equal. Since
-  commit a96bf6e the round adds the round's obstructions to the master
-  (flow/raise/block_views.tcl); the row stays until a sign-off run on that
-  round passes the macros check.
-- `make signoff` has not run to its end from a clean checkout. Its run of the
-  last session was stopped with the machine after the cluster's build, whose
-  netlist, DEF and abstract came out bit-identical to the records' build; a
-  new run started from commit ae95179 is recorded in runs/signoff.rst,
-  section "Clean checkout". The figures in this README come from the runs
-  named beside them, each run on its own.
-- The top's IR drop of the 943 ps revision passed its check in run
-  core-raise-signoff-2, but its percentages were not copied to the records
-  before that run's build folder was lost with its machine.
+- In a checkout without the specification's lock beside it, as in run
+  clean-signoff-1, sign-off reads its lock check as not applicable; the limits
+  that the configurations include are the committed copies in `signoff/`.
+
+## Clean checkout
+
+Run clean-signoff-1 is `make signoff` in a fresh clone with an empty build
+folder (commit a96bf6e; started on ae95179 and started again after the
+cluster's build, whose stages were then up to date by their stamps). Every
+step passed except nc_core_raise, which failed on a pending row that the
+round of commit a96bf6e had made stale; commit 19a3f47 drops the row, and run
+core-raise-signoff-3 on the same build reads OPEN on the mutant bar alone. It
+took 1 h 47 min after the restart. Every figure of the targets table that a
+step of it gives is equal to the figure in the table (runs/signoff.rst,
+section "Clean checkout").
 
 ## Release 1.0
 
-Release 1.0 is commit 0a151b8: the RTL, the flow with its ECO rounds and the
-sign-off configurations of both revisions, with the records of the later
-commits. It rests on these runs (runs/signoff.rst):
+Release 1.0 is commit 19a3f47: the RTL, the flow with its ECO rounds and
+the sign-off configurations of both revisions. The design, flow and
+configurations of the cluster are those of commit 0a151b8. It rests on these runs (runs/signoff.rst):
 
 | level | revision | run | verdict |
 |---|---|---|---|
 | nc_cluster | base, 980 ps | cluster-signoff-4, cluster-release-1 (`--release`) | SIGNOFF PASS, release true |
 | nc_cluster | 943 ps | cluster-raise-signoff-4, cluster-raise-release-2 (`--release`) | SIGNOFF PASS, release true |
 | nc_core | base, 980 ps | core-signoff-5 | SIGNOFF OPEN: mutant bar, 25 of 30 against 26 |
-| nc_core | 943 ps | core-raise-signoff-2 | SIGNOFF FAIL: macros (cluster abstract in the database), mutant bar 25 of 30 |
+| nc_core | 943 ps | core-raise-signoff-3 | SIGNOFF OPEN: mutant bar, 25 of 30 against 26 |
 | flat | both | flat-timing-4, flat-raise-2 | pass in both modes at both corners |
+| all | both | clean-signoff-1 (`make signoff`, commit a96bf6e) | every step passes but nc_core_raise, read again in core-raise-signoff-3 |
 
 The cluster is signed off and released in both revisions. The core is
 released with its open items listed above and is **not signed off** in
-either revision: not on the mutant bar, and for the 943 ps revision not on the
-cluster view that its database holds. `signoff run --release` was not run at
+either revision: not on the mutant bar. `signoff run --release` was not run at
 nc_core, since neither revision's run is a pass there.
