@@ -6,6 +6,8 @@ WORK_HOME := $(CURDIR)/build/flow
 STAMPS    := build/flow/stamps
 STAGE     := flow/common/stage.sh
 PLACE_HOOKS := flow/common/global_place_hook.tcl flow/common/scan_stitch.tcl flow/common/global_connect.tcl
+TREE_HOOKS  := flow/common/cts_hook.tcl flow/common/scan_leaf_order.tcl flow/common/hold_classes.tcl
+GRT_HOOKS   := flow/common/grt_hook.tcl flow/common/hold_classes.tcl
 
 # The kit's config.mk overwrites DONT_USE_CELLS, so it is set on ORFS's command line.
 # DFFHQx4 is added because it has no scan twin.
@@ -51,12 +53,12 @@ cluster-place: cluster-gplace
 
 cluster-cts: cluster-place
 	$(STAGE) "nc_cluster clock tree" $(STAMPS)/nc_cluster.cts $(CLUSTER)/4_cts.odb \
-	  $(STAMPS)/nc_cluster.place $(CLUSTER_BASE) flow/common/cts.mk flow/common/cts_hook.tcl \
+	  $(STAMPS)/nc_cluster.place $(CLUSTER_BASE) flow/common/cts.mk $(TREE_HOOKS) \
 	  -- $(call orfs,nc_cluster) do-4_1_cts do-4_cts
 
 cluster-grt: cluster-cts
 	$(STAGE) "nc_cluster global route" $(STAMPS)/nc_cluster.grt $(CLUSTER)/5_1_grt.odb \
-	  $(STAMPS)/nc_cluster.cts $(CLUSTER_BASE) flow/nc_cluster/route.mk \
+	  $(STAMPS)/nc_cluster.cts $(CLUSTER_BASE) flow/nc_cluster/route.mk $(GRT_HOOKS) \
 	  -- $(call orfs,nc_cluster) do-5_1_grt
 
 cluster-route: cluster-grt
@@ -119,3 +121,4 @@ include flow/raise/raise.mk
 include tests/ci.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/count.mk

@@ -146,6 +146,71 @@ Bench runs are named by their ``+case=`` argument.
        carried out once after the reset.
      - ``core_reset``
 
+Release 1.1
+-----------
+
+The plan for release 1.1 was first written as area and power recovery with a
+command store shared by the eight lanes. It was read against the
+requirements, the plan, the RTL and the run records of release 1.0, and
+the five findings below changed it to the hold repair now in the plan
+(section "Release 1.1"). The run record "Release 1.1: hold repair and power"
+holds the tables that the last column names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - A fire with threshold 1,000, or a weight load with a bit set in data
+       bits 49 to 24, stored in a 49-bit common command entry reads back as
+       threshold 40, or loses 26 bits of the word.
+     - high
+     - A common entry would need kind, lane, address and data (78 bits), so
+       a shared store saves about 1,250 of 2,400 bits. The store is not
+       taken.
+     - none needed, since the RTL stays as released
+   * - R13
+     - In a shared in-order store, a weight load for lane 0 behind three
+       long events of lane 5 holds its slot about 120 cycles, and every
+       event needs a credit in all four clusters, so all four stall. The
+       throughput window starts after the loads and would not show it.
+     - high
+     - The shared store is not taken.
+     - none needed (RTL as released)
+   * - R14
+     - A shared store in the middle of the column puts lane 3's pop and
+       readback address about 155 um (110 ps of buffered wire) farther away,
+       on the paths that limit 943 ps, where the ECO round may only swap Vt.
+     - high
+     - The shared store is not taken.
+     - none needed (RTL as released)
+   * - R15
+     - A hold margin taken from the difference between the routed flow and
+       sign-off (12.43 against 12.4 ps) would be near 0 and sign off near
+       -10 ps, because the loss lies between the tree step's repair and the
+       extracted database (25 to 12.4 ps in run cluster-full-2).
+     - high
+     - The repair step's wire estimate is fitted to the extraction of the
+       1.0 routed cluster, and the cluster's margin is the 10 ps target plus
+       the largest loss that remains.
+     - hold by path class at the repair step, after global route and
+       routed, before and after (run record, section "Hold by stage")
+   * - R16
+     - Placement adds 2,581 buffers and the banks' inputs about 1,083, so a
+       budget of 4,000 leaves 300 for all other hold repair, where a 10 ps
+       margin took 6,887 in run cluster-full-1. The top's budget of 1,500
+       named no cause.
+     - medium
+     - The cluster's budget is 7,000 repair buffers, counted by cause and
+       stage. The top changes only where its count names a cause.
+     - repair buffers by cause and stage, before and after (run record,
+       section "Repair buffers")
+
 Change to the plan
 ------------------
 

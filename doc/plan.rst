@@ -1300,9 +1300,10 @@ the nearest leaf of its own branch, below its lane's gate in a cluster. The
 clusters themselves stay on the top's tree, whose builder reads their
 insertion delay from their timing views. Timing is repaired after the tree
 with the constraints read again, so that the port budgets count from the mean
-arrival at the built tree, with a hold margin of 10 ps at both corners. A
-block's hold reads 4 to 6 ps worse in flat timing than alone, which that
-margin covers.
+arrival at the built tree. The cluster's repair estimates wires with
+parasitics fitted to extraction and repairs hold to 15 ps, the top's with the
+M5 estimate to 10 ps (section "Release 1.1"). A block's hold reads 4 to 6 ps
+worse in flat timing than alone, which the cluster's 10 ps target covers.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer, the only asynchronous-reset flops in the design, which
@@ -1342,6 +1343,13 @@ its own second stage, so that no chain takes a first stage's output anywhere
 else. Each top segment is cut from the flops nearest its cluster's pins and
 ends beside the cluster's ``scan_in`` pin.
 
+Once the tree is built, the flops of each chain, or of each top segment, are
+put in a new order that keeps the chain's flops, ends and length. The flops
+of one clock leaf follow each other, the leaves in the order in which the
+chain met them, so that a scan link crosses from one leaf to another about
+once a leaf. A link inside a leaf sees only that leaf's skew, where a link
+across leaves sees up to the tree's full skew and took hold buffers for it.
+
 Run cluster-full-1 stitched the cluster's chains. The top's segments were
 stitched on the placement of core-full-1 in a trial; the next top run stitches
 them in the flow.
@@ -1375,6 +1383,33 @@ them in the flow.
      - 125
      -
      - 125
+
+Release 1.1
+-----------
+
+Release 1.0 met hold with 11,977 repair buffers in each cluster, about 9,300
+of them from the tree step's repair at a 25 ps margin. That margin covered a
+loss of 10 to 13 ps between the tree step's estimate and the extracted routed
+cluster. Release 1.1 keeps the RTL, ports, pins, memories, outline, clocks,
+modes and limits, and removes the cause of those buffers.
+
+The loss was measured endpoint by endpoint on the 1.0 routed cluster, timing
+the same database with the tree step's estimate and with extraction. The
+routed clock reaches the leaves about 32 ps sooner than the M5 estimate says,
+and the data paths of buffered links run faster, so the estimate's hold was
+up to 15 ps too good on single links, though no better than extraction on average.
+Fitting the estimate's wire parasitics (clock 0.0193 kohm and 0.12 fF a um,
+signal 0.0323 kohm and 0.09 fF a um) left at most 4.9 ps on scan links,
+2.5 ps between registers and 0.4 ps at the banks, over the fast-corner
+endpoints within 40 ps of failing. The cluster's repair uses that estimate,
+and its margin is the 10 ps target plus 4.9 ps, rounded to 15 ps. The scan
+chains are ordered by clock leaf after the tree (section "Scan"). The top
+keeps its estimate and 10 ps margin, and takes the leaf order, since its scan
+links held 819 of its 3,070 repair buffers and its lowest routed hold.
+
+The budgets of release 1.1 are at most 7,000 repair buffers a cluster, hold
+of at least 10 ps at the cluster's fast corner in its own sign-off, and every
+figure of release 1.0 held at both bins.
 
 RTL freeze
 ----------

@@ -4,7 +4,7 @@ nc_cluster,bench_load_cycles,13988
 nc_cluster,bench_updates_per_cycle,30.26
 nc_cluster,bench_window_end_ns,48038.6
 nc_cluster,bench_window_start_ns,14149.2
-nc_cluster,cell_area_um2,8299.08
+nc_cluster,cell_area_um2,7824.84
 nc_cluster,core_area_um2,28704.6
 nc_cluster,die_area_um2,29103.3
 nc_cluster,excepted_endpoints,0
@@ -21,7 +21,7 @@ nc_cluster_raise,bench_load_cycles,13988
 nc_cluster_raise,bench_updates_per_cycle,30.26
 nc_cluster_raise,bench_window_end_ns,48038.6
 nc_cluster_raise,bench_window_start_ns,14149.2
-nc_cluster_raise,cell_area_um2,8299.08
+nc_cluster_raise,cell_area_um2,7824.84
 nc_cluster_raise,core_area_um2,28704.6
 nc_cluster_raise,die_area_um2,29103.3
 nc_cluster_raise,excepted_endpoints,0

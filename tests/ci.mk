@@ -1,6 +1,6 @@
 # Continuous integration checks
 
-.PHONY: ci ci-layout ci-checks ci-function ci-latency ci-fourstate ci-early-cluster ci-early-core ci-pins ci-gds-merge ci-block-views
+.PHONY: ci ci-layout ci-checks ci-function ci-latency ci-fourstate ci-early-cluster ci-early-core ci-pins ci-gds-merge ci-block-views ci-scan-order
 
 # Two branches side by side: the cluster's flow with its checks, and the checks that need no layout.
 # Each branch runs to its end, and ci fails if either does.
@@ -15,7 +15,7 @@ ci:
 
 ci-layout: ci-flow ci-early-cluster
 
-ci-checks: ci-function ci-latency ci-fourstate ci-early-core ci-pins ci-gds-merge ci-block-views
+ci-checks: ci-function ci-latency ci-fourstate ci-early-core ci-pins ci-gds-merge ci-block-views ci-scan-order
 
 # Bench, coverage and mutants at both levels
 ci-function:
@@ -55,3 +55,7 @@ ci-gds-merge:
 # The round's update of a block master to the round's view, with its two bad views caught
 ci-block-views:
 	bash tests/block_views/run.sh
+
+# Scan chain order by clock leaf on a toy database, with its three bad inputs caught
+ci-scan-order:
+	bash tests/scan_order/run.sh

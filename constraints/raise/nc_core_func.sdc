@@ -24,8 +24,9 @@ if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
   # Chain data at the ports moves only while scan_en is high, so it has a shift period too.
   set_multicycle_path -setup 10 -from [get_ports scan_in*]
   set_multicycle_path -hold 9 -end -from [get_ports scan_in*]
-  set_multicycle_path -setup 10 -to [get_ports scan_out*]
-  set_multicycle_path -hold 9 -end -to [get_ports scan_out*]
+  # scan_out keeps one cycle here, because each chain's last flop drives it in functional mode
+  # too, where sign-off and flat timing give it the 377 ps output budget. With ten cycles the
+  # round missed a cluster's last flop that the leaf order had moved into a lane (-6.97 ps flat).
   # test_mode only selects the reset bypasses, whose paths the shift mode times from the reset
   # ports. Left free, it would put the bypass mux on the synchronizers' one-period bound.
   set_case_analysis 0 [get_ports test_mode]

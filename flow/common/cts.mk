@@ -20,9 +20,23 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Clock wires are estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um
 export TREE_CLOCK_LAYER = M5
 
-# Hold margin in ps
-# A block's hold reads 4 to 6 ps worse inside the top than alone, and the cluster lost 10 ps from
-# global route to sign-off in its first routed run, so the cluster repairs to a wider margin.
-HOLD_MARGIN_nc_cluster   = 25
+# Repair estimate and hold margin
+# The cluster's repair estimates wires with parasitics fitted to the extraction of the routed
+# release 1.0 cluster. Over the fast-corner hold endpoints within 40 ps of failing, the fitted
+# estimate differs from extraction by at most 4.9 ps on scan links, 2.5 ps between registers and
+# 0.4 ps at the banks, where the M5 clock and platform signal estimate differed by up to 15.1 ps.
+# The cluster's margin is the 10 ps target plus that 4.9 ps. The top keeps its 1.0 estimate and
+# margin, since its hold signs off there and flat timing reads a block's hold 4 to 6 ps worse than
+# the block alone, which the cluster's 10 ps target covers.
+TREE_REPAIR_CLOCK_RC_nc_cluster  = -resistance 0.0193 -capacitance 0.12
+TREE_REPAIR_SIGNAL_RC_nc_cluster = -resistance 0.0323 -capacitance 0.09
+export TREE_REPAIR_CLOCK_RC      = $(TREE_REPAIR_CLOCK_RC_$(DESIGN_NAME))
+export TREE_REPAIR_SIGNAL_RC     = $(TREE_REPAIR_SIGNAL_RC_$(DESIGN_NAME))
+HOLD_MARGIN_nc_cluster   = 15
 HOLD_MARGIN_nc_core      = 10
 export HOLD_SLACK_MARGIN = $(HOLD_MARGIN_$(DESIGN_NAME))
+
+# Scan chains by clock leaf
+SCAN_LEAF_ORDER_nc_cluster = 1
+SCAN_LEAF_ORDER_nc_core    = 0
+export SCAN_LEAF_ORDER     = $(SCAN_LEAF_ORDER_$(DESIGN_NAME))

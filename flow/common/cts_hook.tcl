@@ -264,6 +264,19 @@ if {$count} {
   global_connect
 }
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_leaf_order.tcl]
+
+# Estimate wires for the repair as the routed level extracts them
+# The tree is built and the memory buffers are placed on the M5 estimate. The repair then uses
+# the level's fitted wire parasitics, where cts.mk gives them.
+foreach {kind variable} {-clock TREE_REPAIR_CLOCK_RC -signal TREE_REPAIR_SIGNAL_RC} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set_wire_rc $kind {*}$::env($variable)
+    puts "tree: repair estimates $kind wires with $::env($variable)"
+  }
+}
+
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
@@ -279,3 +292,7 @@ check_placement -verbose
 estimate_parasitics -placement
 puts "tree: repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] instances"
 tree_report "after repair"
+
+# Report hold by path class
+source [file join [file dirname [info script]] hold_classes.tcl]
+hold_classes tree $::env(REPORTS_DIR)/4_hold_classes.tsv

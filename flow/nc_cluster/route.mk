@@ -2,6 +2,7 @@
 
 # Repair after global route sees both corners with the hold margin of the tree step.
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(COMMON_FLOW)/grt_hook.tcl
 
 # Antennas
 # Nets that leave the cluster end on the top's pins, which carry no antenna area in the abstract,

@@ -2,6 +2,7 @@
 
 export SKIP_INCREMENTAL_REPAIR      = 0
 export PRE_GLOBAL_ROUTE_TCL         = $(CORE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(COMMON_FLOW)/grt_hook.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -43,12 +43,12 @@ core-place: core-gplace
 
 core-cts: core-place
 	$(STAGE) "nc_core clock tree" $(STAMPS)/nc_core.cts $(CORE)/4_cts.odb \
-	  $(STAMPS)/nc_core.place $(CORE_BASE) flow/common/cts.mk flow/nc_core/cts.mk flow/common/cts_hook.tcl \
+	  $(STAMPS)/nc_core.place $(CORE_BASE) flow/common/cts.mk flow/nc_core/cts.mk $(TREE_HOOKS) \
 	  -- $(call orfs,nc_core) do-4_1_cts do-4_cts
 
 core-grt: core-cts
 	$(STAGE) "nc_core global route" $(STAMPS)/nc_core.grt $(CORE)/5_1_grt.odb \
-	  $(STAMPS)/nc_core.cts $(CORE_BASE) flow/nc_core/route.mk flow/nc_core/global_route.tcl \
+	  $(STAMPS)/nc_core.cts $(CORE_BASE) flow/nc_core/route.mk flow/nc_core/global_route.tcl $(GRT_HOOKS) \
 	  -- $(call orfs,nc_core) do-5_1_grt
 
 core-route: core-grt

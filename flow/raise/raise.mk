@@ -22,8 +22,14 @@ RAISE_VT          := ASAP7_USE_VT='LVT RVT SLVT'
 RAISE_SLVT_PCT    := 28
 RAISE_BUDGET_nc_cluster := 4
 RAISE_BUDGET_nc_core    := 6
-RAISE_REPAIR := RAISE_SETUP_MARGIN=5 RAISE_HOLD_MARGIN=3 RAISE_SWAP_PASSES=8 RAISE_TNS_PERCENT=100 \
-  RAISE_MAX_PASSES=10
+RAISE_REPAIR := RAISE_SETUP_MARGIN=5 RAISE_SWAP_PASSES=8 RAISE_TNS_PERCENT=100 RAISE_MAX_PASSES=10
+
+# Hold margin of a round's swaps, in ps
+# A cluster's swap goes back when it leaves a path under 10 ps, the cluster's own hold target. On
+# the base of release 1.1, whose scan links inside a leaf mostly have no hold buffer, swapping
+# both flops of such a link to SLVT left it at 9.24 ps with a margin of 3 ps.
+RAISE_HOLD_MARGIN_nc_cluster := 10
+RAISE_HOLD_MARGIN_nc_core    := 3
 
 # Copy the base, run the round and count its changes
 # $(1) level, $(2) base results, $(3) round results, $(4) further ORFS variables
@@ -31,7 +37,7 @@ raise_round = mkdir -p $(3) && cp $(2)/6_final.odb $(3)/6_raise_source.odb && \
   cp $(2)/6_final.spef $(3)/6_raise_source.spef && cp $(2)/route.guide $(3)/6_raise_source.guide && \
   $(call orfs,$(1)) FLOW_VARIANT=$(RAISE_ROUND) $(RAISE_VT) $(4) run RUN_SCRIPT=$(CURDIR)/flow/raise/round.tcl \
     RUN_LOG_NAME_STEM=6_raise_round RAISE_SDC=$(CURDIR)/constraints/raise/$(1)_func.sdc \
-    RAISE_JUDGE=$(CURDIR)/flow/raise/judge.tcl $(RAISE_REPAIR) && \
+    RAISE_JUDGE=$(CURDIR)/flow/raise/judge.tcl $(RAISE_REPAIR) RAISE_HOLD_MARGIN=$(RAISE_HOLD_MARGIN_$(1)) && \
   mkdir -p $(WORK_HOME)/logs/asap7/$(1)/$(RAISE_ROUND) && \
   COUNT_LEVEL=$(1) COUNT_BASE=$(3)/6_raise_source.odb COUNT_ROUND=$(3)/6_1_fill.odb \
     COUNT_LIMIT_PCT=$(RAISE_BUDGET_$(1)) COUNT_SLVT_LIMIT_PCT=$(RAISE_SLVT_PCT) \
