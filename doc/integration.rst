@@ -11,13 +11,15 @@ enter from above through M9.
 
 The block is delivered in two revisions with the same floorplan, pins and
 clock structure: the base at 980 ps (1.02 GHz) and a revision at 943 ps (1.06 GHz)
-made from it by ECO. The cluster of the base has passed sign-off (SIGNOFF
-PASS, run cluster-signoff-4 on the layout of run cluster-full-2, and release
-run cluster-release-1). The cluster of the 943 ps revision has passed sign-off
-too (SIGNOFF PASS, run cluster-raise-signoff-4, and release run
-cluster-raise-release-2). The top is not signed off in either revision: the
-base's whole run core-signoff-5 reads SIGNOFF OPEN on the mutant bar alone,
-and so does the revision's run core-raise-signoff-3 (runs/signoff.rst). The open
+made from it by ECO. These notes describe release 1.1, which keeps the RTL,
+pins, outline and clocks of release 1.0 and repairs hold with far fewer
+buffers (the run record "Release 1.1: hold repair and power"). The cluster of the base has passed sign-off
+(SIGNOFF PASS, runs cluster-signoff-6 and cluster-release-3 on the layout of
+run cluster-full-3). The cluster of the 943 ps revision has passed sign-off
+too (SIGNOFF PASS, runs cluster-raise-signoff-6 and cluster-raise-release-3, release true). The top is not
+signed off in either revision: the base's whole run core-signoff-7 reads SIGNOFF
+OPEN on the mutant bar alone, and the revision's run core-raise-signoff-4 reads SIGNOFF OPEN on the same item
+(runs/signoff.rst). The open
 items are listed at the end of this page.
 
 Hand-off views
@@ -26,10 +28,9 @@ Hand-off views
 ``make handoff`` writes the base revision's views to ``build/handoff/base/``
 from the final databases of both levels, and ``make handoff-raise`` writes the
 943 ps revision's to ``build/handoff/raise/`` from the rounds' databases.
-Both were written from the layouts of runs cluster-full-2 and core-full-2 and
-of the rounds cluster-raise-3 and core-raise-3 (runs handoff-base-3 and
-handoff-raise-2, and again from a clean checkout in runs handoff-base-4 and
-handoff-raise-3), and both pin plans equal ``doc/pin_plan.csv``.
+Both were written from the layouts of runs cluster-full-3 and core-full-3 and
+of the rounds cluster-raise-5 and core-raise-5 (runs handoff-base-5 and
+handoff-raise-5), and both pin plans equal ``doc/pin_plan.csv``.
 ``SHA256SUMS`` in each folder lists its files.
 
 .. list-table::
@@ -133,14 +134,14 @@ block. Each cluster's clock pin is driven by a BUFx12 of its own about 3 um
 away, and each memory clock pin by a buffer of its own, hung where it is
 clocked no later than the registers of its leaf. The mean arrival of ``clk``
 at the core's registers and of ``reg_clk`` at the register port, at each
-corner, and the skew are given for run core-signoff-4 in runs/signoff.rst,
-section "Run core-signoff-4". At the slow corner the check of the targets on
-the layout of run core-full-2 (run targets-2) reads 412.5 to 485.6 ps, with a
-mean of 441.6 ps, at the top's 4,076 ``clk`` flops and 165.8 to 183.9 ps at
-the four cluster clock pins. Inside the cluster, run cluster-signoff-4 reads a
-mean arrival of 273.7, 207.0 and 169.5 ps after the cluster's pin at the slow,
-typical and fast corners, with 32.4 ps of skew and 23.1 ps of clock slew at
-the typical corner (limit 60 ps). The timing models carry these delays. You must treat
+corner, and the skew are given by the sign-off runs in runs/signoff.rst
+(release 1.1: run core-signoff-7). At the slow corner the check of the targets
+on the layout of run core-full-3 (run full-signoff-1) reads 422.1 to
+475.2 ps, with a mean of 444.6 ps, at the top's 4,076 ``clk`` flops and 169.7
+to 188.7 ps at the four cluster clock pins. Inside the cluster, run
+cluster-signoff-6 reads a mean arrival of 273.1, 206.5 and 169.1 ps after the
+cluster's pin at the slow, typical and fast corners, with 33.0 ps of skew and
+23.4 ps of clock slew at the typical corner (limit 60 ps). The timing models carry these delays. You must treat
 ``clk`` and ``reg_clk`` as asynchronous. Every crossing between them is a
 two-flop synchronizer or held data inside the block, which the block's own
 constraints bound.
@@ -227,13 +228,13 @@ changes the top's figure, and you must run the drop again with it.
      - run
    * - nc_cluster
      - 1.0%
-     - 0.29% VDD (2.0 mV), 0.33% VSS (2.3 mV)
-     - cluster-signoff-4
-   * - nc_core's own grid, with the clusters at 87.9 mW each
+     - 0.31% on the worse rail (2.2 mV); 0.33% at 943 ps
+     - cluster-signoff-6, cluster-raise-signoff-6
+   * - nc_core's own grid, with the clusters at 87.6 mW each
      - 2.0%
-     - 1.16% VDD (8.1 mV), 1.46% VSS (10.2 mV), both at the layer table's
-       pins
-     - core-ir-1
+     - 1.46% on the worse rail (10.2 mV); 1.50% at 943 ps, with the
+       clusters at 90.1 mW
+     - core-signoff-7, core-raise-signoff-4
 
 Run core-ir-1 redrew the new grid on the routed database of run core-full-1
 and fed it at 2,240 points on 105 pads. The top's figure on the layout of run
@@ -243,9 +244,9 @@ section "Run core-signoff-4".
 Sign-off draws each cluster at its M6 supply pins with the power figure of the
 cluster's own sign-off run, read from that run's report. The top must
 therefore be signed off after the cluster's run has ended, as ``make
-signoff`` does. Run core-ir-1 drew 87.9 mW for each copy (run
-cluster-signoff-2), and run core-signoff-4 draws 87.95 mW for each copy (run
-cluster-signoff-4).
+signoff`` does. Run core-signoff-7 draws 87.61 mW for each copy (run
+cluster-signoff-6), and run core-raise-signoff-4 90.11 mW (run
+cluster-raise-signoff-6).
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,14 +303,19 @@ power and into the drop.
      - of which estimates
      - run
    * - nc_cluster, one copy
-     - 87.9
+     - 87.6
      - 70.2
      - 21.6
-     - cluster-signoff-4
+     - cluster-signoff-6
+   * - nc_core with its four clusters
+     - 375.7
+     - 297.1
+     - 88.5
+     - core-signoff-7
 
-The top's own cells and memories, and the core with its four clusters, are
-given for run core-signoff-4 in runs/signoff.rst, section "Run
-core-signoff-4".
+At 943 ps the cluster takes 90.1 mW and the core 386.6 mW (runs
+cluster-raise-signoff-6 and core-raise-signoff-4). The breakdown by group and
+unit is in the run record "Release 1.1: hold repair and power", section "Power".
 
 Timing at the ports
 -------------------
@@ -357,28 +363,31 @@ insertion delay, which the models carry, rather than against the ``clk`` pin.
      - hold, slow / typical / fast corner
      - run
    * - nc_cluster alone
-     - +5.67
-     - +25.6 / +19.6 / +12.4
-     - cluster-signoff-4
+     - +11.18
+     - +27.6 / +20.1 / +11.9
+     - cluster-signoff-6
+   * - nc_core, clusters by their models
+     - +3.50
+     - fast +2.60
+     - core-signoff-7
    * - flat, functional mode
-     - +5.67
-     - +14.14 / not run / +2.35
-     - flat-timing-3
+     - +11.17
+     - +17.40 / not run / +4.83
+     - flat-timing-5
    * - flat, shift mode
-     - +4,367.69
-     - +15.24 / not run / +1.38
-     - flat-timing-3
+     - +4,318.80
+     - +14.51 / not run / +2.48
+     - flat-timing-5
 
 Flat timing reads both netlists and each copy's parasitics, and leaves no
 endpoint unconstrained in either mode. Its worst setup path lies inside
-``u_cluster0`` (``fire_leak[3]`` to ``spike_mask[3]`` of lane 2), at the
-cluster's own figure, and its worst hold paths are scan links inside the top.
-The top with the clusters timed by their models passed setup and hold at
-every corner in run core-signoff-4, and its figures are in runs/signoff.rst,
-section "Run core-signoff-4".
+``u_cluster0`` (lane 6's accumulator), at the cluster's own figure, and its
+worst hold paths are scan links inside the top. The top's own worst setup
+path, timed with the clusters' models, runs from cluster 3's last scan flop
+to ``scan_out[15]`` (the run record "Release 1.1: hold repair and power").
 
 The 943 ps revision is made by one round of Vt swaps to SLVT at each level on
-the base of runs cluster-full-2 and core-full-2:
+the base of runs cluster-full-3 and core-full-3:
 
 .. list-table:: 943 ps revision, slow corner, ps
    :header-rows: 1
@@ -389,26 +398,26 @@ the base of runs cluster-full-2 and core-full-2:
      - setup, after the round
      - round
    * - nc_cluster
-     - -31.33
-     - +6.70
-     - cluster-raise-3: 1,434 cells to SLVT (2.13% of 67,325 instances),
-       none added or moved, hold +25.63 (slow) and +12.43 (fast)
+     - -25.83
+     - +7.27
+     - cluster-raise-5: 1,442 cells to SLVT (2.37% of 60,823 instances),
+       none added or moved, hold +25.60 (slow) and +10.09 (fast)
    * - nc_core, cluster views
-     - -15.59
-     - +10.72
-     - core-raise-3: 25 cells to SLVT (0.11% of 23,207 instances), none
-       added or moved, hold +17.02 (slow) and +2.21 (fast), each corner
+     - -32.80
+     - +5.41
+     - core-raise-5: 42 cells to SLVT (0.19% of 22,367 instances), none
+       added or moved, hold +17.06 (slow) and +2.60 (fast), each corner
        judged in a session of its own
    * - flat, functional mode
-     - -31.33
-     - +7.19
-     - flat-raise-2 (base: flat-base943-1), hold +17.07 (slow) and +2.35
-       (fast); shift mode +4,367.69 setup and +1.38 hold, as in the base
+     - not run
+     - +5.41
+     - flat-raise-4, hold +14.32 (slow) and +4.83 (fast); shift mode
+       +4,319.67 setup and +2.48 hold
 
 Neither round adds, removes or moves a cell or changes a wire, so the 943 ps
 revision has the base's placement, routing, pins and clock tree; only the
-threshold voltage of 1,434 cells in the cluster (in each of its four copies)
-and of 25 cells at the top differs.
+threshold voltage of 1,442 cells in the cluster (in each of its four copies)
+and of 42 cells at the top differs.
 Its sign-off runs are in runs/signoff.rst.
 
 Scan and test
@@ -451,16 +460,19 @@ selects the reset bypasses.
      - 125
 
 Each top segment is cut from the flops nearest its cluster's pins. The top has
-few flops east of cluster 3's pins, so in run core-full-2 three segments end
+few flops east of cluster 3's pins, so in run core-full-2 (release 1.0) three segments end
 47 to 89 um from the ``scan_in`` pin that they feed. ``test_mode`` is buffered from its pin
 (a BUFx16f) to the clusters and both reset synchronizers. The SDFH scan flop
 of ASAP7 has only an inverted output, so every stage inverts, and a chain's
 output is true or inverted with the parity of its length.
 
-A shift simulation from the all-zero and the all-one state passed through the
-four chains of run cluster-full-2 (run scan-cluster-2, 6,973 scan flops) and
-through all 18 chains of run core-full-2 (run scan-core-2, 32,091 scan flops,
-with chains 0 to 16 holding 1,880 to 1,882 flops).
+Since release 1.1 each chain is ordered by clock leaf once the tree is built,
+with its flops, ends and length kept, so the order of flops inside a chain is
+the layout's and not a stitch by location. A shift simulation from the
+all-zero and the all-one state passed through the four chains of run
+cluster-full-3 and through all 18 chains of run core-full-3 (run
+full-signoff-1, 32,091 scan flops, with chains 0 to 16 holding 1,880 to 1,882
+flops), and through both rounds' netlists (run scan-raise-3).
 
 Estimates
 ---------

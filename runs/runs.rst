@@ -150,6 +150,67 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - -
      - as core-full-2; 25 Vt swaps
+   * - hold-trial-1
+     - nc_cluster
+     - cb5eaca with the leaf order, M5 estimate, margin 10
+     - global route
+     - +9.20 (tree step)
+     - 0
+     - +10.05 (global route)
+     - 0
+     - -
+     - 943 tree-step and 52 global-route repair instances
+   * - hold-trial-3
+     - nc_cluster
+     - e09d797 without the leaf order
+     - tree step
+     - -
+     - -
+     - +14.97 (tree step)
+     - -
+     - -
+     - 4,413 tree-step repair instances
+   * - hold-trial-2, cluster-full-3
+     - nc_cluster
+     - e09d797 (fitted estimate, margin 15, leaf order)
+     - GDS, with the setup ECO
+     - +11.17 (flow, after 5 Vt swaps; +4.43 before)
+     - 0
+     - +14.29 (flow)
+     - 0
+     - 0
+     - 60,823 instances without fill and taps, 5,475 repair buffers, cell
+       area 7,824.8 um2
+   * - core-full-3
+     - nc_core
+     - e09d797
+     - GDS
+     - +3.50 (sign-off)
+     - 0
+     - +2.60 (sign-off)
+     - 0
+     - 0
+     - 22,208 instances without fill and taps, 2,230 repair buffers
+   * - cluster-raise-4, core-raise-4
+     - both
+     - e09d797 with the rounds' margins of 1.0
+     - 943 ps round, GDS
+     - +7.27 / +5.41 (round); flat -6.97
+     - 0
+     - +9.24 (cluster, sign-off) / +2.60
+     - -
+     - -
+     - 1,494 and 111 Vt swaps
+   * - cluster-raise-5, core-raise-5
+     - both
+     - e09d797
+     - 943 ps round, GDS
+     - +7.27 / +5.41 (round); flat +5.41
+     - 0
+     - +10.09 (cluster, sign-off) / +2.60 (round)
+     - -
+     - -
+     - 1,442 and 42 Vt swaps
 
 Records
 -------
@@ -196,3 +257,14 @@ Records
 - clean-signoff-1, core-raise-signoff-3, handoff-base-4, handoff-raise-3:
   make signoff from a clean checkout and the 943 ps top's sign-off after the
   stale row was dropped (record "Sign-off runs", section "Clean checkout").
+- count-1, fit-1: release 1.0 rebuilt and counted (repair buffers by stage
+  and cause, hold by path class at each stage, power by group and unit), and
+  the fit of the tree step's estimate to extraction (record "Release 1.1:
+  hold repair and power").
+- hold-trial-1 to -3, cluster-full-3, core-full-3, count-2, full-signoff-1:
+  the trials of the fitted estimate and the leaf order, the release 1.1 build
+  and its count, and ``make signoff`` in its build folder (same record).
+- cluster-raise-4 and -5, core-raise-4 and -5, flat-raise-3 and -4,
+  scan-raise-3, targets-raise-3: the 943 ps rounds of release 1.1 (same
+  record, section "Rounds to 943 ps").
+

@@ -477,3 +477,55 @@ from the LEF for nc_cluster. Setup +10.06 ps at the slow corner, hold
 +2.21 ps at the fast corner, 388.0 mW, static drop 1.19% VDD (8.35 mV) and
 1.50% VSS (10.5 mV) against 2%, clock slew 51.9 ps; DRC: 0 cells differ
 between the GDS and the database; LVS pass.
+
+Release 1.1
+-----------
+
+The runs below are on the layouts of runs cluster-full-3 and core-full-3 and
+of the rounds cluster-raise-5 and core-raise-5, in the build folder of commit
+e09d797. ``make signoff`` ran there first (run full-signoff-1), and its sign-off
+steps were read again after the record and the rounds changed
+(the run record "Release 1.1: hold repair and power", section "Release 1.1 to GDS").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - run
+     - verdict
+     - figures and notes
+   * - cluster-signoff-5
+     - SIGNOFF FAIL, 28 passed, failed: record
+     - the cell area (7,824.8 um2) lay outside 2% of release 1.0's record
+       (8,299.1); recorded again with ``--only placement --record`` for both
+       cluster configurations
+   * - cluster-signoff-6, cluster-release-3
+     - SIGNOFF PASS, 29 passed; release true
+     - setup +11.18 ps, hold +11.91 ps (fast), +20.07 (typical), +27.64
+       (slow), 87.61 mW, drop 0.31%, clock slew 23.4 ps, skew 33.0 ps,
+       mutants 93.3% / 85% (control)
+   * - cluster-raise-signoff-5
+     - SIGNOFF FAIL on the record; hold +9.24 ps
+     - the first round (cluster-raise-4), replaced
+   * - cluster-raise-signoff-6, cluster-raise-release-3
+     - SIGNOFF PASS, 30 passed; release true
+     - setup +7.27 ps, hold +10.09 ps, 90.11 mW (2.12 mW leakage), drop
+       0.33%
+   * - core-signoff-6
+     - SIGNOFF FAIL, 29 passed, failed: levels, open: mutants
+     - levels read the failed cluster-signoff-5; setup +3.50 ps, hold
+       +2.60 ps, 375.68 mW, drop 1.457%, clock slew 40.0 ps
+   * - core-signoff-7
+     - SIGNOFF OPEN, 30 passed, open: mutants
+     - read after cluster-signoff-6; figures as core-signoff-6
+   * - core-raise-signoff-4
+     - SIGNOFF OPEN, 31 passed, open: mutants
+     - setup +5.41 ps, hold +2.60 ps, 386.57 mW (0.40 mW leakage at the top), drop 1.50%, clock slew 40.0 ps; DRC and LVS pass
+   * - flat-timing-5, flat-raise-4
+     - flat timing PASS
+     - 980 ps: func setup +11.17 ps, hold +17.40 (slow) / +4.83 (fast),
+       shift hold +14.51 / +2.48; 943 ps: func setup +5.41 ps, hold
+       +14.32 / +4.83, shift hold +15.46 / +2.48; no unconstrained endpoint
+   * - mutants-core-11
+     - ``--only mutants`` at nc_core: OPEN, 25 of 30
+     - the proof logs of the survivors are read in the pending row

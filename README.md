@@ -9,65 +9,112 @@ of eight lanes each. Every lane owns a 256x64 weight bank and a 128x64 state
 bank and retires one nonzero weight a cycle, so the core peaks at 32 updates a
 cycle. There are 67 memories in all.
 
-![Routed nc_cluster (run cluster-full-2): banks along both edges, each lane's cells in its own color, shared and repair cells in grey](runs/nc_cluster_routed.png)
+![Routed nc_cluster of release 1.1 (run cluster-full-3): banks along both edges, each lane's cells in its own color, shared and repair cells in grey](runs/nc_cluster_routed.png)
 
-nc_cluster is **signed off** at 1.02 GHz: run cluster-signoff-4 gave SIGNOFF
-PASS on the layout of run cluster-full-2 (commit 814d035), and its release run cluster-release-1 (commit d010ef9) read release true.
-nc_core is **not signed off** at 1.02 GHz on one item: its whole sign-off run
-core-signoff-5 on the layout of run core-full-2 (commit a433947) gave SIGNOFF
-OPEN, with 30 checks passed, among them slack, clocks, electrical, IR, LVS,
-DRC, levels, equivalence and the RTL match, and the mutant bar open at 25 of
-30 against 26 (`signoff/pending`).
+This is release 1.1. It keeps the RTL, ports, pins, memories, outline,
+clocks, modes and limits of release 1.0 and repairs hold at its cause, with
+5,475 repair buffers in a cluster instead of 11,977 (the run record
+"Release 1.1: hold repair and power").
+
+nc_cluster is **signed off** at 1.02 GHz (980 ps): runs cluster-signoff-6
+and cluster-release-3 on the layout of run cluster-full-3 gave SIGNOFF PASS,
+the second with release true. nc_core is **not signed off** at 980 ps on one
+item: its sign-off run core-signoff-7 on the layout of run core-full-3 gave
+SIGNOFF OPEN, with 30 checks passed, and the mutant bar open at 25 of 30 against
+26, with the same RTL and bench as release 1.0 (`signoff/pending`).
 
 The 1.06 GHz (943 ps) revision is made by one ECO round of Vt swaps at each
-level on these layouts (runs cluster-raise-3 and core-raise-3: 1,434 cells in
-the cluster and 25 at the top to SLVT, nothing added, moved or rerouted).
-nc_cluster's revision is **signed off** at 943 ps: run
-cluster-raise-signoff-4 (commit 0a151b8) gave SIGNOFF PASS, DRC and LVS on
-the round's GDS among its checks, and its release run cluster-raise-release-2
-read release true. nc_core's revision is **not signed off** on one item: run
-core-raise-signoff-3 (commit 19a3f47) gave SIGNOFF OPEN with 30 checks
-passed, timing, IR, macros, DRC and LVS among them, and the mutant bar open
-at 25 of 30 as at the base (`signoff/pending`). Since commit a96bf6e the
-top's round holds the round's cluster view in its database
-(flow/raise/block_views.tcl); run core-raise-signoff-2 before it had failed
-the macros check on that. Flat timing of the revision passes at 943 ps
-in both modes at both corners (run flat-raise-2).
+level on these layouts (runs cluster-raise-5 and core-raise-5: 1,442 cells in
+the cluster and 42 at the top to SLVT, nothing added, moved or rerouted).
+nc_cluster's revision is **signed off** at 943 ps: runs
+cluster-raise-signoff-6 and cluster-raise-release-3 gave SIGNOFF PASS, the
+second with release true, with hold +10.09 ps at the fast corner. nc_core's
+revision is **not signed off** on the same item: run core-raise-signoff-4 gave
+SIGNOFF OPEN with 31 checks passed and the mutant bar open at 25 of 30. Flat
+timing of both revisions passes in both modes at both corners (runs
+flat-timing-5 and flat-raise-4).
 
 ## Targets and results
 
-The cluster's figures are from run cluster-signoff-4 and the top's from run
-core-signoff-5 (runs/signoff.rst), the project's own checks from the runs
-named there, all on the layouts of runs cluster-full-2 and core-full-2.
+The figures are from release 1.1's runs at both levels (runs/signoff.rst and
+the run record "Release 1.1: hold repair and power"): the cluster's from
+cluster-signoff-6 and cluster-raise-signoff-6, the top's from core-signoff-7
+and core-raise-signoff-4, flat timing from flat-timing-5 and flat-raise-4, on
+the layouts of runs cluster-full-3 and core-full-3 and their rounds.
 
 | target | specification | base, 980 ps | 943 ps revision | run |
 |---|---|---|---|---|
-| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +5.67 ps, hold +12.4 ps; nc_core: setup +21.4 ps, hold +2.2 ps; flat: setup +5.67 ps, hold +1.38 ps, no unconstrained endpoint | nc_cluster: setup +6.71 ps, hold +12.4 ps; nc_core: setup +10.06 ps, hold +2.21 ps; flat: setup +7.19 ps, hold +1.38 ps, no unconstrained endpoint | cluster-signoff-4, core-signoff-5, flat-timing-4; cluster-raise-signoff-4, core-raise-signoff-3, flat-raise-2 |
+| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +11.18 ps, hold +11.91 ps; nc_core: setup +3.50 ps, hold +2.60 ps; flat: setup +11.17 ps, hold +2.48 ps, no unconstrained endpoint | nc_cluster: setup +7.27 ps, hold +10.09 ps; nc_core: setup +5.41 ps, hold +2.60 ps; flat: setup +5.41 ps, hold +2.48 ps, no unconstrained endpoint | cluster-signoff-6, core-signoff-7, flat-timing-5; cluster-raise-signoff-6, core-raise-signoff-4, flat-raise-4 |
+| cluster hold at the fast corner (release 1.1) | at least 10 ps in its own sign-off | +11.91 ps | +10.09 ps | cluster-signoff-6, cluster-raise-signoff-6 |
+| repair buffers a cluster (release 1.1) | at most 7,000 | 5,475 (1.0: 11,977) | none added | count-2 |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | same RTL | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | same | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
 | cluster starting utilization | 52% | 52.05% of the synthesized netlist (53.82% after the scan swap) | same | target check |
-| cluster cells, estimate | about 26,000 | 59,171 at synthesis, 67,309 placed (54,168 logic) | 1,434 of them swapped to SLVT | cluster-signoff-4, cluster-raise-3 |
-| top cells, estimate | about 14,000 | 23,200 placed of its own with 3,070 repair buffers, 80,721 instances with fill | 25 of them swapped to SLVT | core-signoff-5, core-raise-3 |
+| cluster cells, estimate | about 26,000 | 59,171 at synthesis, 60,807 placed (54,168 logic) | 1,442 of them swapped to SLVT | cluster-signoff-6, cluster-raise-5 |
+| top cells, estimate | about 14,000 | 22,360 placed of its own with 2,230 repair buffers | 42 of them swapped to SLVT | core-raise-5, count-2 |
 | memories | 16 a cluster, 3 at the top, 67 in all | 67 | 67 | |
-| SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.13%, top 0.11%, 1.97% of the core's cells with four clusters | targets-raise-1, core-raise-3 |
-| ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,434 resized of 67,325 (2.13%), top 25 of 23,207 (0.11%), nothing added, removed, moved or rerouted | cluster-raise-3, core-raise-3 |
-| cluster outline | about 70 x 306 um | die 92.286 x 315.36 um (29,103 um2), core 92.286 x 311.04 um (28,705 um2) | same | cluster-signoff-4 |
+| SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.37%, top 0.19%, 2.19% of the core's cells with four clusters | targets-raise-3, cluster-raise-5, core-raise-5 |
+| ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,442 resized of 60,823 (2.37%), top 42 of 22,367 (0.19%), nothing added, removed, moved or rerouted | cluster-raise-5, core-raise-5 |
+| cluster outline | about 70 x 306 um | die 92.286 x 315.36 um (29,103 um2), core 92.286 x 311.04 um (28,705 um2) | same | cluster-signoff-6 |
 | block outline | near square, aspect 1.2 at most | die 400.032 x 358.992 um (143,608 um2), aspect 1.114 | same | target check |
 | channels between clusters | 12 um at most | 10.002 um | same | target check |
-| clock insertion and skew, slow corner | reported | cluster 273.7 ps mean, 32.4 ps skew; top flops 441.6 ps mean, 73.1 ps spread (target check) | same tree | cluster-signoff-4, core-signoff-5 |
-| clock slew at the typical corner | 60 ps | cluster 23.1 ps; top 51.9 ps | same tree | cluster-signoff-4, core-signoff-5 |
-| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-4, core-signoff-5 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.29% VDD, 0.33% VSS; top 1.16% VDD, 1.46% VSS with the clusters drawn at their power | cluster 0.30% VDD, 0.34% VSS; top 1.19% VDD, 1.50% VSS | cluster-signoff-4, core-signoff-5 |
-| power on the workload | | nc_cluster 87.9 mW, 70.2 mW of it the banks' estimates; the core with four clusters 377.0 mW | nc_cluster 90.5 mW at 943 ps, 2.12 mW of it leakage; the core with four clusters 388.0 mW | cluster-signoff-4, core-signoff-5 |
-| scan chains | | 16 chains of 1,880 or 1,881 flops through the clusters, the top's own 1,882 and 125; shift passes through every chain | same connectivity | scan-core-2, scan-cluster-2 |
+| clock insertion and skew, slow corner | reported | cluster 273.1 ps mean, 33.0 ps skew; top flops 444.6 ps mean, 53.1 ps spread (target check) | same tree | cluster-signoff-6, full-signoff-1 |
+| clock slew at the typical corner | 60 ps | cluster 23.4 ps; top 40.0 ps | same tree | cluster-signoff-6, core-signoff-7 |
+| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-6, core-signoff-7 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.31%; top 1.46% on the worse rail with the clusters drawn at their power | cluster 0.33%; top 1.50% on the worse rail | cluster-signoff-6, core-signoff-7, cluster-raise-signoff-6, core-raise-signoff-4 |
+| power on the workload | | nc_cluster 87.6 mW, 70.2 mW of it the banks' estimates; the core with four clusters 375.7 mW | nc_cluster 90.1 mW at 943 ps, 2.12 mW of it leakage; the core with four clusters 386.6 mW | cluster-signoff-6, core-signoff-7, cluster-raise-signoff-6, core-raise-signoff-4 |
+| scan chains | | 16 chains of 1,880 or 1,881 flops through the clusters, the top's own 1,882 and 125, each ordered by clock leaf; shift passes through every chain | same connectivity | full-signoff-1, scan-raise-3 |
 
-The cell counts are 2.3 and 1.7 times the estimates, which made the cluster
+The cell counts are 2.3 and 1.6 times the estimates, which made the cluster
 92.29 um wide instead of 70 and the block 400 um wide instead of 324. The count
 comes from what the lanes must hold (a 75-bit four-entry command FIFO in each
 of the 32 lanes, four-slot fire arithmetic) and from the synthesis recipe that
 closes timing. The cluster keeps eight lanes, because at six the peak would
 equal the required sustained rate.
+
+## Releases
+
+| release | commit | what changed | runs |
+|---|---|---|---|
+| 1.0 | 19a3f47 | first release: RTL, flow, ECO rounds to 943 ps, sign-off configurations | cluster-signoff-4, cluster-release-1, cluster-raise-signoff-4, cluster-raise-release-2, core-signoff-5, core-raise-signoff-3, flat-timing-4, flat-raise-2, clean-signoff-1 |
+| 1.1 | e09d797 | hold repair at its cause: the tree step's repair estimate fitted to extraction and a 15 ps cluster margin, scan chains ordered by clock leaf at both levels, per-level margins of the ECO rounds; RTL, bench and limits unchanged | count-1, fit-1, hold-trial-1 to -3, cluster-full-3, core-full-3, count-2, cluster-signoff-6, cluster-release-3, cluster-raise-signoff-6, cluster-raise-release-3, core-signoff-7, core-raise-signoff-4, flat-timing-5, flat-raise-4, full-signoff-1 |
+
+### 1.0 and 1.1 side by side
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| cluster repair buffers: placement's slew, setup and port buffers | 2,575 | 2,578 |
+| cluster repair buffers: bank input hold | 819 | 599 |
+| cluster repair buffers: scan link hold | 4,980 | 616 |
+| cluster repair buffers: register to register hold | 3,315 | 1,427 |
+| cluster repair buffers: port hold | 276 | 240 |
+| cluster repair buffers: setup after placement | 12 | 15 |
+| cluster repair buffers in all | 11,977 | 5,475 |
+| cluster placed instances without fill and taps | 67,325 | 60,823 |
+| top repair buffers (scan link hold among them) | 3,070 (819) | 2,230 (178) |
+| cluster hold, fast corner: tree step / global route / routed / sign-off | +24.63 / +23.99 / +12.43 / +12.4 ps | +14.96 / +15.14 / +14.29 / +11.91 ps |
+| cluster power on the workload, apart from the memories (repair buffers) | 17.73 mW (1.50 mW) | 17.39 mW (0.98 mW) |
+| cluster cell area | 8,299.1 um2 | 7,824.8 um2 |
+| 980 ps: setup, cluster / top / flat | +5.67 / +21.41 / +5.67 ps | +11.18 / +3.50 / +11.17 ps |
+| 980 ps: hold, cluster / top / flat | +12.4 / +2.21 / +1.38 ps | +11.91 / +2.60 / +2.48 ps |
+| 943 ps: setup, cluster / top / flat | +6.71 / +10.06 / +7.19 ps | +7.27 / +5.41 / +5.41 ps |
+| 943 ps: hold, cluster / top / flat | +12.4 / +2.21 / +1.38 ps | +10.09 / +2.60 / +2.48 ps |
+| power of the core with four clusters, 980 / 943 ps | 377.0 / 388.0 mW | 375.7 / 386.6 mW |
+
+The counts are from runs count-1 (release 1.0, rebuilt) and count-2, hold by
+stage from the same runs (the tree step's own estimate, global route, and the
+extracted database, each at the fast corner alone), the rest from the sign-off
+runs of each release. Flat hold is the worst of both modes (shift mode at the
+fast corner in every column).
+
+### Rebuilding release 1.0
+
+Release 1.0 stays buildable from its commit. In a fresh clone, `git checkout
+19a3f47` and then `make signoff` rebuild both of its revisions and run its
+sign-off, as run clean-signoff-1 did. Run count-1 rebuilt it with `make
+core-final` at commit cb5eaca, which changes only records, and every stage
+repeated its records.
 
 ## RTL freeze
 
@@ -88,7 +135,7 @@ review or a failing test, recorded in runs/.
 | `model/` | the reference model and the throughput estimate (`python3 model/perf.py`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the 943 ps revision's in `constraints/raise/` |
 | `flow/` | the ORFS configuration and hook scripts of both levels, the GDS merge, the raise rounds (`flow/raise/`) and the hand-off targets |
-| `scripts/` | the floorplan check, flat timing, the target checks, the bump feed points, the pin plan and its check, and the IR map |
+| `scripts/` | the floorplan check, flat timing, the target checks, the bump feed points, the pin plan and its check, the IR map, and the counts of repair buffers, hold by path class and power by group (`make count`) |
 | `signoff/` | sign-off configurations, the specification's locked limits and the pending list |
 | `doc/` | the interface specification, the plan, the design review, the integration notes and the pin plan |
 | `runs/` | the run table, a record of each run that decided something, and layout pictures |
@@ -116,7 +163,9 @@ side by side and fails if either does:
   top's netlist, the pin plan check with its two faults
   (`scripts/check_pin_plan.tcl`), the test of the top's GDS merge, and the
   test of the raise round's update of a block master
-  (`bash tests/block_views/run.sh`, with its two bad views)
+  (`bash tests/block_views/run.sh`, with its two bad views), and the test of
+  the scan chain order by clock leaf on a small database
+  (`bash tests/scan_order/run.sh`, with its three bad inputs)
 
 The layout targets run outside CI. `make cluster-final` takes nc_cluster to
 GDS, through a last setup ECO by Vt swaps on the routed database, `make
@@ -139,10 +188,17 @@ prints every verdict:
 | bump feed points equal to the floorplan's | part of `make signoff` (`make bump-sources` writes them) |
 | the 943 ps revision: sign-off at both levels, flat timing, scan shift, SLVT share | `signoff run signoff/nc_cluster_raise.toml`, `signoff run signoff/nc_core_raise.toml`, `bash scripts/flat_timing.sh --constraints constraints/raise ...` (see flow/signoff.mk) |
 
+`make count` runs, on a built level, the count of repair buffers by stage and
+cause, hold by path class at the tree step, after global route and on the
+extracted database, the comparison of the tree step's estimate with
+extraction, and power by group and unit from the sign-off run's instance
+table (the run record "Release 1.1: hold repair and power").
+
 Each stage keeps a hash of its inputs under `build/flow/stamps` and runs again
-only when their content changes. `build/` may be a link to a cache folder. A
-whole build takes about three and a half hours at 8 threads, most of it in the cluster's
-detailed routing (85 minutes in run cluster-full-2).
+only when their content changes. `build/` may be a link to a cache folder. On
+a 15-core machine at 8 threads the cluster takes about an hour to GDS, 35
+minutes of it in detailed routing (run cluster-full-3), and the top about 30
+minutes.
 
 ## Open items
 
@@ -150,16 +206,26 @@ Every miss stands in `signoff/pending` with its figure and cause, and
 runs/signoff.rst has the sign-off runs. In short:
 
 - `nc_core:mutants` and `nc_core_raise:mutants`: 25 of 30 mutants are caught,
-  against 26, in both revisions (same RTL and bench). No sequence at the
-  core's ports reaches the five survivors; two of them (a lane clock gate
-  held open, a state bank's inverted write clock) were caught by checks bound
-  inside the design, which the bench may not use, so they were taken out
-  (runs/signoff.rst).
+  against 26, in both revisions (same RTL and bench as release 1.0). No
+  sequence at the core's ports reaches the five survivors, and the proof by
+  which sign-off tells an equivalent mutant does not decide them either,
+  since it matches registers and cannot use the invariants on which their
+  reasons rest (run mutants-core-11, whose proof logs are read in the pending
+  row).
+- The top's worst setup path at 980 ps now runs from cluster 3's last scan
+  flop to `scan_out[15]` (+3.50 ps, against +21.41 ps in release 1.0),
+  because the leaf order made an accumulator register the last flop of that
+  chain. It passes; keeping each chain's last flop in place would restore the
+  margin in the next build.
+- Release 1.1 has not been built by `make signoff` from a clean checkout. Its
+  figures come from `make signoff` in the build folder of the release's
+  flow (run full-signoff-1) and the runs that followed it, named in the
+  section below.
 - In a checkout without the specification's lock beside it, as in run
   clean-signoff-1, sign-off reads its lock check as not applicable; the limits
   that the configurations include are the committed copies in `signoff/`.
 
-## Clean checkout
+## Clean checkout of release 1.0
 
 Run clean-signoff-1 is `make signoff` in a fresh clone with an empty build
 folder (commit a96bf6e; started on ae95179 and started again after the
@@ -190,3 +256,25 @@ The cluster is signed off and released in both revisions. The core is
 released with its open items listed above and is **not signed off** in
 either revision: not on the mutant bar. `signoff run --release` was not run at
 nc_core, since neither revision's run is a pass there.
+
+## Release 1.1
+
+Release 1.1 is commit e09d797: the flow's hold repair (flow/common/cts.mk,
+flow/common/cts_hook.tcl, flow/common/scan_leaf_order.tcl), the counting
+scripts, the rounds' per-level margins (flow/raise/raise.mk) and the raise
+constraints' one-cycle `scan_out` (constraints/raise/nc_core_func.sdc), with
+the RTL, bench, limits and sign-off configurations of release 1.0. It rests
+on these runs (runs/signoff.rst and the run record "Release 1.1: hold repair and power"):
+
+| level | revision | run | verdict |
+|---|---|---|---|
+| nc_cluster | base, 980 ps | cluster-signoff-6, cluster-release-3 (`--release`) | SIGNOFF PASS; SIGNOFF PASS, release true |
+| nc_cluster | 943 ps | cluster-raise-signoff-6, cluster-raise-release-3 (`--release`) | SIGNOFF PASS; SIGNOFF PASS, release true |
+| nc_core | base, 980 ps | core-signoff-7 | SIGNOFF OPEN: mutant bar, 25 of 30 against 26 |
+| nc_core | 943 ps | core-raise-signoff-4 | SIGNOFF OPEN: mutant bar, 25 of 30 against 26 |
+| flat | both | flat-timing-5, flat-raise-4 | pass in both modes at both corners |
+| all | base | full-signoff-1 (`make signoff` in the release's build folder) | the project's own checks pass; its sign-off and 943 ps steps were read again in the runs above (runs/signoff.rst) |
+
+The cluster is signed off and released in both revisions. The core is
+**not signed off** in either revision, on the mutant bar alone, as in
+release 1.0, and `signoff run --release` was not run at nc_core.
