@@ -268,3 +268,6 @@ Records
   scan-raise-3, targets-raise-3: the 943 ps rounds of release 1.1 (same
   record, section "Rounds to 943 ps").
 
+- clean-signoff-2: ``make signoff`` from a clean checkout of release 1.1
+  (commit 1fb0942, 8 threads, 169 minutes); every step passes with the
+  release's figures (record "Sign-off runs", section "Clean checkout").

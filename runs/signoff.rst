@@ -478,6 +478,64 @@ from the LEF for nc_cluster. Setup +10.06 ps at the slow corner, hold
 1.50% VSS (10.5 mV) against 2%, clock slew 51.9 ps; DRC: 0 cells differ
 between the GDS and the database; LVS pass.
 
+Run clean-signoff-2: ``make signoff`` in a fresh clone of commit 1fb0942
+(release 1.1 with its records), with ``build`` linked to an empty folder and
+``NUM_CORES`` pinned at 8. Every step passed, and the run took 169 minutes
+with four steps side by side. Every figure of the README's tables that one of
+its steps gives equals the figure there:
+
+.. list-table:: Figures of clean-signoff-2 against the README
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - step
+     - figures of clean-signoff-2
+     - README
+   * - nc_cluster
+     - SIGNOFF PASS, 29 passed; setup +11.18 ps, hold +11.91 ps, 87.61 mW
+       (70.22 mW memories), drop 0.31%, clock slew 23.4 ps, insertion 273.1
+       ps, skew 33.0 ps, 59,171 cells at synthesis, 60,807 placed (54,168
+       logic), cell area 7,824.8 um2, die 29,103 um2, core 28,705 um2
+     - equal
+   * - nc_cluster_raise
+     - SIGNOFF PASS, 30 passed; setup +7.27 ps, hold +10.09 ps, 90.11 mW
+       (2.12 mW leakage), drop 0.33%
+     - equal
+   * - nc_core
+     - SIGNOFF OPEN, 30 passed, open: mutants (25 of 30); setup +3.50 ps,
+       hold +2.60 ps, 375.7 mW, drop 1.46%, clock slew 40.0 ps, 22,360
+       placed cells, die 143,608 um2
+     - equal
+   * - nc_core_raise
+     - SIGNOFF OPEN, 31 passed, open: mutants (25 of 30); setup +5.41 ps,
+       hold +2.60 ps, 386.6 mW, drop 1.50%
+     - equal
+   * - flat_timing, flat_raise
+     - flat timing PASS; 980 ps: func setup +11.17 ps, shift fast hold
+       +2.48 ps; 943 ps: func setup +5.41 ps, shift fast hold +2.48 ps
+     - equal
+   * - targets, targets_raise
+     - utilization 52.05%, SLVT 0% in the base, 2.37% (1,442 cells) in the
+       cluster's round and 0.19% (42) in the top's, aspect 1.114, channels
+       10.002 um, top flops 444.6 ps mean and 53.1 ps spread, worst lane 10
+       cycles
+     - equal
+   * - scan_cluster, scan_core, scan_raise
+     - chains of 1,743 and 1,744 flops in the cluster; 18 chains at the top,
+       32,091 scan flops, 16 of 1,880 or 1,881 through the clusters, the
+       top's own 1,882 and 125; shift passes
+     - equal
+   * - cluster_raise_build, raise_build
+     - 1,494 cells to SLVT and 52 back for hold in the cluster's round, 1,442
+       in all; 42 at the top
+     - equal
+
+The bench's figures (49,435 cycles, 30.26 updates a cycle) are the same in
+every run. The repair buffer counts and the hold by stage come from
+``make count`` (run count-2), which ``make signoff`` does not run, so they
+were not compared here. Lock reads PASS in this run, since the
+specification's lock stands beside the checkout on this machine.
+
 Release 1.1
 -----------
 

@@ -78,7 +78,7 @@ equal the required sustained rate.
 | release | commit | what changed | runs |
 |---|---|---|---|
 | 1.0 | 19a3f47 | first release: RTL, flow, ECO rounds to 943 ps, sign-off configurations | cluster-signoff-4, cluster-release-1, cluster-raise-signoff-4, cluster-raise-release-2, core-signoff-5, core-raise-signoff-3, flat-timing-4, flat-raise-2, clean-signoff-1 |
-| 1.1 | e09d797 | hold repair at its cause: the tree step's repair estimate fitted to extraction and a 15 ps cluster margin, scan chains ordered by clock leaf at both levels, per-level margins of the ECO rounds; RTL, bench and limits unchanged | count-1, fit-1, hold-trial-1 to -3, cluster-full-3, core-full-3, count-2, cluster-signoff-6, cluster-release-3, cluster-raise-signoff-6, cluster-raise-release-3, core-signoff-7, core-raise-signoff-4, flat-timing-5, flat-raise-4, full-signoff-1 |
+| 1.1 | e09d797 | hold repair at its cause: the tree step's repair estimate fitted to extraction and a 15 ps cluster margin, scan chains ordered by clock leaf at both levels, per-level margins of the ECO rounds; RTL, bench and limits unchanged | count-1, fit-1, hold-trial-1 to -3, cluster-full-3, core-full-3, count-2, cluster-signoff-6, cluster-release-3, cluster-raise-signoff-6, cluster-raise-release-3, core-signoff-7, core-raise-signoff-4, flat-timing-5, flat-raise-4, full-signoff-1, clean-signoff-2 |
 
 ### 1.0 and 1.1 side by side
 
@@ -217,15 +217,11 @@ runs/signoff.rst has the sign-off runs. In short:
   because the leaf order made an accumulator register the last flop of that
   chain. It passes; keeping each chain's last flop in place would restore the
   margin in the next build.
-- Release 1.1 has not been built by `make signoff` from a clean checkout. Its
-  figures come from `make signoff` in the build folder of the release's
-  flow (run full-signoff-1) and the runs that followed it, named in the
-  section below.
 - In a checkout without the specification's lock beside it, as in run
   clean-signoff-1, sign-off reads its lock check as not applicable; the limits
   that the configurations include are the committed copies in `signoff/`.
 
-## Clean checkout of release 1.0
+## Clean checkouts
 
 Run clean-signoff-1 is `make signoff` in a fresh clone with an empty build
 folder (commit a96bf6e; started on ae95179 and started again after the
@@ -235,6 +231,12 @@ round of commit a96bf6e had made stale; commit 19a3f47 drops the row, and run
 core-raise-signoff-3 on the same build reads OPEN on the mutant bar alone. It
 took 1 h 47 min after the restart. Every figure of the targets table that a
 step of it gives is equal to the figure in the table (runs/signoff.rst,
+section "Clean checkout").
+
+Run clean-signoff-2 is `make signoff` in a fresh clone of commit 1fb0942
+(release 1.1 and its records) with an empty build folder, at 8 threads. Every
+step passed in 169 minutes, and every figure of the tables above that one of
+its steps gives is equal to the figure in the table (runs/signoff.rst,
 section "Clean checkout").
 
 ## Release 1.0
@@ -274,6 +276,7 @@ on these runs (runs/signoff.rst and the run record "Release 1.1: hold repair and
 | nc_core | 943 ps | core-raise-signoff-4 | SIGNOFF OPEN: mutant bar, 25 of 30 against 26 |
 | flat | both | flat-timing-5, flat-raise-4 | pass in both modes at both corners |
 | all | base | full-signoff-1 (`make signoff` in the release's build folder) | the project's own checks pass; its sign-off and 943 ps steps were read again in the runs above (runs/signoff.rst) |
+| all | both | clean-signoff-2 (`make signoff` from a clean checkout of commit 1fb0942) | every step passes, with every figure equal to the tables' (runs/signoff.rst, section "Clean checkout") |
 
 The cluster is signed off and released in both revisions. The core is
 **not signed off** in either revision, on the mutant bar alone, as in
