@@ -211,6 +211,33 @@ holds the tables that the last column names.
      - repair buffers by cause and stage, before and after (run record,
        section "Repair buffers")
 
+Findings after release 1.1
+--------------------------
+
+The project's own hold tables were read against sign-off and flat timing on
+the routed top of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - On the routed top, the count's hold table gives ``scan_in[7]`` to
+       ``u_ingress/spare_value[1][11]`` -9.04 ps, where sign-off gives
+       +2.60 ps. The script read the constraints before the parasitics, so
+       the port budgets counted from a register chosen as the mean clock
+       arrival on unloaded wires, whose routed arrival is 11.6 ps early.
+     - medium
+     - The hold table script loads the stage's parasitics first and reads
+       the constraints after them.
+     - run holdtrace-1 on the top of run clean-signoff-2: -9.04 ps before
+       the fix, +2.60 ps after, equal to sign-off
+
 Change to the plan
 ------------------
 

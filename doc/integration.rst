@@ -468,7 +468,8 @@ output is true or inverted with the parity of its length.
 
 Since release 1.1 each chain is ordered by clock leaf once the tree is built,
 with its flops, ends and length kept, so the order of flops inside a chain is
-the layout's and not a stitch by location. A shift simulation from the
+the layout's and not a stitch by location. From the next build each chain
+also keeps its first and last flop, the ones beside its ports. A shift simulation from the
 all-zero and the all-one state passed through the four chains of run
 cluster-full-3 and through all 18 chains of run core-full-3 (run
 full-signoff-1, 32,091 scan flops, with chains 0 to 16 holding 1,880 to 1,882

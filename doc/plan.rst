@@ -1344,8 +1344,10 @@ else. Each top segment is cut from the flops nearest its cluster's pins and
 ends beside the cluster's ``scan_in`` pin.
 
 Once the tree is built, the flops of each chain, or of each top segment, are
-put in a new order that keeps the chain's flops, ends and length. The flops
-of one clock leaf follow each other, the leaves in the order in which the
+put in a new order that keeps the chain's flops, ends and length. Its first
+and last flop stay in place, so that the flop that drives a ``scan_out``
+buffer or a cluster's ``scan_in`` pin is still the one beside it. The flops
+between them that share a clock leaf follow each other, the leaves in the order in which the
 chain met them, so that a scan link crosses from one leaf to another about
 once a leaf. A link inside a leaf sees only that leaf's skew, where a link
 across leaves sees up to the tree's full skew and took hold buffers for it.

@@ -9,7 +9,8 @@ COUNT_STAGES := 2_floorplan.odb 3_3_place_gp.odb 3_place.odb 4_cts.odb 5_1_grt.o
 count_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3) $(4) \
   > $(COUNT_OUT)/$(1)/$(3).log 2>&1 || { tail -n 5 $(COUNT_OUT)/$(1)/$(3).log; exit 1; }
 # Hold is read at the fast corner alone, one corner a session as sign-off reads it. Ports are
-# timed by the level's own constraints, not by sign-off's port budgets, so their figures differ.
+# timed by the level's own constraints, read after the parasitics, so that their budgets count from
+# the same mean clock arrival as sign-off's.
 hold_run = $(call count_run,$(1),scripts/hold_classes.tcl,hold_$(2),CORNERS=fast CHECK_ODB=$(3) HOLD_PARASITICS=$(4) \
   HOLD_LABEL=$(1)-$(2) HOLD_TABLE=$(CURDIR)/$(COUNT_OUT)/$(1)/hold_$(2).tsv \
   HOLD_SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc $(5))

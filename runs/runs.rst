@@ -191,6 +191,27 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 22,208 instances without fill and taps, 2,230 repair buffers
+   * - clean-signoff-2
+     - both
+     - 1fb0942, clean checkout
+     - GDS at both levels and bins, sign-off
+     - +11.18 / +3.50 (sign-off)
+     - 0
+     - +11.91 / +2.60 (sign-off)
+     - 0
+     - 0
+     - the figures of cluster-full-3 and core-full-3, equal in every step
+   * - trial3-1
+     - nc_cluster
+     - 1fb0942 with the first and last flops kept
+     - views (abstract)
+     - +9.20 (flow, no Vt swap needed)
+     - 0
+     - -
+     - 0
+     - 0
+     - 2,859 tree-step hold buffers (2,849 in 1.1); top's ``scan_out[15]``
+       +75.36, ``scan_out[13]`` +2.27 on its views
    * - cluster-raise-4, core-raise-4
      - both
      - e09d797 with the rounds' margins of 1.0
@@ -271,3 +292,7 @@ Records
 - clean-signoff-2: ``make signoff`` from a clean checkout of release 1.1
   (commit 1fb0942, 8 threads, 169 minutes); every step passes with the
   release's figures (record "Sign-off runs", section "Clean checkout").
+- trial3-1, holdtrace-1: the release 1.1 cluster with each chain's first and
+  last flop kept by the leaf order, routed, with the top timed on its views,
+  and the top's hold table read with the parasitics before the constraints
+  (record "Scan chain ends and the top's hold tables").

@@ -11,11 +11,6 @@ load_design $::env(CHECK_ODB) [file rootname $::env(CHECK_ODB)].sdc
 set label $::env(HOLD_LABEL)
 set parasitics $::env(HOLD_PARASITICS)
 
-# Read the level's constraints again as the tree step does, with the port budgets from the tree
-set ::clock_tree_built 1
-read_sdc $::env(HOLD_SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # Load the parasitics of the stage
 switch $parasitics {
   placement {
@@ -45,6 +40,14 @@ switch $parasitics {
   }
   default { error "hold classes: unknown HOLD_PARASITICS $parasitics" }
 }
+
+# Read the level's constraints again as the tree step does, with the port budgets from the tree
+# The budgets take their reference register from the clock arrivals, so the parasitics come first.
+# Read on unloaded wires, the register chosen for the top's mean arrival was 11.6 ps early on the
+# routed database, and the port class read -9.04 ps where sign-off reads +2.60.
+set ::clock_tree_built 1
+read_sdc $::env(HOLD_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] .. flow common hold_classes.tcl]
 hold_classes $label $::env(HOLD_TABLE)

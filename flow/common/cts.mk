@@ -37,6 +37,9 @@ HOLD_MARGIN_nc_core      = 10
 export HOLD_SLACK_MARGIN = $(HOLD_MARGIN_$(DESIGN_NAME))
 
 # Scan chains by clock leaf
+# The top's scan links took 819 of its 3,070 repair buffers in release 1.0 and held 87 of the
+# endpoints under 10 ps of routed hold, the worst at 2.35 ps, so its segments and own chains are
+# ordered by leaf as the cluster's are.
 SCAN_LEAF_ORDER_nc_cluster = 1
-SCAN_LEAF_ORDER_nc_core    = 0
+SCAN_LEAF_ORDER_nc_core    = 1
 export SCAN_LEAF_ORDER     = $(SCAN_LEAF_ORDER_$(DESIGN_NAME))

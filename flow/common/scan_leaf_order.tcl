@@ -355,9 +355,9 @@ proc leaf_order_nearest {from units} {
   return $walk
 }
 
-# Order a segment's units leaf by leaf
+# Order the units between a segment's kept first and last flop, leaf by leaf
 # Median rank keeps the stitched sweep from start to end, and 2-opt on leaf centres removes its crossings.
-proc leaf_order_walk {units start end} {
+proc leaf_order_walk {units from to head tail} {
   set groups {}
   set rank 0
   foreach unit $units {
@@ -374,15 +374,31 @@ proc leaf_order_walk {units start end} {
     dict set groups $leaf [lmap member [dict get $groups $leaf] {lindex $member 1}]
     lappend centres [list {*}[leaf_order_centroid [dict get $groups $leaf]] $leaf]
   }
-  set end_xy [leaf_order_term_xy $end]
-  set centres [leaf_order_untangle_points [leaf_order_term_xy $start] $centres $end_xy]
+
+  # Hold the kept flops' leaves at the ends of the sweep
+  # The links beside the kept flops can then stay inside a leaf.
+  set front {}
+  set back {}
+  set inner {}
+  foreach centre $centres {
+    if {[lindex $centre 2] eq $head} {
+      set front [list $centre]
+    } elseif {[lindex $centre 2] eq $tail} {
+      set back [list $centre]
+    } else {
+      lappend inner $centre
+    }
+  }
+  set inner_from [expr {[llength $front] ? [lrange [lindex $front 0] 0 1] : $from}]
+  set inner_to [expr {[llength $back] ? [lrange [lindex $back 0] 0 1] : $to}]
+  set centres [concat $front [leaf_order_untangle_points $inner_from $inner $inner_to] $back]
 
   # Walk each leaf nearest first, then untangle it toward the next leaf
-  set position [leaf_order_term_xy $start]
+  set position $from
   set order {}
   foreach centre $centres next [lrange $centres 1 end] {
     set leaf [lindex $centre 2]
-    set target [expr {$next eq "" ? $end_xy : [lrange $next 0 1]}]
+    set target [expr {$next eq "" ? $to : [lrange $next 0 1]}]
 
     # Put a synchronizer whose second stage is on another leaf last in its group
     # Its link out of the leaf then stands where the walk leaves the leaf anyway.
@@ -486,6 +502,7 @@ proc leaf_order_stitch {segment order} {
 }
 
 # Trace every chain again and compare it with the planned order
+# Returns the count of first and last flops found in their old places.
 proc leaf_order_check {plans} {
   if {[catch {leaf_order_segments} segments]} {
     error "scan leaf order: chain check failed, [regsub {^scan leaf order: } $segments {}]"
@@ -497,6 +514,7 @@ proc leaf_order_check {plans} {
   if {[dict size $found] != [llength $plans]} {
     error "scan leaf order: chain check failed, [dict size $found] segments where [llength $plans] were planned"
   }
+  set kept 0
   foreach plan $plans {
     lassign $plan start end names before direct
     if {![dict exists $found $start]} { error "scan leaf order: chain check failed, no segment from $start" }
@@ -508,6 +526,11 @@ proc leaf_order_check {plans} {
     if {[lsort $got] ne [lsort $before] || [llength $got] != [llength $before]} {
       error "scan leaf order: chain check failed, the segment from $start holds other flops than before"
     }
+    if {[lindex $got 0] ne [lindex $before 0] || [lindex $got end] ne [lindex $before end]} {
+      error "scan leaf order: chain check failed, the segment from $start runs from [lindex $got 0] to\
+        [lindex $got end], not from [lindex $before 0] to [lindex $before end]"
+    }
+    incr kept [llength [lsort -unique [list [lindex $got 0] [lindex $got end]]]]
     if {$got ne $names} {
       error "scan leaf order: chain check failed, the segment from $start is not in the planned order"
     }
@@ -518,6 +541,7 @@ proc leaf_order_check {plans} {
       }
     }
   }
+  return $kept
 }
 
 # Trace, plan, re-stitch and check
@@ -539,11 +563,24 @@ proc leaf_order_run {} {
   }
 
   # Plan every segment before any change
-  # A bad chain then stops the script with the database untouched.
+  # A bad chain then stops the script with the database untouched. The first and last unit stay in
+  # place, since the last flop drives the scan_out port buffer or a block's scan_in pin and a
+  # functional register moved there costs that path its setup margin.
   set plans {}
+  set short 0
   foreach segment $segments {
     lassign $segment start end old
-    set order [leaf_order_walk [leaf_order_units $old] $start $end]
+    set units [leaf_order_units $old]
+    if {[llength $units] < 3} {
+      set order $old
+      incr short
+    } else {
+      set first [lindex $units 0]
+      set last [lindex $units end]
+      set middle [leaf_order_walk [lrange $units 1 end-1] [leaf_order_exit $first] [leaf_order_entry $last] \
+        $::leaf_order_net([[lindex $first end] getName]) $::leaf_order_net([[lindex $last 0] getName])]
+      set order [concat $first $middle $last]
+    }
     if {[lsort [lmap inst $order {$inst getName}]] ne [lsort [lmap inst $old {$inst getName}]]} {
       error "scan leaf order: the new order of [leaf_order_label $start] lost or doubled flops"
     }
@@ -578,8 +615,9 @@ proc leaf_order_run {} {
   puts [format "Scan leaf order: %d segments, %d flops, %d -> %d links across leaves, %d re-stitched,\
     %d scan buffers removed" [llength $plans] $flops {*}$crossed $restitched $buffers]
 
-  leaf_order_check $checks
+  set kept [leaf_order_check $checks]
   puts "Scan leaf order: every chain checked from its start to its end"
+  puts "Scan leaf order: $kept first and last flops kept in place, $short segments too short to re-order"
 }
 
 leaf_order_run

@@ -34,7 +34,9 @@ proc port {name direction} {
 # Chain 0 runs up and down four columns of four flops, with a synchronizer at its sixth and seventh
 # places, scan-only buffers on two links, and a buffer shared with a functional load on a third.
 # Chain 1 runs along a row of six flops and ends through a scan-only buffer. A variant of inv puts
-# an inverter in place of hold_a, and swap puts the synchronizer's stages in the wrong order.
+# an inverter in place of hold_a, swap puts the synchronizer's stages in the wrong order, and short
+# leaves chain 1 with two flops. Each chain's first and last flop, which the order must keep, go to
+# toy_ends.
 proc build_toy {variant} {
   set db [ord::get_db]
   if {[$db getChip] ne "NULL"} { odb::dbChip_destroy [$db getChip] }
@@ -69,9 +71,12 @@ proc build_toy {variant} {
   lset chain0 5 0 $first
   lset chain0 6 0 $second
   set chain1 {}
-  for {set column 0} {$column < 6} {incr column} {
+  set length [expr {$variant eq "short" ? 2 : 6}]
+  for {set column 0} {$column < $length} {incr column} {
     lappend chain1 [list f1_$column [expr {10 + 3 * $column}] 14 [expr {$column % 2}]]
   }
+  set ::toy_ends [dict create 0 [list [lindex $chain0 0 0] [lindex $chain0 end 0]] \
+    1 [list [lindex $chain1 0 0] [lindex $chain1 end 0]]]
 
   foreach chain [list $chain0 $chain1] index {0 1} {
     set net scan_in${index}_buffered
@@ -109,7 +114,7 @@ proc build_toy {variant} {
   # Chain 1 ends through a scan-only buffer
   cell hold_d BUFx2 26 14
   [[$block findInst scan_out1_buffer] findITerm A] disconnect
-  wire f1_5_q hold_d/A
+  wire f1_[expr {$length - 1}]_q hold_d/A
   wire hold_d_y hold_d/Y scan_out1_buffer/A
 }
 
@@ -135,6 +140,48 @@ proc expect {case condition detail} {
   }
 }
 
+# Expect a case to fail
+proc expect_failure {case condition detail} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "scan order test: $case: pass, but a failure was expected ($detail)"
+    incr failures
+  } else {
+    puts "scan order test: $case: FAIL, as expected ($detail)"
+  }
+}
+
+# List the chains whose first or last flop differs from the toy's
+proc moved_ends {} {
+  set moved {}
+  dict for {index ends} $::toy_ends {
+    set names [chain_names $index]
+    set got [list [lindex $names 0] [lindex $names end]]
+    if {$got ne $ends} { lappend moved "chain $index runs from [join $got { to }], not [join $ends { to }]" }
+  }
+  return $moved
+}
+
+proc ends_detail {moved} {
+  if {[llength $moved]} { return [join $moved ", "] }
+  return "every chain keeps its first and last flop"
+}
+
+# Swap a chain's last two flops, each taking the other's nets
+proc swap_last {index} {
+  set block [ord::get_db_block]
+  set names [chain_names $index]
+  set ahead [$block findInst [lindex $names end-1]]
+  set last [$block findInst [lindex $names end]]
+  set feed [[$ahead findITerm SI] getNet]
+  set link [[$last findITerm SI] getNet]
+  set ahead_out [[$ahead findITerm QN] getNet]
+  set last_out [[$last findITerm QN] getNet]
+  foreach {inst pin net} [list $last SI $feed $ahead SI $link $ahead QN $last_out $last QN $ahead_out] {
+    [$inst findITerm $pin] connect $net
+  }
+}
+
 proc run_script {} {
   if {[catch {uplevel #0 [list source $::script]} message]} { return "error: $message" }
   return ok
@@ -153,10 +200,20 @@ expect order {$result eq "ok"} $result
 set block [ord::get_db_block]
 set chain0 [chain_names 0]
 set chain1 [chain_names 1]
-set crossed0 [lindex [leaf_order_measure [[$block findInst scan_in0_buffer] findITerm Y] \
-  [[$block findInst scan_out0_buffer] findITerm A] [lmap name $chain0 {$block findInst $name}]] 0]
+set crossed {}
+foreach index {0 1} names [list $chain0 $chain1] {
+  lappend crossed [lindex [leaf_order_measure [[$block findInst scan_in${index}_buffer] findITerm Y] \
+    [[$block findInst scan_out${index}_buffer] findITerm A] [lmap name $names {$block findInst $name}]] 0]
+}
+lassign $crossed crossed0 crossed1
 expect lengths {[llength $chain0] == 16 && [llength $chain1] == 6} "[llength $chain0] and [llength $chain1] flops"
-expect leaves {$crossed0 <= 2} "chain 0 crosses leaves $crossed0 times, 15 before"
+
+# Check the crossings against the least the kept flops allow
+# Chain 0 runs from a flop of leaf 0 to one of leaf 1, and its synchronizer crosses from leaf 1 to
+# leaf 0, so it crosses at least three times. Chain 1 can cross once.
+expect leaves {$crossed0 <= 3 && $crossed1 <= 1} "chains 0 and 1 cross leaves $crossed0 and $crossed1 times, 15 and 5 before"
+set moved [moved_ends]
+expect ends {![llength $moved]} [ends_detail $moved]
 set stage [lsearch $chain0 u_sync/stage1]
 expect synchronizer {[lindex $chain0 [expr {$stage + 1}]] eq "u_sync/stage2"} "stage1 at place $stage"
 set gone [lmap name {hold_a hold_b hold_c hold_d} {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
@@ -177,6 +234,18 @@ if {$shared ne "NULL"} {
   set loads [lmap iterm [[[$shared findITerm Y] getNet] getITerms] {[$iterm getInst] getName}]
 }
 expect shared {"logic_gate" in $loads} "shared_buf drives $loads"
+
+# Catch a last flop moved after the order
+swap_last 1
+set moved [moved_ends]
+expect_failure ends_swapped {![llength $moved]} [ends_detail $moved]
+
+# Leave a chain of two flops as it is
+build_toy short
+set result [run_script]
+set chain1 [chain_names 1]
+expect short {$result eq "ok" && $chain1 eq {f1_0 f1_1} && [[ord::get_db_block] findInst hold_d] ne "NULL"} \
+  "$result, chain 1 is $chain1"
 
 # Stop at an inverter on a scan-only path, with the chains untouched
 proc scan_inputs {} {
@@ -199,15 +268,25 @@ expect synchronizer_order {[string match "error: *stage1 is not directly ahead*"
 
 # Stop when a link is broken just before the final check
 build_toy plain
-proc break_link {args} {
+proc break_link {} {
   set block [ord::get_db_block]
   [[$block findInst f0_3_3] findITerm SI] connect [[[$block findInst f1_2] findITerm QN] getNet]
 }
+set before_check break_link
 trace add execution proc leave {apply {{command args} {
-  if {[lindex $command 1] eq "leaf_order_check"} { trace add execution leaf_order_check enter break_link }
+  if {[lindex $command 1] eq "leaf_order_check"} {
+    trace add execution leaf_order_check enter {apply {args { {*}$::before_check }}}
+  }
 }}}
 set result [run_script]
 expect broken_link {[string match "error: *chain check failed*" $result]} $result
+
+# Stop when a last flop moves just before the final check
+build_toy plain
+set before_check {swap_last 1}
+set result [run_script]
+expect moved_end {[string match "error: *chain check failed, the segment from scan_in1_buffer/Y runs from f1_0 to*" $result]} \
+  $result
 
 if {$failures} {
   puts "scan order test: FAIL, $failures cases"

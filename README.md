@@ -212,11 +212,14 @@ runs/signoff.rst has the sign-off runs. In short:
   since it matches registers and cannot use the invariants on which their
   reasons rest (run mutants-core-11, whose proof logs are read in the pending
   row).
-- The top's worst setup path at 980 ps now runs from cluster 3's last scan
-  flop to `scan_out[15]` (+3.50 ps, against +21.41 ps in release 1.0),
-  because the leaf order made an accumulator register the last flop of that
-  chain. It passes; keeping each chain's last flop in place would restore the
-  margin in the next build.
+- The top's worst setup path at 980 ps runs from cluster 3's last scan flop
+  to `scan_out[15]` (+3.50 ps, against +21.41 ps in release 1.0), because
+  the leaf order made an accumulator register the last flop of that chain.
+  The flow now keeps each chain's first and last flop in place. On a trial
+  with the cluster routed again (run trial3-1) that path reads +75.36 ps, but
+  `scan_out[13]` falls to +2.27 ps, since chain 1's kept last flop is a port
+  register of the packer with a second load. Ending each chain on a flop with
+  no other load is the next fix (runs/scan_chain_ends.rst).
 - In a checkout without the specification's lock beside it, as in run
   clean-signoff-1, sign-off reads its lock check as not applicable; the limits
   that the configurations include are the committed copies in `signoff/`.
