@@ -296,3 +296,8 @@ Records
   last flop kept by the leaf order, routed, with the top timed on its views,
   and the top's hold table read with the parasitics before the constraints
   (record "Scan chain ends and the top's hold tables").
+- mutants-core-12, proofs-1, core-signoff-8, core-raise-signoff-5: the top's
+  mutant check with ``patience`` set, its survivors' proofs run by hand for
+  1,800 s of CPU each, and both revisions of the top signed off again with the
+  new configurations (record "Sign-off runs", section "Mutant proofs at
+  nc_core").

@@ -587,3 +587,84 @@ steps were read again after the record and the rounds changed
    * - mutants-core-11
      - ``--only mutants`` at nc_core: OPEN, 25 of 30
      - the proof logs of the survivors are read in the pending row
+
+Mutant proofs at nc_core
+------------------------
+
+Sign-off replaces a surviving mutant when its proof shows that no output
+changes. At nc_core the proofs of the five survivors had decided nothing, so
+run mutants-core-12 (``signoff run -j 4 --only mutants --out
+build/signoff/mutants-core-12 signoff/nc_core.toml``, commit 1fb0942 with
+``patience = 30`` added to the configuration) gave them time. It took 447 s
+and gave the same verdict, 25 of 30 caught. Each proof was still started as
+``prlimit --cpu=20 yosys-abc ...`` (the ``.cmd`` file beside each proof log),
+so the command's ``patience`` does not reach its proofs, though its help says
+that it multiplies every time-out.
+
+Run proofs-1 then ran the same proof commands by hand, on the proof model
+that mutants-core-12 left (``proof.blif`` with each mutant's switch set, and
+``proof.aig``), with 1,800 s of CPU each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - survivor
+     - mutant
+     - proof, wall time
+   * - 1 (all)
+     - ``cmd_kind == CMD_SLOAD`` stuck at 1 in a lane's command decode
+     - undecided, stopped by the 1,800 s limit
+   * - 3 (all)
+     - a state bank's write clock inverted
+     - "The network has no latches. Running CEC. SATISFIABLE", 3.4 s: an
+       output changes in the prover's model
+   * - 5 (all)
+     - a constant bit of the issue queue's room test inverted
+     - undecided, stopped by the limit
+   * - 11 (all)
+     - a lane clock gate's enable stuck at 1
+     - "Output 0 of miter ... was asserted in frame 1. Networks are not
+       equivalent", 69 s
+   * - 28 (all)
+     - ``cmd_kind == CMD_WREAD`` stuck at 1
+     - undecided, stopped by the limit
+   * - 97 (control)
+     - ``!rst_n || accept`` stuck at 1 in a lane gate's enable
+     - not equivalent, asserted in frame 1, 61 s
+   * - 105 (control)
+     - ``fetch_event`` inverted in the generator's bypass
+     - undecided, stopped by the limit
+
+No survivor would be replaced with more time. Two (11, 97) and survivor 3
+change an output in the prover's model, where the banks are cut out and
+their pins count as outputs, and four stay undecided after 1,800 s, because
+register matching cannot use the invariants on which their reasons rest. The
+configurations of both revisions now set ``patience = 4``, which covers the
+61 to 69 s that the decided proofs took, for the day the command applies it
+to its proofs. The pending rows say what each proof showed.
+
+Both revisions of the top were then signed off again with these
+configurations, on the build of run clean-signoff-2 (commit 1fb0942 with the
+configurations and pending rows of this change, ``signoff run -j 4``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - run
+     - verdict
+     - figures
+   * - core-signoff-8
+     - SIGNOFF OPEN, 30 passed, open: mutants
+     - 25 of 30 and 18 of 20 caught; setup +3.50 ps, hold +2.60 ps, 375.7
+       mW, drop 1.46%, clock slew 40.0 ps; the mutant check took 1,980 s
+   * - core-raise-signoff-5
+     - SIGNOFF OPEN, 31 passed, open: mutants
+     - 25 of 30 and 18 of 20 caught; setup +5.41 ps, hold +2.60 ps, 386.6
+       mW, drop 1.50%; the mutant check took 2,078 s
+
+Neither verdict is a pass, so ``--release`` was not run at nc_core and no
+release changes only the configuration. The mutant checks took about four
+times as long as in run mutants-core-12 because two whole sign-off runs and
+a layout ran beside them.

@@ -1,6 +1,11 @@
 include = ["signoff/nc_core.limits.toml", "signoff/nc_core_bumps.toml"]
 design = "designs/nc_core.json"
 
+# Time-outs
+# The proofs that decided a survivor of the top took 61 to 69 s of CPU against the command's 20 s
+# (run proofs-1), so every time-out is taken four times.
+patience = 4
+
 # layout from the project's flow
 [files]
 synth = "build/flow/results/asap7/nc_core/base/1_2_yosys.v"

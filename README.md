@@ -147,6 +147,12 @@ You need the ASAP7 kit and OpenROAD-flow-scripts as installed under
 Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. The sign-off tool is
 the installed `signoff` command. Only its `SIGNOFF PASS` counts as signed off.
 
+One fault of the command stands. Its help says that `patience` multiplies
+every time-out, but the mutant check starts each proof with a fixed 20 s of
+CPU whatever the setting (run mutants-core-12). Where a longer proof is
+needed, run the proof command from its `.cmd` file by hand with a longer
+`prlimit --cpu`, as run proofs-1 did. That changed no verdict here.
+
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`. It runs two branches
@@ -207,11 +213,12 @@ runs/signoff.rst has the sign-off runs. In short:
 
 - `nc_core:mutants` and `nc_core_raise:mutants`: 25 of 30 mutants are caught,
   against 26, in both revisions (same RTL and bench as release 1.0). No
-  sequence at the core's ports reaches the five survivors, and the proof by
-  which sign-off tells an equivalent mutant does not decide them either,
-  since it matches registers and cannot use the invariants on which their
-  reasons rest (run mutants-core-11, whose proof logs are read in the pending
-  row).
+  sequence at the core's ports reaches the five survivors. Sign-off's proofs
+  do not replace them either: given 1,800 s of CPU each by hand (run
+  proofs-1), three of the proofs show an output changing in the prover's
+  model and four decide nothing, because register matching cannot use the
+  invariants on which their reasons rest (runs/signoff.rst, section "Mutant
+  proofs at nc_core").
 - The top's worst setup path at 980 ps runs from cluster 3's last scan flop
   to `scan_out[15]` (+3.50 ps, against +21.41 ps in release 1.0), because
   the leaf order made an accumulator register the last flop of that chain.
