@@ -211,6 +211,66 @@ holds the tables that the last column names.
      - repair buffers by cause and stage, before and after (run record,
        section "Repair buffers")
 
+Release 1.2
+-----------
+
+The plan for release 1.2, register clock gating for power, was read against
+the requirements, the plan, the RTL, the flow and the run records of release
+1.1, across ordinary operation, limits and mode changes, and budgets. The
+three findings below changed it. The run records "Release 1.2: clock gating
+estimate" and "Release 1.2: cluster trial" hold the runs that the last column
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - The broadcast sends E0, E1 and E2 in cycles t to t+2. E0 is pushed
+       into slot 0 at the end of t, and its pointer lands as a note to slot
+       0 in t+2 while the spine carries E2. With one gate an entry and no
+       hold multiplexer, the entry's 49 push-only bits load E2's kind,
+       address, payload and state base, so E0's updates land in E2's window.
+       The word buffer fails the same way if its two words share a gate.
+     - high
+     - Registers share a gate only where each loads from one source
+       whenever it opens. A FIFO entry has two gates (49 bits on a push, 26
+       note bits on a push or a note, with their select kept), and each word
+       of the word buffer and each packer entry has its own.
+     - every bench run with its figures unchanged, the order case among
+       them, and the mutant draw at both levels (runs function-core-1 and
+       function-cluster-1)
+   * - R18
+     - The target check holds the cluster's synthesized cells and banks at
+       52 +- 1% of its 28,705 um2 core, and release 1.1 sits at 52.05%.
+       Removing the hold multiplexers takes at least 342 um2 out, which
+       leaves 50.91% or less.
+     - high
+     - The estimate counts the area that leaves, and the cluster's width is
+       derived again from the 1.2 netlist at 52%. The block follows from
+       the abstract, and the pin plan is written again and checked.
+     - the target check on the 1.2 netlist and the pin plan check (run
+       record "Release 1.2: cluster trial", section "Outline")
+   * - R19
+     - The 15 ps margin is the 10 ps target plus the 4.87 ps that the fitted
+       estimate left on the 1.0 tree, and 1.1's own tree lost 5.13 ps at the
+       tree step and 5.82 ps on the final database. 1.2 adds a gate level
+       ahead of about 3,900 flops, each behind a subtree of its own, so a link repaired
+       to 15.0 ps that loses 5.82 ps signs off at +9.18 ps.
+     - medium
+     - A trial of the 1.2 cluster through routing measures the loss on the
+       new tree by path class, and the margin becomes the target plus that
+       loss.
+     - the trial's hold comparison (run record "Release 1.2: cluster
+       trial", section "Hold"): the new tree loses up to 9.21 ps, so the
+       margin is 20 ps. The cluster's fast-corner hold in sign-off at both
+       bins is still to be run on the 1.2 build.
+
 Findings after release 1.1
 --------------------------
 

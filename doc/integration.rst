@@ -469,11 +469,11 @@ output is true or inverted with the parity of its length.
 Since release 1.1 each chain is ordered by clock leaf once the tree is built,
 with its flops, ends and length kept, so the order of flops inside a chain is
 the layout's and not a stitch by location. From the next build each chain
-also keeps its first and last flop, the ones beside its ports. A shift simulation from the
-all-zero and the all-one state passed through the four chains of run
-cluster-full-3 and through all 18 chains of run core-full-3 (run
-full-signoff-1, 32,091 scan flops, with chains 0 to 16 holding 1,880 to 1,882
-flops), and through both rounds' netlists (run scan-raise-3).
+also keeps its first and last flop, the ones beside its ports. A shift
+simulation from the all-zero and the all-one state passed through the four
+chains of run cluster-full-3 and through all 18 chains of run core-full-3
+(run full-signoff-1, 32,091 scan flops, with chains 0 to 16 holding 1,880 to
+1,882 flops), and through both rounds' netlists (run scan-raise-3).
 
 Estimates
 ---------
@@ -485,6 +485,43 @@ figure and every drop figure on this page therefore rests on typical-only
 memory models and is an estimate. At the top, the clusters are timed through
 their timing models, and each cluster enters the top's power and drop as the
 total of its own sign-off run, drawn at its supply pins.
+
+Changes coming with release 1.2
+-------------------------------
+
+Release 1.2 gates the clock of the registers that seldom load, in the
+clusters and at the top, to save power. Its RTL, pin plan and outlines are in
+the repository, and its layout has not been built to sign-off, so release
+1.1 is the one to integrate. When 1.2 arrives, you should expect these
+changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - ``nc_cluster`` die
+     - 92.286 x 315.36 um
+     - 87.534 x 315.36 um
+   * - ``nc_core`` die
+     - 400.032 x 358.992 um
+     - 381.024 x 358.992 um
+   * - cluster pitch, channels
+     - 102.288 um, 10.002 um
+     - 97.536 um, 10.002 um
+   * - south-edge band
+     - centered at 200.016 um
+     - centered at 190.524 um, in the same order and pitch
+   * - ports, pin order, layers, clocks and modes
+     - as listed above
+     - unchanged
+
+The pin plan (doc/pin_plan.csv) is the one of release 1.2, written from the
+top's floorplan on the trial cluster's outline and checked (run record
+"Release 1.2: cluster trial", section "Outline"). Release 1.1's pin plan is
+the file at its release commit.
 
 Open items
 ----------

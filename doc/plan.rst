@@ -469,7 +469,9 @@ clock from one ``ICGx1_ASAP7_75t_L`` (``nc_clock_gate``). The enable is
 kept sum, a fire walk or a mask, and while a readback word is in flight.
 ``accept`` is decoded from the spine register, so the gate opens for the edge
 that writes the FIFO. The gate is held open during reset, so the gated
-registers see the synchronous reset.
+registers see the synchronous reset. The FIFO entries, the word buffer, the
+word stream counters and the fire operands have gates of their own below this
+one (section "Clocking and resets").
 
 Address generator
 -----------------
@@ -1237,6 +1239,11 @@ tall. The block is then 400.03 by 358.99 um (aspect 1.114), with channels of
 10.002 um between the clusters, because the cluster pitch is rounded up to
 the M5 pitch so that every copy's pins land on the top's tracks.
 
+Release 1.2's register gates take the hold multiplexers out of about 3,900
+bits a cluster, and its synthesized cells fall to 6,295.2 um2. The width is
+derived again by the same rule: 87.534 um (52.01%). The block is then
+381.024 by 358.992 um (aspect 1.061), with the same 10.002 um channels.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -1287,9 +1294,12 @@ Clocking and resets
 -------------------
 
 ``clk`` enters in the middle of the band. Its tree reaches the four clusters'
-clock pins and the top's registers, balanced against the cluster's insertion
-delay from its abstract. Each lane has one clock gate below the cluster's
-trunk. ``reg_clk`` clocks only the register port's own side.
+clock pins and the top's registers and clock gates, balanced against the
+cluster's insertion delay from its abstract. Each lane has one clock gate
+below the cluster's trunk, and the cluster's register groups that seldom load
+have gates of their own (Register gates, below), as do the top's data
+registers (Clock gates of the top, below). ``reg_clk`` clocks only the
+register port's own side.
 
 Both levels build their trees from BUFx12 alone, and estimate clock wires on
 M5 (19 ohm/um) instead of the platform's 51 ohm/um, which is close to what the
@@ -1309,9 +1319,9 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer, the only asynchronous-reset flops in the design, which
 ``test_mode`` bypasses. Every other register takes a synchronous reset from
 its domain's synchronizer, because no ASAP7 scan flop has an asynchronous
-reset. Every clock gate is held open while its domain is in reset, so the
-registers behind it see the reset. ``rst_n`` must stay low for at least 16
-``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
+reset. A clock gate in front of registers with a reset is held open while its
+domain is in reset, so that they see the reset. ``rst_n`` must stay low for at
+least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
 
 The clusters take their ``rst_n`` from one register at the top, and each
 cluster's pin fans out to all of its flops. Driven across the strip from one
@@ -1320,6 +1330,204 @@ place, the far clusters' reset missed their 300 ps input budget by up to
 output inverter for clusters 1 to 3 after global placement, each copy below
 its own cluster's pin. Synthesis would merge copies written in the RTL, since
 they are equal registers.
+
+Register gates
+~~~~~~~~~~~~~~
+
+A cluster register group of at least 16 bits whose enable is set in under
+half of the workload's cycles runs on a clock gate of its own, an
+``nc_clock_gate`` with ``scan_en`` on its test enable. In a lane the gate
+takes the lane's gated clock, so it sits below the lane's gate. Every
+register behind a gate loads whenever the gate opens, so it has no hold
+multiplexer. None of them has a reset, so no enable has a reset term, and no
+enable comes straight from a cluster pin.
+
+.. list-table:: Gated register groups of a cluster
+   :header-rows: 1
+   :widths: 30 14 12 44
+
+   * - group
+     - bits
+     - gates
+     - enable
+   * - FIFO entry, pushed bits ``[74:50]`` and ``[23:0]``
+     - 49 an entry, 1,568
+     - 32, one an entry
+     - a push to the entry (``accept`` with ``tail`` at the entry)
+   * - FIFO entry, note bits ``[49:24]``
+     - 26 an entry, 832
+     - 32, one an entry
+     - a push or a note to the entry. The bits take ``push_entry`` on a push
+       and ``note_fields`` otherwise.
+   * - generator's ``word_buffer``
+     - 64 a word, 1,024
+     - 16, one a word
+     - ``raw_word`` with the word that the read lands in
+   * - generator's ``fetch_addr`` and ``fetch_left``
+     - 18 a lane, 144
+     - 8
+     - ``fetch_start`` or ``row_issue``. The registers take the row's start
+       on ``fetch_start`` and step otherwise.
+   * - accumulator's ``fire_leak`` and ``fire_threshold``
+     - 20 a lane, 160
+     - 8
+     - ``fire_start``
+   * - packer's record buffer entry (``buffer_word``, ``buffer_mask``)
+     - 39 an entry, 273
+     - 7, one an entry
+     - ``gather_valid`` with ``buffer_tail`` at the entry
+   * - packer's ``hold_data``
+     - 64
+     - 1
+     - ``flight``
+
+The other registers stay on their lane's clock or the cluster's.
+``fire_addr`` counts on every walked word and has 7 bits a lane, the walk
+registers load on most cycles of a busy lane, and the forwarding slots and
+pipeline registers load every cycle. The upward bus registers (``up_kind``,
+``up_data``, ``up_addr``) have a reset, and their gate would take ``rst_n``
+straight from the pin.
+
+Clock gates of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each data register of the top that loads on an enable takes its clock from
+the ``nc_clock_gate`` of its group, whose enable is the group's load
+condition, so it holds without a multiplexer. Each buffer entry has a gate of
+its own. A group that loads from two sources, such as a head register that
+takes a buffer entry or a new arrival, keeps its select behind one gate. A
+group with a reset has its domain's reset in its enable, and the ``reg_clk``
+groups have ``reg_clk`` gates. Every enable comes from registers of the top
+or of the clusters and none straight from a core input port, because the gate
+checks its enable against a clock that arrives ahead of the flops' clock.
+
+``mesh_out_flit`` and ``reg_rdata`` are written as 0 in every cycle but the
+one that sends a flit or acknowledges an access. Their gates open in that
+cycle, in the cycle after it, which clears them, and in reset, since in any
+other cycle they already hold 0. The held fields of the register port's
+crossing (``hold_*``, ``read_hold``) load through their gates in the same
+cycles as before and stay still in between.
+
+.. list-table:: Gated register groups of the top
+   :header-rows: 1
+   :widths: 34 12 8 36 10
+
+   * - group
+     - bits
+     - gates
+     - enable
+     - clock
+   * - ingress backlog entries (``backlog_*``)
+     - 3 x 116
+     - 3
+     - a channel 0 flit at the port register, a free entry, the write pointer
+     - ``clk``
+   * - ingress staging head (``stage_*``)
+     - 117
+     - 1
+     - ``stage_load``
+     - ``clk``
+   * - ingress word registers (``word0``, ``word1``)
+     - 2 x 58
+     - 2
+     - each word's load from the queue read or from ``word1``
+     - ``clk``
+   * - ingress head register (``event_fire``, ``event_op``)
+     - 29
+     - 1
+     - ``take_word`` or ``bypass``
+     - ``clk``
+   * - ingress channel 1 entries (``spare_*``)
+     - 7 x 79
+     - 7
+     - a channel 1 flit at the port register, a free entry, the write pointer
+     - ``clk``
+   * - broadcast lookup (``pending_*``)
+     - 30
+     - 1
+     - ``lookup``
+     - ``clk``
+   * - broadcast fire parameters (``params_hold``)
+     - 27
+     - 1
+     - ``pending_valid`` and ``pending_params``
+     - ``clk``
+   * - broadcast table read word (``access_read_data``)
+     - 28
+     - 1
+     - ``access_pending``
+     - ``clk``
+   * - broadcast issue entries (``waiting_*``)
+     - 2 x 80
+     - 2
+     - ``push``, a free entry, the write pointer
+     - ``clk``
+   * - broadcast issue head (``head_*``)
+     - 80
+     - 1
+     - ``head_load``
+     - ``clk``
+   * - broadcast command copies (``cmd_*``)
+     - 4 x 78
+     - 4
+     - ``send`` for the copy's cluster
+     - ``clk``
+   * - egress cluster buffers (``slot_*``)
+     - 16 x 77
+     - 16
+     - the cluster's ``up_valid``, the write pointer
+     - ``clk``
+   * - egress stage register (``stage_data``)
+     - 64
+     - 1
+     - ``grant_valid``
+     - ``clk``
+   * - egress word ring (``word``)
+     - 4 x 64
+     - 4
+     - ``read_pending``, the write pointer
+     - ``clk``
+   * - egress flit register (``mesh_out_flit``)
+     - 128
+     - 1
+     - reset, ``send`` or ``mesh_out_valid``
+     - ``clk``
+   * - register port held access (``hold_*``)
+     - 43
+     - 1
+     - ``start``
+     - ``reg_clk``
+   * - register port read word (``reg_rdata``)
+     - 32
+     - 1
+     - reset, the acknowledge or ``reg_ack``
+     - ``reg_clk``
+   * - register port access copy (``access_we``, ``access_addr``,
+       ``access_wdata``)
+     - 43
+     - 1
+     - IDLE with ``request_seen`` and ``running``
+     - ``clk``
+   * - register port table access (``access_write``, ``access_index``,
+       ``access_write_data``)
+     - 35
+     - 1
+     - DECODE
+     - ``clk``
+   * - register port read data (``read_hold``)
+     - 32
+     - 1
+     - a register read in DECODE or the end of a table access
+     - ``clk``
+   * - register port DROPPED (``dropped``)
+     - 16
+     - 1
+     - reset, a clear or a count
+     - ``clk``
+
+The port registers (``flit_*``, ``host_*``), the channel 1 head
+(``load_*``), which loads in most cycles, the EVENTS and SPIKES counters and
+the control registers take ``clk`` or ``reg_clk`` directly.
 
 Scan
 ----
@@ -1413,6 +1621,31 @@ The budgets of release 1.1 are at most 7,000 repair buffers a cluster, hold
 of at least 10 ps at the cluster's fast corner in its own sign-off, and every
 figure of release 1.0 held at both bins.
 
+Release 1.2
+-----------
+
+Release 1.1 spends 17.39 mW of a cluster's 87.61 mW outside the memories, and
+7.73 mW of it in flops, because each lane's one clock gate is open whenever
+the lane holds work and every flop of a busy lane then takes every edge.
+Release 1.2 keeps the function, ports, pin order, memories, clocks, modes,
+limits and bench, and gives each register group that loads seldom a clock
+gate of its own (sections "Register gates" and "Clock gates of the top"). A
+group is gated where it has at least 16 bits and its enable is set in under
+half of the workload's cycles, by the estimate in the run record "Release
+1.2: clock gating estimate". The hold multiplexers leave with the gates, so
+the cluster's width is derived again at 52% (section "Area and outline").
+
+Each gated group must be driven by its gate through a small subtree of its
+own, with the tree balanced across the gate levels, so that paths between a
+gated group and the lane's other registers keep release 1.1's skew. The
+cluster's hold margin is the 10 ps target plus the loss that a trial through
+routing measures on the new tree.
+
+The budgets of release 1.2 are the cluster's power apart from the memories at
+most 15.39 mW on the workload at 980 ps, typical, the top's own flops and
+clock network at most 7.73 mW, clock skew in a cluster at most 43 ps, and
+every figure of release 1.1 held at both bins.
+
 RTL freeze
 ----------
 
@@ -1420,4 +1653,5 @@ The RTL is frozen at commit 60ec7e9. The first pass to GDS and sign-off at
 both levels (runs cluster-full-1 and core-full-1), the four-state run and the
 review table called for no RTL change. After the freeze an RTL change needs a
 reason from a report, a review or a failing test, and is recorded in the run
-records.
+records. Release 1.2 changes the RTL for power, with the estimate
+record as its reason.

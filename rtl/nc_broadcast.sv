@@ -5,6 +5,7 @@ module nc_broadcast
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             event_valid,
   input  logic             event_fire,
@@ -99,23 +100,49 @@ module nc_broadcast
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup) begin
-      pending_params <= event_fire & !fire_second;
-      pending_fire <= event_fire;
-      pending_op <= event_op;
-    end
+  logic pending_clk;
+
+  nc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (lookup),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_params <= event_fire & !fire_second;
+    pending_fire <= event_fire;
+    pending_op <= event_op;
   end
 
+  // Keep a fire's first entry and the register port's read word
   logic [26:0] params_hold;
+  logic        params_load;
+  logic        params_clk;
+  logic        access_clk;
 
-  always_ff @(posedge clk) begin
-    if (pending_valid && pending_params) begin
-      params_hold <= table_read_data[26:0];
-    end
-    if (access_pending) begin
-      access_read_data <= table_read_data;
-    end
+  assign params_load = pending_valid & pending_params;
+
+  nc_clock_gate u_params_gate (
+    .clk         (clk),
+    .enable      (params_load),
+    .test_enable (scan_en),
+    .gated_clk   (params_clk)
+  );
+
+  nc_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_pending),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
+    params_hold <= table_read_data[26:0];
+  end
+
+  always_ff @(posedge access_clk) begin
+    access_read_data <= table_read_data;
   end
 
   // Issue queue of looked-up operations, a head register with two entries behind it
@@ -143,22 +170,54 @@ module nc_broadcast
   assign waiting_push = push && !(head_load && waiting_used == 2'd0);
   assign issue_used = {2'd0, head_valid} + {1'b0, waiting_used};
 
-  always_ff @(posedge clk) begin
-    if (push && waiting_used != 2'd2) begin
-      waiting_fire[waiting_write_ptr] <= pending_fire;
-      waiting_op[waiting_write_ptr] <= pending_op;
-      waiting_entry[waiting_write_ptr] <= table_read_data[23:0];
-      waiting_params[waiting_write_ptr] <= params_hold;
+  // Gate each waiting entry on its own write
+  for (genvar k = 0; k < 2; k++) begin : g_waiting
+    logic        write;
+    logic        entry_clk;
+    logic        fire;
+    logic [27:0] op;
+    logic [23:0] entry;
+    logic [26:0] params;
+
+    assign write = push && waiting_used != 2'd2 && waiting_write_ptr == 1'(k);
+
+    nc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fire <= pending_fire;
+      op <= pending_op;
+      entry <= table_read_data[23:0];
+      params <= params_hold;
     end
+
+    assign waiting_fire[k] = fire;
+    assign waiting_op[k] = op;
+    assign waiting_entry[k] = entry;
+    assign waiting_params[k] = params;
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the issue head, which loads from a waiting entry or from the lookup
+  logic head_clk;
+
+  nc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (waiting_pull) begin
       head_fire <= waiting_fire[waiting_read_ptr];
       head_op <= waiting_op[waiting_read_ptr];
       head_entry <= waiting_entry[waiting_read_ptr];
       head_params <= waiting_params[waiting_read_ptr];
-    end else if (head_load) begin
+    end else begin
       head_fire <= pending_fire;
       head_op <= pending_op;
       head_entry <= table_read_data[23:0];
@@ -314,15 +373,31 @@ module nc_broadcast
   end
 
   // Each copy loads only with a command for its own cluster, which also keeps synthesis from merging them
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (send[c]) begin
-        cmd_kind[c] <= next_kind;
-        cmd_lane[c] <= next_lane;
-        cmd_addr[c] <= next_addr;
-        cmd_data[c] <= next_data;
-      end
+  for (genvar c = 0; c < 4; c++) begin : g_command
+    logic        copy_clk;
+    logic [2:0]  kind;
+    logic [2:0]  lane;
+    logic [7:0]  addr;
+    logic [63:0] data;
+
+    nc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (send[c]),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      kind <= next_kind;
+      lane <= next_lane;
+      addr <= next_addr;
+      data <= next_data;
     end
+
+    assign cmd_kind[c] = kind;
+    assign cmd_lane[c] = lane;
+    assign cmd_addr[c] = addr;
+    assign cmd_data[c] = data;
   end
 
   // Counter and error pulses

@@ -1,4 +1,4 @@
-// Lane clock gate
+// Clock gate
 
 module nc_clock_gate (
   input  logic clk,

@@ -146,6 +146,7 @@ module nc_cluster
   nc_spike_packer u_spike_packer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .fire_seen        (pin_fire),
     .fire_layer       (pin_data[39:34]),
     .fire_base        (pin_data[6:0]),

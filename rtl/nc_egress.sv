@@ -6,6 +6,7 @@ module nc_egress
   input  logic             clk,
   input  logic             rst_n,
   input  logic             running,
+  input  logic             scan_en,
 
   input  logic [3:0]       up_valid,
   input  logic [3:0]       up_kind,
@@ -41,13 +42,33 @@ module nc_egress
   logic [3:0]           release_slot;
   logic [3:0]           waiting;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (up_valid[c]) begin
-        slot_kind[c][slot_write_ptr[c]] <= up_kind[c];
-        slot_addr[c][slot_write_ptr[c]] <= up_addr[c];
-        slot_data[c][slot_write_ptr[c]] <= up_data[c];
+  // Gate each entry on its own write
+  for (genvar c = 0; c < 4; c++) begin : g_cluster
+    for (genvar k = 0; k < UP_CREDITS; k++) begin : g_slot
+      logic        write;
+      logic        slot_clk;
+      logic        kind;
+      logic [11:0] addr;
+      logic [63:0] data;
+
+      assign write = up_valid[c] && slot_write_ptr[c] == SLOT_BITS'(k);
+
+      nc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        kind <= up_kind[c];
+        addr <= up_addr[c];
+        data <= up_data[c];
       end
+
+      assign slot_kind[c][k] = kind;
+      assign slot_addr[c][k] = addr;
+      assign slot_data[c][k] = data;
     end
   end
 
@@ -189,10 +210,17 @@ module nc_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      stage_data <= record_word;
-    end
+  logic stage_clk;
+
+  nc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= record_word;
   end
 
   // Spike buffer
@@ -248,10 +276,26 @@ module nc_egress
   assign second_readback = second[63] == UP_READBACK;
   assign more_waiting = read_pending || buffer_used != 7'd0;
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      word[word_write_ptr] <= buffer_read_data;
+  // Gate each ring word on its own write
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    logic        write;
+    logic        word_clk;
+    logic [63:0] value;
+
+    assign write = read_pending && word_write_ptr == 2'(k);
+
+    nc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      value <= buffer_read_data;
     end
+
+    assign word[k] = value;
   end
 
   // Egress credits, counted from zero after reset
@@ -308,7 +352,6 @@ module nc_egress
       word_used <= 3'd0;
       credits <= 8'd0;
       mesh_out_valid <= 1'b0;
-      mesh_out_flit <= 128'd0;
       spikes_sent <= 2'd0;
     end else begin
       if (read_pending) begin
@@ -318,8 +361,29 @@ module nc_egress
       word_used <= word_used - {1'b0, consumed} + {2'd0, read_pending};
       credits <= credits + {7'd0, credit_in & running} - {7'd0, send};
       mesh_out_valid <= send;
-      mesh_out_flit <= send ? flit : 128'd0;
       spikes_sent <= (send && !first_readback) ? consumed : 2'd0;
+    end
+  end
+
+  // Clock the flit register only to send a flit and to clear it in the next cycle
+  // Between those cycles it already holds 0, which is what it would load.
+  logic flit_load;
+  logic flit_clk;
+
+  assign flit_load = !rst_n | send | mesh_out_valid;
+
+  nc_clock_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (flit_load),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
+    if (!rst_n) begin
+      mesh_out_flit <= 128'd0;
+    end else begin
+      mesh_out_flit <= send ? flit : 128'd0;
     end
   end
 

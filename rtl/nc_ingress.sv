@@ -6,6 +6,7 @@ module nc_ingress
   input  logic         clk,
   input  logic         rst_n,
   input  logic         running,
+  input  logic         scan_en,
 
   input  logic         mesh_in_valid,
   input  logic         mesh_in_vc,
@@ -141,21 +142,51 @@ module nc_ingress
   assign backlog_pull = stage_load && backlog_used != 2'd0;
   assign backlog_push = stage_push && !(stage_load && backlog_used == 2'd0) && backlog_used != 2'd3;
 
-  always_ff @(posedge clk) begin
-    if (flit_valid && !flit_vc && backlog_used != 2'd3) begin
-      backlog_fire[backlog_write_ptr] <= is_fire;
-      backlog_count[backlog_write_ptr] <= flit_count;
-      backlog_events[backlog_write_ptr] <= entry_events;
+  // Gate each backlog entry on its own write
+  for (genvar k = 0; k < 3; k++) begin : g_backlog
+    logic         write;
+    logic         entry_clk;
+    logic         fire;
+    logic [2:0]   count;
+    logic [111:0] events;
+
+    assign write = flit_valid && !flit_vc && backlog_used != 2'd3 && backlog_write_ptr == 2'(k);
+
+    nc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fire <= is_fire;
+      count <= flit_count;
+      events <= entry_events;
     end
+
+    assign backlog_fire[k] = fire;
+    assign backlog_count[k] = count;
+    assign backlog_events[k] = events;
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the head register, which loads from the backlog or from the port
+  logic stage_clk;
+
+  nc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (backlog_pull) begin
       stage_fire <= backlog_fire[backlog_read_ptr];
       stage_skip <= 1'b0;
       stage_count <= backlog_count[backlog_read_ptr];
       stage_events <= backlog_events[backlog_read_ptr];
-    end else if (stage_load) begin
+    end else begin
       stage_fire <= is_fire;
       stage_skip <= bypass;
       stage_count <= bypass ? flit_count - 3'd1 : flit_count;
@@ -278,26 +309,43 @@ module nc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_word) begin
-      if (word1_valid) begin
-        word0 <= word1;
-      end else if (read_pending) begin
-        word0 <= word_in;
-      end
-      if (word1_valid && read_pending) begin
-        word1 <= word_in;
-      end
-    end else if (read_pending) begin
-      if (word0_valid) begin
-        word1 <= word_in;
-      end else begin
-        word0 <= word_in;
-      end
-    end
+  // Gate each word register on its own load
+  logic word0_load;
+  logic word1_load;
+  logic word0_clk;
+  logic word1_clk;
+
+  assign word0_load = pop_word ? (word1_valid | read_pending) : (read_pending & !word0_valid);
+  assign word1_load = pop_word ? (word1_valid & read_pending) : (read_pending & word0_valid);
+
+  nc_clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (word0_load),
+    .test_enable (scan_en),
+    .gated_clk   (word0_clk)
+  );
+
+  nc_clock_gate u_word1_gate (
+    .clk         (clk),
+    .enable      (word1_load),
+    .test_enable (scan_en),
+    .gated_clk   (word1_clk)
+  );
+
+  always_ff @(posedge word0_clk) begin
+    word0 <= (pop_word && word1_valid) ? word1 : word_in;
+  end
+
+  always_ff @(posedge word1_clk) begin
+    word1 <= word_in;
   end
 
   // Head register, looked up by the broadcast
+  logic event_load;
+  logic event_clk;
+
+  assign event_load = take_word | bypass;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
@@ -306,11 +354,18 @@ module nc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  nc_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (take_word) begin
       event_fire <= word0[57];
       event_op <= word_index ? word0[55:28] : word0[27:0];
-    end else if (bypass) begin
+    end else begin
       event_fire <= is_fire;
       event_op <= is_fire ? {flit_body[5:0], 22'd0} : flit_body[27:0];
     end
@@ -340,14 +395,38 @@ module nc_ingress
   assign spare_pull = load_load && spare_used != 3'd0;
   assign spare_push = load_flit && !(load_load && spare_used == 3'd0) && spare_used != 3'd7;
 
-  always_ff @(posedge clk) begin
-    if (flit_valid && flit_vc && spare_used != 3'd7) begin
-      spare_type[spare_write_ptr] <= flit_type[1:0];
-      spare_target[spare_write_ptr] <= flit_body[76:75];
-      spare_lane[spare_write_ptr] <= flit_body[74:72];
-      spare_word[spare_write_ptr] <= entry_word;
-      spare_value[spare_write_ptr] <= entry_value;
+  // Gate each spare entry on its own write
+  for (genvar k = 0; k < 7; k++) begin : g_spare
+    logic        write;
+    logic        entry_clk;
+    logic [1:0]  kind;
+    logic [1:0]  target;
+    logic [2:0]  lane;
+    logic [7:0]  word;
+    logic [63:0] value;
+
+    assign write = flit_valid && flit_vc && spare_used != 3'd7 && spare_write_ptr == 3'(k);
+
+    nc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      kind <= flit_type[1:0];
+      target <= flit_body[76:75];
+      lane <= flit_body[74:72];
+      word <= entry_word;
+      value <= entry_value;
     end
+
+    assign spare_type[k] = kind;
+    assign spare_target[k] = target;
+    assign spare_lane[k] = lane;
+    assign spare_word[k] = word;
+    assign spare_value[k] = value;
   end
 
   always_ff @(posedge clk) begin

@@ -107,6 +107,7 @@ module nc_lane
   ) u_fifo (
     .clk         (gated_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (accept),
     .push_entry  ({cmd_kind, cmd_addr, cmd_data}),
     .pop         (pop),
@@ -136,6 +137,7 @@ module nc_lane
   ) u_agu (
     .clk             (gated_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .entry_kind      (entry_kind),
     .entry_addr      (entry_addr),
     .entry_data      (entry_data),
@@ -162,6 +164,7 @@ module nc_lane
   nc_lane_acc u_acc (
     .clk              (gated_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .update_valid     (update_valid),
     .update_location  (update_location),
     .update_weight    (update_weight),

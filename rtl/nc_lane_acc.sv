@@ -5,6 +5,7 @@ module nc_lane_acc
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Decoded update
   input  logic        update_valid,
@@ -82,6 +83,7 @@ module nc_lane_acc
   logic [6:0]         fire_addr;
   logic [3:0]         fire_leak;
   logic [15:0]        fire_threshold;
+  logic               fire_clk;
 
   logic               drained;
   logic               head_fire;
@@ -158,12 +160,23 @@ module nc_lane_acc
   end
 
   // Copy the fire operands, so that the slot arithmetic starts from
-  // registers next to it
+  // registers next to it. The address also counts, so it stays on the lane
+  // clock.
+  nc_clock_gate u_fire_gate (
+    .clk         (clk),
+    .enable      (fire_start),
+    .test_enable (scan_en),
+    .gated_clk   (fire_clk)
+  );
+
+  always_ff @(posedge fire_clk) begin
+    fire_leak <= head_data[17:14];
+    fire_threshold <= head_data[33:18];
+  end
+
   always_ff @(posedge clk) begin
     if (fire_start) begin
       fire_addr <= head_data[6:0];
-      fire_leak <= head_data[17:14];
-      fire_threshold <= head_data[33:18];
     end else if (fire_read) begin
       fire_addr <= fire_addr + 7'd1;
     end

@@ -7,6 +7,7 @@ module nc_lane_agu
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // Command FIFO
   input  logic [DEPTH-1:0][2:0]      entry_kind,
@@ -66,6 +67,7 @@ module nc_lane_agu
   logic             fetch_first_done;
   logic [7:0]       fetch_addr;
   logic [9:0]       fetch_left;
+  logic             fetch_clk;
   logic             raw_word;
 
   // Word buffer
@@ -299,11 +301,20 @@ module nc_lane_agu
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Start a row or step it. The two never meet, since a start needs fetch_row
+  // low and a step needs it high.
+  nc_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_start || row_issue),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (fetch_start) begin
       fetch_addr <= start_addr;
       fetch_left <= start_left;
-    end else if (row_issue) begin
+    end else begin
       fetch_addr <= fetch_addr + 8'd1;
       fetch_left <= fetch_left - 10'd1;
     end
@@ -313,9 +324,19 @@ module nc_lane_agu
   assign word_valid = word_count != 2'd0;
   assign current_word = word_buffer[word_head];
 
-  always_ff @(posedge clk) begin
-    if (raw_word) begin
-      word_buffer[word_head ^ word_count[0]] <= bank_rdata;
+  // Gate each word, which loads only with the read that lands in it
+  for (genvar w = 0; w < 2; w++) begin : g_word
+    logic word_clk;
+
+    nc_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (raw_word && (word_head ^ word_count[0]) == 1'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_buffer[w] <= bank_rdata;
     end
   end
 

@@ -8,6 +8,7 @@ module nc_lane_fifo #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          push,
   input  logic [WIDTH-1:0]              push_entry,
   input  logic                          pop,
@@ -20,16 +21,42 @@ module nc_lane_fifo #(
 );
 
   localparam int INDEX = $clog2(DEPTH);
+  localparam int NOTE_END = NOTE_LSB + NOTE_WIDTH;
 
-  // Store at the tail, and add fields to a stored entry. The two never meet
-  // in one slot because a noted entry is already in the FIFO.
+  // Store at the tail, and add fields to a stored entry. The note bits load on
+  // a push or a note and the rest only on a push, so each entry has two gates.
+  // A push and a note never meet in one slot, because a noted entry is already
+  // in the FIFO.
   for (genvar e = 0; e < DEPTH; e++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (push && tail[INDEX-1:0] == INDEX'(e)) begin
-        entries[e] <= push_entry;
-      end else if (note && note_slot == INDEX'(e)) begin
-        entries[e][NOTE_LSB +: NOTE_WIDTH] <= note_fields;
-      end
+    logic push_here;
+    logic note_here;
+    logic push_clk;
+    logic note_clk;
+
+    assign push_here = push && tail[INDEX-1:0] == INDEX'(e);
+    assign note_here = note && note_slot == INDEX'(e);
+
+    nc_clock_gate u_push_gate (
+      .clk         (clk),
+      .enable      (push_here),
+      .test_enable (scan_en),
+      .gated_clk   (push_clk)
+    );
+
+    nc_clock_gate u_note_gate (
+      .clk         (clk),
+      .enable      (push_here || note_here),
+      .test_enable (scan_en),
+      .gated_clk   (note_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      entries[e][WIDTH-1:NOTE_END] <= push_entry[WIDTH-1:NOTE_END];
+      entries[e][NOTE_LSB-1:0] <= push_entry[NOTE_LSB-1:0];
+    end
+
+    always_ff @(posedge note_clk) begin
+      entries[e][NOTE_LSB +: NOTE_WIDTH] <= push_here ? push_entry[NOTE_LSB +: NOTE_WIDTH] : note_fields;
     end
   end
 

@@ -6,6 +6,7 @@ module nc_regport (
   input  logic        running,
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -84,10 +85,8 @@ module nc_regport (
     if (!reg_rst_n) begin
       request_level <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
     end else begin
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
       if (start) begin
         request_level <= 1'b1;
       end else if (request_level && !core_up) begin
@@ -95,17 +94,48 @@ module nc_regport (
       end else if (request_level && ack_seen) begin
         request_level <= 1'b0;
         reg_ack <= 1'b1;
-        reg_rdata <= read_hold;
       end
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (start) begin
-      hold_we <= host_we;
-      hold_addr <= host_addr;
-      hold_wdata <= host_wdata;
+  // Clock the read word only to acknowledge and to clear it in the next cycle
+  // Between those cycles it already holds 0, which is what it would load.
+  logic acknowledge;
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign acknowledge = request_level & core_up & ack_seen;
+  assign rdata_load = !reg_rst_n | acknowledge | reg_ack;
+
+  nc_clock_gate u_rdata_gate (
+    .clk         (reg_clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_rdata <= acknowledge ? read_hold : 32'd0;
     end
+  end
+
+  // Hold the access while the request level is high
+  logic hold_clk;
+
+  nc_clock_gate u_hold_gate (
+    .clk         (reg_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_we <= host_we;
+    hold_addr <= host_addr;
+    hold_wdata <= host_wdata;
   end
 
   // Access side, clk
@@ -190,20 +220,37 @@ module nc_regport (
   assign status[2] = quiet[2];
   assign error_clear = (write_now && is_error) ? access_wdata[3:0] : 4'd0;
 
+  // A flag raised in the cycle of its clear stays set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error <= 4'd0;
-      dropped <= 16'd0;
     end else begin
-      // A flag raised in the cycle of its clear stays set
       error <= (error & ~error_clear) | error_set;
+    end
+  end
 
-      // A clear keeps the count of its own cycle
-      if (write_now && is_dropped) begin
-        dropped <= {15'd0, dropped_seen};
-      end else if (dropped_seen && dropped != 16'hFFFF) begin
-        dropped <= dropped + 16'd1;
-      end
+  // A clear keeps the count of its own cycle
+  logic dropped_clear;
+  logic dropped_load;
+  logic dropped_clk;
+
+  assign dropped_clear = write_now & is_dropped;
+  assign dropped_load = !rst_n | dropped_clear | (dropped_seen & dropped != 16'hFFFF);
+
+  nc_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (dropped_load),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
+    if (!rst_n) begin
+      dropped <= 16'd0;
+    end else if (dropped_clear) begin
+      dropped <= {15'd0, dropped_seen};
+    end else begin
+      dropped <= dropped + 16'd1;
     end
   end
 
@@ -321,27 +368,65 @@ module nc_regport (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request_seen && running) begin
-      access_we <= hold_we;
-      access_addr <= hold_addr;
-      access_wdata <= hold_wdata;
-    end
+  // Copy the held access once the request is seen
+  logic copy_load;
+  logic copy_clk;
+
+  assign copy_load = state == IDLE && request_seen && running;
+
+  nc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    access_we <= hold_we;
+    access_addr <= hold_addr;
+    access_wdata <= hold_wdata;
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      access_write <= access_we;
-      access_index <= access_addr[5:0];
-      access_write_data <= access_wdata;
-    end
+  // Pass the access to the table in DECODE
+  logic table_load;
+  logic table_clk;
+
+  assign table_load = state == DECODE;
+
+  nc_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    access_write <= access_we;
+    access_index <= access_addr[5:0];
+    access_write_data <= access_wdata;
   end
 
   // Read data stays held while the acknowledge level is high
-  always_ff @(posedge clk) begin
-    if (state == DECODE && !is_table && !read_wait) begin
+  logic register_read;
+  logic table_read;
+  logic read_load;
+  logic read_clk;
+
+  assign register_read = state == DECODE && !is_table && !read_wait;
+  assign table_read = state == TABLE && access_done;
+  assign read_load = register_read | table_read;
+
+  nc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (register_read) begin
       read_hold <= read_value;
-    end else if (state == TABLE && access_done) begin
+    end else begin
       read_hold <= access_we ? 32'd0 : {4'd0, access_read_data};
     end
   end

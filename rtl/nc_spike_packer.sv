@@ -5,6 +5,7 @@ module nc_spike_packer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Fire command at the cluster pins
   input  logic                   fire_seen,
@@ -71,6 +72,7 @@ module nc_spike_packer
   logic                          hold_bank;
   logic [7:0]                    hold_addr;
   logic [63:0]                   hold_data;
+  logic                          hold_clk;
   logic                          readback_free;
 
   logic                          any_spike;
@@ -109,10 +111,19 @@ module nc_spike_packer
   end
 
   // Record buffer, nonzero masks only
-  always_ff @(posedge clk) begin
-    if (gather_valid) begin
-      buffer_word[buffer_tail] <= gather_word;
-      buffer_mask[buffer_tail] <= gather_mask;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    nc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (gather_valid && buffer_tail == INDEX'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_word[e] <= gather_word;
+      buffer_mask[e] <= gather_mask;
     end
   end
 
@@ -189,9 +200,18 @@ module nc_spike_packer
       hold_bank <= readback_bank[readback_lane];
       hold_addr <= readback_addr[readback_lane];
     end
-    if (flight) begin
-      hold_data <= readback_data;
-    end
+  end
+
+  // Take the raw word in its flight cycle
+  nc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (flight),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= readback_data;
   end
 
   // Send spikes first, then the readback, while a credit is held

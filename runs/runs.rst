@@ -212,6 +212,17 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - 0
      - 2,859 tree-step hold buffers (2,849 in 1.1); top's ``scan_out[15]``
        +75.36, ``scan_out[13]`` +2.27 on its views
+   * - trial12-1
+     - nc_cluster
+     - release 1.2 RTL, width 87.534 um, margin 15
+     - GDS, with the setup ECO
+     - +12.54 (sign-off subset)
+     - 0
+     - +9.43 (sign-off subset)
+     - 0
+     - -
+     - 55,494 instances without fill and taps, 6,338 repair buffers, skew
+       65.7 ps, 11.70 mW apart from the memories
    * - cluster-raise-4, core-raise-4
      - both
      - e09d797 with the rounds' margins of 1.0
@@ -301,3 +312,14 @@ Records
   1,800 s of CPU each, and both revisions of the top signed off again with the
   new configurations (record "Sign-off runs", section "Mutant proofs at
   nc_core").
+- duty-1, duty-top-1, cells-1, synth-1, synth-2, area-1, estimate-top-1,
+  function-1 to -3, gatesim-1: the estimate of release 1.2's register gates
+  and the first checks of each half (record "Release 1.2: clock gating
+  estimate").
+- function-core-1, function-cluster-1: bench, coverage and mutants of both
+  halves together at both levels (same record, section "Both levels
+  together").
+- trial12-1, ctsexp-1 to -5, count12-1, trial12-signoff, pins-12-1: the 1.2
+  cluster through routing, its tree settings, hold by class, repair count,
+  sign-off subset and the pin plan on its outline (record "Release 1.2:
+  cluster trial").

@@ -25,14 +25,19 @@ export TREE_CLOCK_LAYER = M5
 # release 1.0 cluster. Over the fast-corner hold endpoints within 40 ps of failing, the fitted
 # estimate differs from extraction by at most 4.9 ps on scan links, 2.5 ps between registers and
 # 0.4 ps at the banks, where the M5 clock and platform signal estimate differed by up to 15.1 ps.
-# The cluster's margin is the 10 ps target plus that 4.9 ps. The top keeps its 1.0 estimate and
-# margin, since its hold signs off there and flat timing reads a block's hold 4 to 6 ps worse than
-# the block alone, which the cluster's 10 ps target covers.
+# The top keeps its 1.0 estimate and margin, since its hold signs off there and flat timing reads a
+# block's hold 4 to 6 ps worse than the block alone, which the cluster's 10 ps target covers.
 TREE_REPAIR_CLOCK_RC_nc_cluster  = -resistance 0.0193 -capacitance 0.12
 TREE_REPAIR_SIGNAL_RC_nc_cluster = -resistance 0.0323 -capacitance 0.09
 export TREE_REPAIR_CLOCK_RC      = $(TREE_REPAIR_CLOCK_RC_$(DESIGN_NAME))
 export TREE_REPAIR_SIGNAL_RC     = $(TREE_REPAIR_SIGNAL_RC_$(DESIGN_NAME))
-HOLD_MARGIN_nc_cluster   = 15
+
+# The cluster's margin is the 10 ps target plus the largest loss between this estimate and
+# extraction. On release 1.2's tree, with a gate level below each lane's gate, the routed trial
+# cluster lost up to 9.21 ps on scan links, 7.51 ps between registers and 2.37 ps at the banks over
+# the fast-corner endpoints within 40 ps of failing, where the 1.0 tree lost 4.9 ps. The margin is
+# 10 + 9.21, rounded up to 20 ps.
+HOLD_MARGIN_nc_cluster   = 20
 HOLD_MARGIN_nc_core      = 10
 export HOLD_SLACK_MARGIN = $(HOLD_MARGIN_$(DESIGN_NAME))
 

@@ -2,10 +2,12 @@
 
 # Outline
 # The core is as tall as a bank column (four lanes of 34.56 and 43.2 um slots), and its width puts
-# the synthesized cells and banks at 52%. A 2.16 um margin below and above keeps the outer rails
-# and their vias inside the die, and keeps the core's lower edge on the row grid and the M4 pitch.
-# The banks are flush with the west and east edges of both.
-CLUSTER_WIDTH             = 92.286
+# the synthesized cells and banks at 52%. With the register gates of release 1.2 the netlist has
+# 6,295.2 um2 of cells and 7,865.1 um2 of banks, which need 27,231 um2 of core, 87.549 um at the
+# column's 311.04 um. The nearest whole site gives 87.534 um (1,621 sites, 52.01%). A 2.16 um
+# margin below and above keeps the outer rails and their vias inside the die, and keeps the core's
+# lower edge on the row grid and the M4 pitch. The banks are flush with the west and east edges.
+CLUSTER_WIDTH             = 87.534
 export DIE_AREA           = 0 0 $(CLUSTER_WIDTH) 315.36
 export CORE_AREA          = 0 2.16 $(CLUSTER_WIDTH) 313.2
 export FOOTPRINT_TCL      = $(CLUSTER_FLOW)/pins.tcl

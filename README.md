@@ -11,10 +11,19 @@ cycle. There are 67 memories in all.
 
 ![Routed nc_cluster of release 1.1 (run cluster-full-3): banks along both edges, each lane's cells in its own color, shared and repair cells in grey](runs/nc_cluster_routed.png)
 
-This is release 1.1. It keeps the RTL, ports, pins, memories, outline,
-clocks, modes and limits of release 1.0 and repairs hold at its cause, with
-5,475 repair buffers in a cluster instead of 11,977 (the run record
-"Release 1.1: hold repair and power").
+The current release is 1.1 (commit e09d797). It keeps the RTL, ports, pins,
+memories, outline, clocks, modes and limits of release 1.0 and repairs hold
+at its cause, with 5,475 repair buffers in a cluster instead of 11,977 (the
+run record "Release 1.1: hold repair and power").
+
+The head of the repository holds the RTL of release 1.2, which gates the
+clocks of the registers that seldom load, with the cluster's width, the
+block's outline and the pin plan derived again from its netlist. Release 1.2
+is not built to sign-off and not released. Its bench, coverage and mutant
+checks pass at both levels with every bench figure unchanged, and a trial of
+its cluster through routing (run trial12-1) shows the clock tree as the next
+work (section "Release 1.2 in progress"). To build release 1.1, check out its
+commit (section "Rebuilding release 1.1").
 
 nc_cluster is **signed off** at 1.02 GHz (980 ps): runs cluster-signoff-6
 and cluster-release-3 on the layout of run cluster-full-3 gave SIGNOFF PASS,
@@ -78,6 +87,7 @@ equal the required sustained rate.
 | release | commit | what changed | runs |
 |---|---|---|---|
 | 1.0 | 19a3f47 | first release: RTL, flow, ECO rounds to 943 ps, sign-off configurations | cluster-signoff-4, cluster-release-1, cluster-raise-signoff-4, cluster-raise-release-2, core-signoff-5, core-raise-signoff-3, flat-timing-4, flat-raise-2, clean-signoff-1 |
+| 1.2 (in progress) | head | register clock gates in the clusters (104) and at the top (52), the cluster 87.534 um wide, the block 381.024 um wide, a new pin plan, a 20 ps cluster margin; not built, signed off or released | duty-1, duty-top-1, function-core-1, function-cluster-1, trial12-1, count12-1, trial12-signoff |
 | 1.1 | e09d797 | hold repair at its cause: the tree step's repair estimate fitted to extraction and a 15 ps cluster margin, scan chains ordered by clock leaf at both levels, per-level margins of the ECO rounds; RTL, bench and limits unchanged | count-1, fit-1, hold-trial-1 to -3, cluster-full-3, core-full-3, count-2, cluster-signoff-6, cluster-release-3, cluster-raise-signoff-6, cluster-raise-release-3, core-signoff-7, core-raise-signoff-4, flat-timing-5, flat-raise-4, full-signoff-1, clean-signoff-2 |
 
 ### 1.0 and 1.1 side by side
@@ -108,6 +118,14 @@ extracted database, each at the fast corner alone), the rest from the sign-off
 runs of each release. Flat hold is the worst of both modes (shift mode at the
 fast corner in every column).
 
+### Rebuilding release 1.1
+
+Release 1.1 stays buildable from its records' commit. In a fresh clone,
+`git checkout 1fb0942` (the design, flow and configurations of e09d797 with
+the release's records) and then `make signoff` rebuild both of its revisions
+and run its sign-off, as run clean-signoff-2 did in 169 minutes at 8
+threads. The head's `make signoff` builds release 1.2 instead.
+
 ### Rebuilding release 1.0
 
 Release 1.0 stays buildable from its commit. In a fresh clone, `git checkout
@@ -124,7 +142,9 @@ change. The one fault that the pass found in the design's own structure, one
 register driving every cluster's reset across the strip, is mended in the
 flow, because synthesis merges copies of a register written in the RTL
 (run core-trial-1). From here on an RTL change needs a reason from a report, a
-review or a failing test, recorded in runs/.
+review or a failing test, recorded in runs/. Release 1.2 changes the RTL for
+power, with the run record "Release 1.2: clock gating estimate" as its
+reason.
 
 ## Layout of the repository
 
@@ -227,9 +247,47 @@ runs/signoff.rst has the sign-off runs. In short:
   `scan_out[13]` falls to +2.27 ps, since chain 1's kept last flop is a port
   register of the packer with a second load. Ending each chain on a flop with
   no other load is the next fix (runs/scan_chain_ends.rst).
+- Release 1.2 is not built to sign-off. Its cluster trial (run trial12-1)
+  misses three figures that release 1.1 holds: clock skew 65.7 ps against a
+  budget of 43 ps, because the tree builder puts each lane's group gates on
+  a tree of their own and balances the whole lane to it (insertion 380.6 ps
+  against 273.1 ps); hold +9.43 ps at the ports against +10 ps at the 15 ps
+  margin that the trial used (the build takes 20 ps); and 81 pins of one net
+  in lane 1 at 348 ps of slew against 320 ps. The rebuild of both levels, the
+  943 ps rounds, sign-off, the clean `make signoff` and the hand-off of
+  release 1.2 wait for a tree step of the project's own.
+- At the head, with release 1.2's RTL, the top's mutant bar is met (27 of 30
+  and 17 of 20, run function-core-1), but only because the changed text moved
+  the draw: two of release 1.1's survivors are no longer drawn and would
+  still survive. The pending rows of the top's mutant bar were removed for
+  that reason, and release 1.1's own runs stay OPEN on it.
 - In a checkout without the specification's lock beside it, as in run
   clean-signoff-1, sign-off reads its lock check as not applicable; the limits
   that the configurations include are the committed copies in `signoff/`.
+
+## Release 1.2 in progress
+
+Release 1.2 gives the register groups that seldom load clock gates of their
+own, to cut the clusters' power apart from the memories from 17.39 mW to at
+most 15.39 mW and the top's own flops and clock network from 8.73 mW to at
+most 7.73 mW. Its RTL, outline and pin plan are at the head. The estimate that
+chose the groups is the run record "Release 1.2: clock gating estimate", and
+the trial of its cluster is the run record "Release 1.2: cluster trial".
+
+![Routed nc_cluster of the release 1.2 trial (run trial12-1), 87.534 um wide](runs/nc_cluster_1_2_trial.png)
+
+| item | state | figures and runs |
+|---|---|---|
+| estimate by group | done | cluster 6.62 mW from 104 gates, top 7.35 mW from 52 gates (duty-1, duty-top-1) |
+| RTL | done | 156 gates behind `nc_clock_gate`, no hold multiplexers behind them; synthesis 51,484 cluster cells (59,171) and 13,633 top cells (21,433) |
+| bench, coverage, mutants | done | every bench figure unchanged (49,435 cycles, 30.26, latency 10); cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (function-cluster-1, function-core-1) |
+| four-state run, latency probe | done | pass, worst lane 10 cycles |
+| scan shift, bench on netlists | not run | need the 1.2 layouts |
+| outline and pin plan | done | cluster 87.534 x 315.36 um at 52.01%, block 381.024 x 358.992 um, aspect 1.061, channels 10.002 um; pin plan check PASS (pins-12-1) |
+| trial and hold margin | done | largest loss 9.21 ps on the new tree, margin 20 ps (count12-1) |
+| clock tree | open | insertion 380.6 ps, skew 65.7 ps against 43 ps (trial12-signoff) |
+| cluster power on the trial | met | 11.70 mW apart from the memories, 81.91 mW in all (trial12-signoff) |
+| both levels rebuilt, 943 ps rounds, sign-off, release | not run | wait for the tree |
 
 ## Clean checkouts
 
