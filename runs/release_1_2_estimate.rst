@@ -793,5 +793,9 @@ same mutant survives on release 1.1's RTL, where it was not drawn. The
 pending rows of both revisions' mutant bars were removed, since nothing
 fails under them.
 
-The scan shift simulation and the bench on netlists need the 1.2 layouts,
-which were not built, so they were not run on the merged change.
+On the cluster of the trial (run record "Release 1.2: cluster trial"), the
+bench passes on the synthesized and the final netlist in all twelve runs from
+every start (run gatesim12-1, ``signoff run --only gatesim`` at nc_cluster,
+24 of 24), and the scan shift simulation passes through its four chains of
+1,743 and 1,744 flops (run scan12-1, ``bash tests/scan/run.sh cluster``). The
+top was not laid out, so neither was run at nc_core.

@@ -323,3 +323,6 @@ Records
   cluster through routing, its tree settings, hold by class, repair count,
   sign-off subset and the pin plan on its outline (record "Release 1.2:
   cluster trial").
+- gatesim12-1, scan12-1: the bench on the trial cluster's netlists and the
+  scan shift through its chains (record "Release 1.2: clock gating
+  estimate", section "Both levels together").

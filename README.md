@@ -16,21 +16,12 @@ memories, outline, clocks, modes and limits of release 1.0 and repairs hold
 at its cause, with 5,475 repair buffers in a cluster instead of 11,977 (the
 run record "Release 1.1: hold repair and power").
 
-The head of the repository holds the RTL of release 1.2, which gates the
-clocks of the registers that seldom load, with the cluster's width, the
-block's outline and the pin plan derived again from its netlist. Release 1.2
-is not built to sign-off and not released. Its bench, coverage and mutant
-checks pass at both levels with every bench figure unchanged, and a trial of
-its cluster through routing (run trial12-1) shows the clock tree as the next
-work (section "Release 1.2 in progress"). To build release 1.1, check out its
-commit (section "Rebuilding release 1.1").
-
 nc_cluster is **signed off** at 1.02 GHz (980 ps): runs cluster-signoff-6
 and cluster-release-3 on the layout of run cluster-full-3 gave SIGNOFF PASS,
 the second with release true. nc_core is **not signed off** at 980 ps on one
 item: its sign-off run core-signoff-7 on the layout of run core-full-3 gave
 SIGNOFF OPEN, with 30 checks passed, and the mutant bar open at 25 of 30 against
-26, with the same RTL and bench as release 1.0 (`signoff/pending`).
+26, with the same RTL and bench as release 1.0 (runs/signoff.rst).
 
 The 1.06 GHz (943 ps) revision is made by one ECO round of Vt swaps at each
 level on these layouts (runs cluster-raise-5 and core-raise-5: 1,442 cells in
@@ -42,6 +33,15 @@ revision is **not signed off** on the same item: run core-raise-signoff-4 gave
 SIGNOFF OPEN with 31 checks passed and the mutant bar open at 25 of 30. Flat
 timing of both revisions passes in both modes at both corners (runs
 flat-timing-5 and flat-raise-4).
+
+The head of the repository holds the RTL of release 1.2, which gates the
+clocks of the registers that seldom load, with the cluster's width, the
+block's outline and the pin plan derived again from its netlist. Release 1.2
+is not built to sign-off and not released. Its bench, coverage and mutant
+checks pass at both levels with every bench figure unchanged, and a trial of
+its cluster through routing (run trial12-1) shows the clock tree as the next
+work (section "Release 1.2 in progress"). To build release 1.1, check out its
+commit (section "Rebuilding release 1.1").
 
 ## Targets and results
 
@@ -282,7 +282,7 @@ the trial of its cluster is the run record "Release 1.2: cluster trial".
 | RTL | done | 156 gates behind `nc_clock_gate`, no hold multiplexers behind them; synthesis 51,484 cluster cells (59,171) and 13,633 top cells (21,433) |
 | bench, coverage, mutants | done | every bench figure unchanged (49,435 cycles, 30.26, latency 10); cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (function-cluster-1, function-core-1) |
 | four-state run, latency probe | done | pass, worst lane 10 cycles |
-| scan shift, bench on netlists | not run | need the 1.2 layouts |
+| scan shift, bench on netlists | cluster done, top not run | the trial cluster's netlists pass the bench from every start (gatesim12-1) and the shift through its four chains (scan12-1); the top has no 1.2 layout |
 | outline and pin plan | done | cluster 87.534 x 315.36 um at 52.01%, block 381.024 x 358.992 um, aspect 1.061, channels 10.002 um; pin plan check PASS (pins-12-1) |
 | trial and hold margin | done | largest loss 9.21 ps on the new tree, margin 20 ps (count12-1) |
 | clock tree | open | insertion 380.6 ps, skew 65.7 ps against 43 ps (trial12-signoff) |
