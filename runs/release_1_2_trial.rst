@@ -131,8 +131,14 @@ Settings of the tree builder were tried on the trial's placed database
    * - ``-macro_clustering_size 20 -macro_clustering_max_diameter 200``
      - the tree builder stopped with a crash
 
-None of them keeps the 1.1 skew. The plan asks for each gate to drive its
-group through its own small subtree and for the tree to be balanced across
+A probe that moved the 96 lane-level group gates onto their lane gate's
+location before the tree (run ctsexp-6, with a detailed placement after the
+move) gave the same arrivals to 0.1 ps as the same script without the move
+(registers 408.2 to 456.8 ps), so either the placement put the gates back or
+the builder does not use their place. This was not traced.
+
+None of the settings keeps the 1.1 skew. The plan asks for each gate to drive
+its group through its own small subtree and for the tree to be balanced across
 the gate levels, so that a gated group and the lane's other registers keep
 the 1.1 skew. The stock builder does neither with a second gate level, so a
 tree step of the project's own is needed before the full build.

@@ -319,7 +319,7 @@ Records
 - function-core-1, function-cluster-1: bench, coverage and mutants of both
   halves together at both levels (same record, section "Both levels
   together").
-- trial12-1, ctsexp-1 to -5, count12-1, trial12-signoff, pins-12-1: the 1.2
+- trial12-1, ctsexp-1 to -6, count12-1, trial12-signoff, pins-12-1: the 1.2
   cluster through routing, its tree settings, hold by class, repair count,
   sign-off subset and the pin plan on its outline (record "Release 1.2:
   cluster trial").
