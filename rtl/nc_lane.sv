@@ -39,6 +39,7 @@ module nc_lane
   logic                        gated_clk;
   logic                        lane_command;
   logic                        accept;
+  logic                        lane_active;
 
   logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [DEPTH-1:0][2:0]       entry_kind;
@@ -92,11 +93,12 @@ module nc_lane
   assign skip = cmd_valid && !accept;
 
   assign busy = head_present || acc_busy || weight_flight || state_flight;
+  assign lane_active = accept || busy;
 
   // Hold the gate open in reset so that every register sees it
   nc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (!rst_n || accept || busy),
+    .enable      (!rst_n || lane_active),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -106,8 +108,10 @@ module nc_lane
     .DEPTH (DEPTH)
   ) u_fifo (
     .clk         (gated_clk),
+    .free_clk    (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
+    .lane_active (lane_active),
     .push        (accept),
     .push_entry  ({cmd_kind, cmd_addr, cmd_data}),
     .pop         (pop),
@@ -136,8 +140,10 @@ module nc_lane
     .DEPTH (DEPTH)
   ) u_agu (
     .clk             (gated_clk),
+    .free_clk        (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .lane_active     (lane_active),
     .entry_kind      (entry_kind),
     .entry_addr      (entry_addr),
     .entry_data      (entry_data),
@@ -163,8 +169,10 @@ module nc_lane
 
   nc_lane_acc u_acc (
     .clk              (gated_clk),
+    .free_clk         (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .lane_active      (lane_active),
     .update_valid     (update_valid),
     .update_location  (update_location),
     .update_weight    (update_weight),

@@ -4,8 +4,10 @@ module nc_lane_acc
   import nc_pkg::*;
 (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        lane_active,
 
   // Decoded update
   input  logic        update_valid,
@@ -161,10 +163,12 @@ module nc_lane_acc
 
   // Copy the fire operands, so that the slot arithmetic starts from
   // registers next to it. The address also counts, so it stays on the lane
-  // clock.
+  // clock. The gate takes the free clock and ANDs the lane's enable into
+  // its own, so that no gate sits below the lane's gate and the tree is
+  // balanced on one level.
   nc_clock_gate u_fire_gate (
-    .clk         (clk),
-    .enable      (fire_start),
+    .clk         (free_clk),
+    .enable      (lane_active && fire_start),
     .test_enable (scan_en),
     .gated_clk   (fire_clk)
   );

@@ -6,8 +6,10 @@ module nc_lane_agu
   parameter int DEPTH = CMD_CREDITS
 ) (
   input  logic                       clk,
+  input  logic                       free_clk,
   input  logic                       rst_n,
   input  logic                       scan_en,
+  input  logic                       lane_active,
 
   // Command FIFO
   input  logic [DEPTH-1:0][2:0]      entry_kind,
@@ -302,10 +304,12 @@ module nc_lane_agu
   end
 
   // Start a row or step it. The two never meet, since a start needs fetch_row
-  // low and a step needs it high.
+  // low and a step needs it high. Each gate of the generator takes the free
+  // clock and ANDs the lane's enable into its own, so that no gate sits below
+  // the lane's gate and the tree is balanced on one level.
   nc_clock_gate u_fetch_gate (
-    .clk         (clk),
-    .enable      (fetch_start || row_issue),
+    .clk         (free_clk),
+    .enable      (lane_active && (fetch_start || row_issue)),
     .test_enable (scan_en),
     .gated_clk   (fetch_clk)
   );
@@ -329,8 +333,8 @@ module nc_lane_agu
     logic word_clk;
 
     nc_clock_gate u_word_gate (
-      .clk         (clk),
-      .enable      (raw_word && (word_head ^ word_count[0]) == 1'(w)),
+      .clk         (free_clk),
+      .enable      (lane_active && raw_word && (word_head ^ word_count[0]) == 1'(w)),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );

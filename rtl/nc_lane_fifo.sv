@@ -7,8 +7,10 @@ module nc_lane_fifo #(
   parameter int NOTE_WIDTH = 26
 ) (
   input  logic                          clk,
+  input  logic                          free_clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
+  input  logic                          lane_active,
   input  logic                          push,
   input  logic [WIDTH-1:0]              push_entry,
   input  logic                          pop,
@@ -26,7 +28,9 @@ module nc_lane_fifo #(
   // Store at the tail, and add fields to a stored entry. The note bits load on
   // a push or a note and the rest only on a push, so each entry has two gates.
   // A push and a note never meet in one slot, because a noted entry is already
-  // in the FIFO.
+  // in the FIFO. Each gate takes the free clock and ANDs the lane's enable
+  // into its own, so that no gate sits below the lane's gate and the tree is
+  // balanced on one level.
   for (genvar e = 0; e < DEPTH; e++) begin : g_slot
     logic push_here;
     logic note_here;
@@ -37,15 +41,15 @@ module nc_lane_fifo #(
     assign note_here = note && note_slot == INDEX'(e);
 
     nc_clock_gate u_push_gate (
-      .clk         (clk),
-      .enable      (push_here),
+      .clk         (free_clk),
+      .enable      (lane_active && push_here),
       .test_enable (scan_en),
       .gated_clk   (push_clk)
     );
 
     nc_clock_gate u_note_gate (
-      .clk         (clk),
-      .enable      (push_here || note_here),
+      .clk         (free_clk),
+      .enable      (lane_active && (push_here || note_here)),
       .test_enable (scan_en),
       .gated_clk   (note_clk)
     );
