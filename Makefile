@@ -6,7 +6,7 @@ WORK_HOME := $(CURDIR)/build/flow
 STAMPS    := build/flow/stamps
 STAGE     := flow/common/stage.sh
 PLACE_HOOKS := flow/common/global_place_hook.tcl flow/common/scan_stitch.tcl flow/common/global_connect.tcl
-TREE_HOOKS  := flow/common/cts_hook.tcl flow/common/scan_leaf_order.tcl flow/common/hold_classes.tcl
+TREE_HOOKS  := flow/common/cts_hook.tcl flow/common/tree_balance.tcl flow/common/scan_leaf_order.tcl flow/common/hold_classes.tcl
 GRT_HOOKS   := flow/common/grt_hook.tcl flow/common/hold_classes.tcl
 
 # The kit's config.mk overwrites DONT_USE_CELLS, so it is set on ORFS's command line.

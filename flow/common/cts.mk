@@ -17,6 +17,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # A BUFx12 tree is the lowest insertion delay seen on the kit at this size.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 
+# Clock gates on one level
+# The cluster's 112 gates hang on the trunk's tree as plain sinks, and the balancing step then
+# brings every group of registers to their mean arrival. With the gates' insertion delay counted,
+# the builder spread the registers over 111 ps (run probe13-1) and the balancing step could bring
+# that only to 61 ps, where plain sinks and the step reached 26.5 ps (run probe13-6). The top keeps
+# the stock builder, since it balances its hardened blocks by their insertion delay.
+CTS_ARGS_nc_cluster  = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+export CTS_ARGS      = $(CTS_ARGS_$(DESIGN_NAME))
+TREE_BALANCE_nc_cluster = 1
+TREE_BALANCE_nc_core    = 0
+export TREE_BALANCE  = $(TREE_BALANCE_$(DESIGN_NAME))
+
 # Clock wires are estimated on M5 (19 ohm/um) rather than the platform's 51 ohm/um
 export TREE_CLOCK_LAYER = M5
 
@@ -33,11 +45,12 @@ export TREE_REPAIR_CLOCK_RC      = $(TREE_REPAIR_CLOCK_RC_$(DESIGN_NAME))
 export TREE_REPAIR_SIGNAL_RC     = $(TREE_REPAIR_SIGNAL_RC_$(DESIGN_NAME))
 
 # The cluster's margin is the 10 ps target plus the largest loss between this estimate and
-# extraction. On release 1.2's tree, with a gate level below each lane's gate, the routed trial
-# cluster lost up to 9.21 ps on scan links, 7.51 ps between registers and 2.37 ps at the banks over
-# the fast-corner endpoints within 40 ps of failing, where the 1.0 tree lost 4.9 ps. The margin is
-# 10 + 9.21, rounded up to 20 ps.
-HOLD_MARGIN_nc_cluster   = 20
+# extraction. The 1.0 tree lost 4.9 ps, and the release 1.2 trial with a second gate level lost
+# 9.21 ps on scan links. A 20 ps margin would buffer more than half of the 6,300 or so scan links
+# inside a leaf, which hold by 15 to 54 ps (18 ps on the median), and pass the 7,000 buffer budget.
+# The tree on one level is again a trunk with gated leaves, as in release 1.1, so the cluster
+# keeps 1.1's 15 ps, and the count on its routed build gives the loss on this tree.
+HOLD_MARGIN_nc_cluster   = 15
 HOLD_MARGIN_nc_core      = 10
 export HOLD_SLACK_MARGIN = $(HOLD_MARGIN_$(DESIGN_NAME))
 

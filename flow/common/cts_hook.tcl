@@ -160,6 +160,15 @@ proc tree_sink_arrival {net} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Balance the groups of registers on the repair's estimate, then go back to the tree's own
+if {[info exists ::env(TREE_BALANCE)] && $::env(TREE_BALANCE)} {
+  set_wire_rc -clock {*}$::env(TREE_REPAIR_CLOCK_RC)
+  set_wire_rc -signal {*}$::env(TREE_REPAIR_SIGNAL_RC)
+  source [file join [file dirname [info script]] tree_balance.tcl]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(TREE_CLOCK_LAYER)
+}
+
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set memory_delay 55.0
