@@ -56,6 +56,6 @@ ci-gds-merge:
 ci-block-views:
 	bash tests/block_views/run.sh
 
-# Scan chain order by clock leaf on a toy database, with its three bad inputs caught
+# Scan chain ends and order by clock leaf on toy databases, with their bad inputs caught
 ci-scan-order:
 	bash tests/scan_order/run.sh

@@ -4,7 +4,8 @@
 # named clock port joins one of that clock's chains. Each chain runs from scan_in[index] to
 # scan_out[index] through buffers at both ports. The flops of a clock are split into stripes of equal
 # count across the region's longer side, one chain a stripe, and each stripe is walked out along
-# one half and back along the other, so that a chain starts and ends near the south or west edge.
+# one half and back along the other, so that a chain starts near the south or west edge. Its last
+# flop is then the one nearest its scan_out pin that drives no port and a single functional pin.
 # ORFS sources this inside a procedure, so the variables that the procedures share are global.
 set block [ord::get_db_block]
 set ::scan_block $block
@@ -129,6 +130,55 @@ proc scan_units {flops} {
   return $units
 }
 
+# Move the unit nearest the scan_out pin whose last flop drives a single pin to the end of a walk
+# The last flop's QN is weak and also drives the way out of the block, so it must drive no port and
+# exactly one functional pin. Synthesis removes every flop that drives nothing, so one pin is the
+# least a chain can end on, and a chain with no such flop stops the stitch. A synchronizer moves
+# with both its stages and is judged by its second, so that a first stage never ends a chain.
+proc scan_end_single_load {walk index} {
+  set bterm [$::scan_block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} { error "scan stitch: no port scan_out\[$index\]" }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set best_load ""
+  set position 0
+  foreach unit $walk {
+    set inst [lindex $unit 0 end]
+    set net [[$inst findITerm QN] getNet]
+    set loads {}
+    if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set load_pin [[$iterm getMTerm] getName]
+        if {$load_pin eq "SI" && [string match SDF* [[$load getMaster] getName]]} continue
+        lappend loads "[$load getName]/$load_pin ([[$load getMaster] getName])"
+      }
+    }
+    if {[llength $loads] == 1} {
+      lassign [scan_center $inst] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $position
+        set best_distance $distance
+        set best_load [lindex $loads 0]
+      }
+    }
+    incr position
+  }
+  if {$best < 0} {
+    error "scan stitch: every flop of chain $index drives a port or more than one functional pin, so none can end it at scan_out\[$index\]"
+  }
+
+  set unit [lindex $walk $best]
+  puts [format "Scan stitch: chain %d ends on %s, %.1f um from scan_out\[%d\], with one other load %s" $index \
+    [[lindex $unit 0 end] getName] [ord::dbu_to_microns $best_distance] $index $best_load]
+  return [concat [lreplace $walk $best $best] [list $unit]]
+}
+
 # Buffer a scan port. An input's buffer drives a new net, which is returned. An output's buffer is
 # driven by the given net, and takes the port from its tie cell.
 proc scan_port_buffer {port_name index net} {
@@ -192,9 +242,10 @@ dict for {clock indices} $chains {
     set last [expr {($stripe + 1) * $total / $count - 1}]
     set index [lindex $indices $stripe]
 
+    set walk [scan_end_single_load [scan_walk [lrange $units $first $last] $along] $index]
     set net [scan_port_buffer scan_in $index ""]
     set length 0
-    foreach unit [scan_walk [lrange $units $first $last] $along] {
+    foreach unit $walk {
       foreach inst [lindex $unit 0] {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]

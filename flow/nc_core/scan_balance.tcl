@@ -219,7 +219,7 @@ dict for {clock indices} $balanced {
     set index [lindex $indices $stripe]
     set group [lrange $free $first $last]
     set net [scan_port_buffer scan_in $index ""]
-    set net [balance_link $net [scan_walk $group $along]]
+    set net [balance_link $net [scan_end_single_load [scan_walk $group $along] $index]]
     scan_port_buffer scan_out $index $net
     puts "Scan balance: chain $index on $clock, [balance_flops $group] flops of its own"
   }
