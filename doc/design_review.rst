@@ -267,9 +267,9 @@ names.
        new tree by path class, and the margin becomes the target plus that
        loss.
      - the trial's hold comparison (run record "Release 1.2: cluster
-       trial", section "Hold"): the new tree loses up to 9.21 ps, so the
-       margin is 20 ps. The cluster's fast-corner hold in sign-off at both
-       bins is still to be run on the 1.2 build.
+       trial", section "Hold"): the two-level tree lost up to 9.21 ps.
+       The tree on one level takes 15 ps again (R23). The cluster's
+       fast-corner hold in sign-off at both bins comes from the 1.2 build.
 
 Findings after release 1.1
 --------------------------
@@ -308,3 +308,76 @@ ahead of it, and a state load or readback waits until every earlier update is
 written. This keeps the weight and state banks free of races without a drain,
 and lets loads stream at the credit rate. The fire keeps its drain, because
 its walk must start in every lane in the same cycle.
+
+The tree of release 1.2
+-----------------------
+
+The plan for the tree of release 1.2, after the cluster trial, was read
+against the trial's tree step, its sign-off and release 1.1's records. Its
+runs are in the run record "Release 1.2: the clock tree on one gate level".
+The last column says what closes each finding and whether it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - On the trial's tree step the trunk's 348 registers start at
+       405.7 ps and the registers below lane gates reach 468.6 ps. Bringing
+       each group to its own lane's mean still leaves 62.9 ps against 43 ps,
+       and an early group's gate cannot be sized down, since ICGx1 is the
+       smallest gate and the others and the delay cells are not used.
+     - high
+     - A step after the tree brings every group of the cluster (each
+       gate's registers, the trunk's, then each leaf net) to one target,
+       the mean arrival of all the registers, with BUFx12 in series or by
+       hanging a late group higher on its own branch.
+     - the step's table before and after on the trial's placed database:
+       111.3 ps to 26.5 ps with the gates as plain sinks (run probe13-6).
+       The sign-off skew comes from the full build.
+   * - R22
+     - Reconnecting only the group gates' clock pins would time their
+       enables without the lane's term, where the trial's worst setup
+       before repair was on the lane gates' enables.
+     - The probe puts a two-input AND on each group gate's enable, fed from
+       its lane gate's enable net, and reports the enables' setup at 980
+       and 943 ps.
+     - the probe's enable table (runs probe13-2 and probe13-6: lane gates
+       -46.73 ps and group gates -53.28 ps at 980 ps before repair, -84.00
+       and -90.55 ps at 943 ps). The enable paths of both bins' sign-off
+       come from the full build.
+   * - R23
+     - A scan link inside one leaf holds by 15 to 54 ps at the fast corner
+       (18 ps on the median), so a 20 ps margin would buffer more than half
+       of about 6,300 links and take the cluster past 7,000 repair buffers.
+     - The margin stays below 18 ps. The one-level tree is a trunk with
+       gated leaves, as in release 1.1, so the build takes 1.1's 15 ps, and
+       the count on its routed cluster gives the loss and the repair
+       buffers by cause.
+     - make count on the routed 1.2 build and the cluster's fast-corner hold
+       in sign-off at both bins. The estimate is not yet fitted again to
+       the one-level tree's extraction.
+   * - R24
+     - Release 1.1 spread its registers over 26.7 ps at the tree step and
+       signed off at 33.0 ps, so a probe judged against 43 ps could pass at
+       40 ps and sign off near 46 ps.
+     - The probe's spread is judged against 36.7 ps. report_clock_skew is
+       run on the fitted estimate as well.
+     - the probe's 26.5 ps against 36.7 ps (run probe13-6).
+       report_clock_skew reads 177.7 ps there, because it counts the gating
+       checks from a register to a gate's early clock pin. The sign-off
+       skew comes from the full build.
+   * - R25
+     - Carrying the lane gate's enable ``!rst_n || accept || busy`` into
+       the group enables would bring the reset pin to 96 more gate enables,
+       where no enable may come straight from a cluster pin, and under the
+       AND it could open no group gate on its own.
+     - Each group's enable is ANDed with ``accept || busy`` only, and the
+       reset term stays on the lane's gate. No group register has a reset.
+     - the bench's reset cases and the four-state run on the one-level RTL
+       (runs rtl13-1 to rtl13-3, all pass)

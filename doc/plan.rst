@@ -470,8 +470,8 @@ kept sum, a fire walk or a mask, and while a readback word is in flight.
 ``accept`` is decoded from the spine register, so the gate opens for the edge
 that writes the FIFO. The gate is held open during reset, so the gated
 registers see the synchronous reset. The FIFO entries, the word buffer, the
-word stream counters and the fire operands have gates of their own below this
-one (section "Clocking and resets").
+word stream counters and the fire operands have gates of their own beside
+this one, on the same free clock (section "Register gates").
 
 Address generator
 -----------------
@@ -1295,11 +1295,11 @@ Clocking and resets
 
 ``clk`` enters in the middle of the band. Its tree reaches the four clusters'
 clock pins and the top's registers and clock gates, balanced against the
-cluster's insertion delay from its abstract. Each lane has one clock gate
-below the cluster's trunk, and the cluster's register groups that seldom load
-have gates of their own (Register gates, below), as do the top's data
-registers (Clock gates of the top, below). ``reg_clk`` clocks only the
-register port's own side.
+cluster's insertion delay from its abstract. Each lane has one clock gate on
+the cluster's trunk, and the cluster's register groups that seldom load have
+gates of their own on the trunk beside it (Register gates, below), as do the
+top's data registers (Clock gates of the top, below). No gate sits below
+another. ``reg_clk`` clocks only the register port's own side.
 
 Both levels build their trees from BUFx12 alone, and estimate clock wires on
 M5 (19 ohm/um) instead of the platform's 51 ohm/um, which is close to what the
@@ -1308,7 +1308,19 @@ tree of its own and delay the register branches to match it, so the memories'
 clock pins are taken off before the tree is built. Afterwards each is hung on
 the nearest leaf of its own branch, below its lane's gate in a cluster. The
 clusters themselves stay on the top's tree, whose builder reads their
-insertion delay from their timing views. Timing is repaired after the tree
+insertion delay from their timing views.
+
+In the cluster the builder takes the 112 gates as plain sinks beside the
+trunk's registers (``-no_insertion_delay``), and a balancing step after it
+(``flow/common/tree_balance.tcl``) brings every group of registers to the
+mean arrival of all of them, on the repair's wire estimate at the slow corner.
+A group is the registers below one gate, or the trunk's, and then each leaf
+net. An early group gets BUFx12 buffers in series ahead of its gate or its
+leaf's registers, and a late one is hung higher on its own branch, never on a
+gate's output. The stock builder counts each gate's subtree and evens the
+gates out with delay buffers on shared branches, which spread the registers
+over 111 ps on one level; plain sinks and the step give 26.5 ps (run record
+"Release 1.2: the clock tree on one gate level"). Timing is repaired after the tree
 with the constraints read again, so that the port budgets count from the mean
 arrival at the built tree. The cluster's repair estimates wires with
 parasitics fitted to extraction and repairs hold to 15 ps, the top's with the
@@ -1337,10 +1349,12 @@ Register gates
 A cluster register group of at least 16 bits whose enable is set in under
 half of the workload's cycles runs on a clock gate of its own, an
 ``nc_clock_gate`` with ``scan_en`` on its test enable. In a lane the gate
-takes the lane's gated clock, so it sits below the lane's gate. Every
-register behind a gate loads whenever the gate opens, so it has no hold
-multiplexer. None of them has a reset, so no enable has a reset term, and no
-enable comes straight from a cluster pin.
+takes the free clock, like the lane's gate, and its enable is the group's own
+enable and the lane's ``accept || busy``, so the group loads in exactly the
+cycles in which it would below the lane's gate once reset has ended. The
+reset term stays on the lane's gate alone. Every register behind a gate loads
+whenever the gate opens, so it has no hold multiplexer. None of them has a
+reset, and no enable comes straight from a cluster pin.
 
 .. list-table:: Gated register groups of a cluster
    :header-rows: 1
@@ -1551,6 +1565,20 @@ its own second stage, so that no chain takes a first stage's output anywhere
 else. Each top segment is cut from the flops nearest its cluster's pins and
 ends beside the cluster's ``scan_in`` pin.
 
+A chain's last flop drives its ``scan_out`` buffer as well as its own logic,
+and the QN of an SDFHx1 is weak, so a port or a second load on that flop slows
+the chain's way out of the block. Every flop drives at least one functional
+pin, because synthesis removes a flop whose output drives nothing. The stitch
+therefore ends each chain of a cluster, and each of the top's own chains, on
+the flop nearest its ``scan_out`` pin that drives no port and exactly one
+functional pin. That flop is taken out of its place in the walk and put last.
+A synchronizer is judged by its second stage and moves with both stages, so a
+first stage never ends a chain. If no flop of a chain qualifies, the stitch
+stops with an error. On the release 1.2 trial cluster the four chains end
+6.6 to 42.1 um from their pins, each flop driving one INVx1 or NAND2x1 (run
+scanend-9, record "Scan chain ends and the top's hold tables", section
+"Ending on a flop with one load").
+
 Once the tree is built, the flops of each chain, or of each top segment, are
 put in a new order that keeps the chain's flops, ends and length. Its first
 and last flop stay in place, so that the flop that drives a ``scan_out``
@@ -1635,11 +1663,12 @@ half of the workload's cycles, by the estimate in the run record "Release
 1.2: clock gating estimate". The hold multiplexers leave with the gates, so
 the cluster's width is derived again at 52% (section "Area and outline").
 
-Each gated group must be driven by its gate through a small subtree of its
-own, with the tree balanced across the gate levels, so that paths between a
-gated group and the lane's other registers keep release 1.1's skew. The
-cluster's hold margin is the 10 ps target plus the loss that a trial through
-routing measures on the new tree.
+Each gated group is driven by its gate through a small subtree of its own.
+Every gate takes the free clock, so there is one gate level, and the tree
+step balances the groups to one arrival, so that paths between a gated group
+and the lane's other registers keep release 1.1's skew (section "Clocking and
+resets"). The cluster's hold margin is the 10 ps target plus the loss between
+the repair's estimate and extraction on this tree.
 
 The budgets of release 1.2 are the cluster's power apart from the memories at
 most 15.39 mW on the workload at 980 ps, typical, the top's own flops and

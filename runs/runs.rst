@@ -326,3 +326,18 @@ Records
 - gatesim12-1, scan12-1: the bench on the trial cluster's netlists and the
   scan shift through its chains (record "Release 1.2: clock gating
   estimate", section "Both levels together").
+- scanend-1 to -15: the stitch that ends each chain on the nearest flop that
+  drives no port and a single pin, on its toy, on the global placement of
+  trial12-1 and through ``make ci-flow`` (record "Scan chain ends and the
+  top's hold tables", section "Ending on a flop with one load").
+- trace-1 to -16: where the tree builder puts a clock gate, the undoing of
+  run ctsexp-6's move by its detailed placement, and lane 1's slew net
+  through the stages (record "Release 1.2: the clock tree on one gate
+  level", sections "Where the builder puts a gate" and "Lane 1's slew").
+- rtl13-1 to -5: the function step at both levels, the four-state run, the
+  latency probe and synthesis of the cluster with every gate on the free
+  clock (record "Release 1.2: the clock tree on one gate level").
+- probe13-1 to -6: the trial's placed cluster with every gate on one level,
+  the stock builder, the balancing step and the builder with the gates as
+  plain sinks (record "Release 1.2: the clock tree on one gate level",
+  sections "Every gate on one level" and "Enable setup before repair").

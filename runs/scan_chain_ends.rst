@@ -110,6 +110,132 @@ flop is therefore not enough on its own. The next build should end each chain
 on a flop with no other load beside its port, or give the chain end a buffer
 of its own at the flop. This is listed as open.
 
+Ending on a flop with one load
+------------------------------
+
+The stitch (flow/common/scan_stitch.tcl) now ends each chain on the flop
+nearest its ``scan_out`` pin that drives no port and exactly one functional
+pin besides the scan path. It walks the stripe as before, then takes that flop
+out of its place and puts it last. A synchronizer is judged by its second
+stage and moves with both stages. The distance runs from the cell's centre to
+the pin's centre along x and y. A chain with no such flop stops the stitch
+with an error. The top's own chains 16 and 17 end the same way. The leaf
+order keeps the last flop in place and is unchanged.
+
+A first version took only a flop with no functional load, and it stopped
+every chain of the trial cluster (runs scanend-5 and scanend-6). Every one of
+the cluster's 6,973 flops drives at least one functional pin at global
+placement, and so does every one of the 4,199 flops of the top's placement in
+clean-signoff-2 (runs scanend-7 and scanend-8), because synthesis removes a
+flop whose output drives nothing. In the cluster 4,852 flops drive a single
+pin, 2,998 of them an INVx1. One load is therefore the least that a chain can
+end on.
+
+The toy test (``make ci-scan-order``, in CI) stitches two chains of twelve
+flops and a synchronizer, then orders them by leaf. The walk would end chain
+0 on ``f0_0_1``, which drives the output ``pin_data`` and one inverter, and
+chain 1 on the synchronizer, whose first stage drives only its second stage
+and lies nearest ``scan_out[1]``. Two flops of each chain drive one inverter
+and every other flop drives two. The bad input puts one of chain 1's
+single-load flops on a port and gives the other a second inverter. Run
+scanend-10 passed::
+
+   Scan stitch: chain 0 ends on f0_2_0, 22.5 um from scan_out[0], with one other load f0_2_0_load/A (INVx1_ASAP7_75t_R)
+   Scan stitch: chain 1 ends on f1_0_1, 12.8 um from scan_out[1], with one other load f1_0_1_load/A (INVx1_ASAP7_75t_R)
+   scan stitch test: port_end: pass (chain 0 ends on f0_2_0, which drives f0_2_0_load/A scan_out0_buffer/A)
+   scan stitch test: synchronizer_end: pass (chain 1 ends on f1_0_1, which drives f1_0_1_load/A scan_out1_buffer/A)
+   scan stitch test: synchronizer: pass (u_sync/stage1 at place 11, ahead of u_sync/stage2)
+   scan stitch test: leaf_order: pass (ok, the chains end on f0_2_0 and f1_0_1)
+   scan stitch test: loaded: FAIL, as expected (error: scan stitch: every flop of chain 1 drives a port or more than one functional pin, so none can end it at scan_out[1])
+   scan stitch test: PASS
+
+Run scanend-11 ran the same toy against three wrong stitches, and each exits
+with 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - stitch
+     - cases failed
+   * - release 1.2, no end chosen
+     - 5
+   * - a port not counted as a load
+     - 4, among them ``port_end``
+   * - a synchronizer judged by its first stage
+     - 3, among them ``synchronizer_end``
+
+Run scanend-3 had undone the stitch on the global placement of trial12-1.
+Release 1.2's stitch on that database gives the trial's four ends again
+(scanend-12), and the new stitch gives the ends below (scanend-13). The new
+stitch was followed by ``global_connect``, the rest of the hook, which took
+0.1 s and left no supply pin open. Run scanend-9 then built the cluster from
+synthesis through ``make cluster-gplace`` in an empty build folder, with
+``NUM_CORES=4``, and its stitch chose the same four flops. The rest of ``make
+ci-flow`` passed on its result (scanend-15)::
+
+   CI checks: passed
+   pass  6973 of 6973 scan flops on the chains
+   pass  chain lengths 1743 to 1744
+   Floorplan check: passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 22 8 20 14 8
+
+   * - chain
+     - release 1.2 last flop
+     - its other loads
+     - um
+     - new last flop
+     - its load
+     - um
+   * - 0
+     - lane 0's ``add_word[62]``
+     - 5 (AOI21x1, NAND2x1, AND3x1, INVx1, XNOR2x2)
+     - 49.1
+     - lane 0's ``oldest_sum[14]``
+     - ``_2867_/A``, INVx1
+     - 42.1
+   * - 1
+     - ``pin_addr[4]``
+     - 1 (INVx1)
+     - 20.7
+     - ``pin_data[9]``
+     - ``_703_/A``, INVx1
+     - 15.4
+   * - 2
+     - lane 4's ``fire_leak[3]``
+     - 2 (BUFx6f with 68 pins, INVx3 with 23)
+     - 26.4
+     - ``pin_data[62]``
+     - ``_650_/A``, INVx1
+     - 6.6
+   * - 3
+     - lane 4's ``add_word[0]``
+     - 5 (XOR2x2, two AND2x2, two NAND2x1)
+     - 20.5
+     - lane 4's ``oldest_sum[2]``
+     - ``_3105_/A``, NAND2x1
+     - 23.0
+
+Each new load lies 0.3 to 1.5 um from its flop. The two ``pin_data`` flops
+feed the D pins of ``spine_data[73]`` and ``spine_data[126]`` through their
+inverters, and no port. Chain 3's new end lies 2.5 um further from its pin
+than the old one, which drove five pins. The links of chains 0 to 3 change
+by +9.1, -4.3, +5.1 and +3.6 um, on 2,395 to 2,561 um.
+
+The top's stitch was not run. On the top's placement of clean-signoff-2, 499
+of chain 16's 1,882 flops and 80 of chain 17's 125 drive no port and a single
+pin (scanend-14).
+Chain 17 already ends on one of them, ``reg_rdata[29]``, 10.9 um from its
+pin. The nearest for chain 16 lies 82.6 um from ``scan_out[16]``, where the
+present end lies 38.6 um away and drives two pins. The rule sets no limit on
+the distance, so that end would move about 44 um further from its pin.
+
+No timing was run on the new ends. The setup of the cluster's and the top's
+``scan_out`` paths is measured on the next full build.
+
 Setting the order in one place
 ------------------------------
 
