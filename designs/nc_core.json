@@ -68,7 +68,7 @@
       "+case=egress +reg_phase_ps=1500",
       "+case=core_reset +reg_phase_ps=5300",
       "+case=reg_reset +reg_phase_ps=8300 +reg_gap=1",
-      "+case=errors +reg_phase_ps=200",
+      "+case=errors_reads +reg_phase_ps=200",
       "+case=stream +reg_phase_ps=6100",
       "+case=random +reg_phase_ps=3900 +reg_gap=3"
     ]

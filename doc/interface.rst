@@ -486,6 +486,33 @@ clearing write stays set. An invalid layer takes precedence over an input
 past the count. A fire for an invalid layer sets ERROR bit 0 and is not
 counted in DROPPED.
 
+An access to any register other than TABLE is carried out at a fixed ``clk``
+edge, counted from the ``reg_clk`` edge that passes the request to ``clk``.
+That is the second rising ``reg_clk`` edge at which ``reg_req`` is high, or a
+later one while the core is held as described under Resets or the previous
+acknowledge is still on its way back.
+
+.. list-table:: Register access timing
+   :header-rows: 1
+   :widths: 34 66
+
+   * - rising ``clk`` edge after the request is passed
+     - register port
+   * - first and second
+     - the request passes the two-flop synchronizer
+   * - third
+     - the access is decoded
+   * - fourth
+     - a read takes the register's value, and a write takes effect
+
+A read returns the value that the register holds just before the fourth
+edge, and ``reg_rdata`` keeps it however the register changes before
+``reg_ack``. A count or error flag that changes at a later edge shows only in
+the next read. When the lower 16 bits of EVENTS or SPIKES wrapped at the third
+edge, a read of that counter takes its value at the fifth, once the carry has
+reached the upper half. In silicon the synchronizer can add one ``clk`` cycle
+when the edges of the two clocks fall close together.
+
 Resets
 ------
 

@@ -841,8 +841,7 @@ def case_reg_reset():
     case.end()
 
 
-def case_errors():
-    case = Case("errors", "registers", 10, watchdog=260000)
+def register_checks(case):
     rng = case.rng
 
     case.note("id and status")
@@ -954,6 +953,11 @@ def case_errors():
     case.reg_write(REG_EVENTS, 0xFFFFFFFF)
     case.reg_write(REG_SPIKES, 0x1)
     case.counters()
+
+
+def case_errors():
+    case = Case("errors", "registers", 10, watchdog=260000)
+    register_checks(case)
     case.end()
 
 
@@ -1069,6 +1073,42 @@ def case_random():
     case.end()
 
 
+def read_cycle_checks(case):
+    layer = 31
+
+    case.note("empty rows")
+    case.load_weights({key: bank_of({0: [], 1: []}, 2) for key in ALL_LANES})
+    case.layer(layer, 0, 2, 0, 0, 1, 0)
+    case.wait_idle()
+    case.counters()
+
+    # Send one event 30 cycles after each read is queued. It reaches its counter
+    # about 13 cycles after the read has taken its value and about 14 before
+    # reg_clk takes the acknowledge, so the read returns the count from before it.
+    # A register gap of 3 or more starts the read after the event.
+    reads = [(REG_DROPPED, (40, 0, 5)), (REG_EVENTS, (layer, 1, 9)), (REG_ERROR, (layer, 2, 1)),
+             (REG_DROPPED, (63, 2, -5)), (REG_EVENTS, (layer, 0, -3))]
+    for addr, item in reads:
+        case.note(f"event in read {addr:02x}")
+        case.reg_read(addr, wait=False)
+        case.wait(30)
+        case.events([item])
+        case.reg_join()
+        case.reg_read(addr)
+        case.wait_idle()
+    case.counters()
+
+
+# Check the read cycle in the errors run, after the error checks, because the
+# bench takes at most twelve runs.
+def case_errors_reads():
+    case = Case("errors_reads", "registers", 10, watchdog=260000)
+    register_checks(case)
+    case.wait_idle()
+    read_cycle_checks(case)
+    case.end()
+
+
 CASES = {
     "workload": case_workload,
     "loads": case_loads,
@@ -1080,6 +1120,7 @@ CASES = {
     "core_reset": case_core_reset,
     "reg_reset": case_reg_reset,
     "errors": case_errors,
+    "errors_reads": case_errors_reads,
     "stream": case_stream,
     "random": case_random,
 }

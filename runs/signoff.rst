@@ -668,3 +668,144 @@ Neither verdict is a pass, so ``--release`` was not run at nc_core and no
 release changes only the configuration. The mutant checks took about four
 times as long as in run mutants-core-12 because two whole sign-off runs and
 a layout ran beside them.
+
+Survivor 93 at nc_core
+----------------------
+
+Mutant 93 of the top's draw inverts ``state == DECODE`` in the register
+port's ``register_read``. ``read_hold`` then follows the register in every
+``clk`` cycle until ``reg_clk`` takes the acknowledge, instead of loading
+once, and it changes while the acknowledge level is high, which the crossing
+of ``read_hold`` does not allow. The twelve cases read counters only while
+they stand still, so the mutant survived (run function-core-1).
+
+The register port fixes the cycle in which a read takes its value. Counted
+from the ``reg_clk`` edge that passes the request to ``clk``, the request
+passes the synchronizer at the first and second ``clk`` edges, is decoded at
+the third, and a read takes the register's value at the fourth, the edge at
+which a write takes effect. A read of EVENTS or SPIKES whose lower half
+wrapped at the third edge takes its value at the fifth. The interface
+specification gives this in its section "Register port".
+
+Sign-off allows at most twelve bench runs, so the read cycle is checked
+inside the errors run. The case generator (model/gen_cases.py) writes a case
+``errors_reads``, which makes every operation of the case ``errors`` in the
+same order and with the same seed, waits until the core is idle, and then
+makes the read-cycle checks. These load empty rows, make layer 31 valid with
+an input count of 2, and make five reads (DROPPED, EVENTS, ERROR, DROPPED,
+EVENTS). The event that moves each register is sent 30 cycles after its read
+is queued, either a dropped event (an invalid layer, or an input past the
+count) or an issued one. It is counted about 13 cycles after the read has
+taken its value and about 14 cycles before ``reg_clk`` takes the
+acknowledge, so each read must return the value from before the event, and
+a second read then checks the value after it. The bench run
+``+case=errors +reg_phase_ps=200`` of nc_core is now ``+case=errors_reads
++reg_phase_ps=200``. The files of the case ``errors`` are unchanged and
+still run in the bench of nc_cluster.
+
+The error checks leave ERROR bit 0 set, so the first ERROR read of the
+read-cycle part expects 1 here. The reads around the five events expect the
+same values as in a case of their own, and the mutant fails at the same
+read as there, the first read of DROPPED.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - run
+     - command
+     - result
+   * - s93-6
+     - ``signoff run -j 4 signoff/nc_core.toml --only
+       lock,design,bench,coverage,mutants --out
+       /var/cache/viljandi-nc/s93/fn-3``, 7 min 32 s
+     - SIGNOFF PARTIAL, lock, design, bench, coverage and mutants pass;
+       "bench/runs: 12 runs (at most 12)"; BENCH PASS in all 12 runs
+   * - s93-7
+     - the build command of s93-6's bench step, on a copy of the RTL with
+       mutant 93 applied, run at 200 ps (outside the repository)
+     - ``errors_reads`` fails: "register read of 000c returned 00000001,
+       expected 00000000", op 758, cycle 85,454; ``errors`` passes; the
+       read-cycle checks alone fail at the same read at 200 and 6,700 ps
+   * - s93-8
+     - s93-6's bench on ``errors``, the read-cycle checks as a case of their
+       own, and ``errors_reads``, at 200 ps (outside the repository)
+     - all pass with 310, 27 and 337 register accesses, 17, 0 and 17
+       records checked, 85,137, 1,790 and 86,790 cycles
+   * - s93-9
+     - ``python3 gen_cases.py`` in a copy of model/
+     - the 24 files of the twelve other cases are byte-identical to the
+       repository's
+   * - s93-10
+     - ``bash tests/latency/run.sh``
+     - worst lane 10 cycles, limit 12, PASS
+
+In s93-8 the log of ``errors_reads`` holds the notes of ``errors`` and then
+those of the read-cycle checks, in order. Its case file holds 152 checked
+register reads, the 134 of ``errors`` and the 18 of the read-cycle checks,
+and its first 712 operations are those of ``errors`` bit for bit.
+
+Earlier, with the read-cycle checks as a thirteenth run ``+case=read_cycle
++reg_phase_ps=6700``, ``design`` failed with "bench/runs: 13 runs (at most
+12)" (runs s93-2 and s93-4). That case alone passed at ``reg_clk`` phases 0
+to 9,000 ps in steps of 1,000 and at 9,900 ps with register gaps 0 to 2, and
+failed with a gap of 3, which starts each read after its event. The mutant
+failed all 44 of those runs (s93-1). The RTL of s93-1, s93-2 and s93-4 had
+the lane clock gates from before they moved to one level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - s93-4 (13 runs)
+     - s93-6 (12 runs)
+   * - ``design``
+     - fails on bench/runs
+     - passes
+   * - workload cycles, updates a cycle
+     - 49,435, 30.26
+     - 49,435, 30.26
+   * - lines, branches covered
+     - 99.55%, 99.21%
+     - 99.55%, 99.21%
+   * - mutants caught (bars 26 of 30, 14 of 20)
+     - 27 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+   * - mutant 93 caught by
+     - ``read_cycle``
+     - ``errors_reads``
+
+The mutant draw follows the RTL, so it changed with the lane clock gates.
+Control survivor 97 of s93-4 (nc_lane.sv:99, the clock gate enable of a
+lane) is no longer drawn, survivor 105 is now 104, and draw 11 of all mutants is now a lane clock gate enable.
+The survivors of s93-6 are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - survivor
+     - mutation
+   * - 1 (all)
+     - rtl/nc_lane.sv:91: 'cmd_kind == CMD_SLOAD' stuck at 1, in the logic
+       of u_cluster3.g_lane[2].u_lane.lane_command
+   * - 2 (all)
+     - rtl/nc_state_bank.sv:19: u_cluster2.g_lane[2].u_lane.u_acc.clk
+       inverted at pin wclk of u_cluster2.g_lane[2].u_lane.u_state_bank.u_ram
+   * - 11 (all)
+     - rtl/nc_clock_gate.sv:10: u_cluster0.g_lane[4].u_lane.u_clock_gate.enable
+       stuck at 1 at pin ENA of u_cluster0.g_lane[4].u_lane.u_clock_gate.u_icg
+   * - 29 (all)
+     - rtl/nc_lane.sv:91: 'cmd_kind == CMD_WREAD' stuck at 1, in the logic
+       of u_cluster3.g_lane[0].u_lane.lane_command
+   * - 104 (control)
+     - rtl/nc_lane_agu.sv:210: u_cluster2.g_lane[4].u_lane.u_agu.fetch_event
+       inverted in 'fetch_event && fetch_raw', in the logic of
+       u_cluster2.g_lane[4].u_lane.u_agu.bypass_issue
+
+Note that the draw of all mutants now meets its bar with no margin. Whether
+any bench result can show survivor 11 was not examined. No full ``signoff
+run`` was made, and ``gatesim`` was not run, because this worktree has no
+netlists. The combined case was run at 200 ps only, and nc_cluster's bench
+was not run.
