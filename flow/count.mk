@@ -15,6 +15,11 @@ hold_run = $(call count_run,$(1),scripts/hold_classes.tcl,hold_$(2),CORNERS=fast
   HOLD_LABEL=$(1)-$(2) HOLD_TABLE=$(CURDIR)/$(COUNT_OUT)/$(1)/hold_$(2).tsv \
   HOLD_SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc $(5))
 
+# Clock insertion by gate level at the slow corner, on the tree step's estimate and routed
+insertion_run = $(call count_run,$(1),scripts/insertion_levels.tcl,insertion_$(2),CORNERS=slow CHECK_ODB=$(3) \
+  INSERTION_LABEL=$(1)-$(2) INSERTION_TABLE=$(CURDIR)/$(COUNT_OUT)/$(1)/insertion_$(2).tsv \
+  INSERTION_SDC_FILE=$(CURDIR)/constraints/$(1)_func.sdc)
+
 # The 1.0 estimate of the tree step: clock wires on M5, signal wires at the platform's figure
 M5_ESTIMATE := HOLD_CLOCK_RC='-layer M5' HOLD_SIGNAL_RC='-resistance 0.0323 -capacitance 0.173'
 
@@ -26,6 +31,8 @@ count_level = mkdir -p $(COUNT_OUT)/$(1) && \
   $(call hold_run,$(1),routed,6_final.odb,spef) && \
   $(call hold_run,$(1),final_estimate,6_final.odb,placement) && \
   $(call hold_run,$(1),final_m5,6_final.odb,placement,$(M5_ESTIMATE)) && \
+  $(call insertion_run,$(1),tree,4_cts.odb) && \
+  $(call insertion_run,$(1),routed,6_final.odb) && \
   python3 scripts/hold_compare.py $(COUNT_OUT)/$(1)/hold_final_estimate.tsv $(COUNT_OUT)/$(1)/hold_routed.tsv \
     > $(COUNT_OUT)/$(1)/compare_estimate.txt && \
   python3 scripts/hold_compare.py $(COUNT_OUT)/$(1)/hold_final_m5.tsv $(COUNT_OUT)/$(1)/hold_routed.tsv \
@@ -34,7 +41,7 @@ count_level = mkdir -p $(COUNT_OUT)/$(1) && \
     > $(COUNT_OUT)/$(1)/compare_global_route.txt && \
   $(call count_run,$(1),scripts/power_breakdown.tcl,power,CHECK_ODB=6_final.odb POWER_LABEL=$(1) \
     POWER_TABLE=$(CURDIR)/$(2)/power/instances.tsv POWER_MACRO_MW='$(3)') && \
-  grep -h '^repair count\|^hold classes\|^power ' $(COUNT_OUT)/$(1)/*.log > $(COUNT_OUT)/$(1)/summary.txt && \
+  grep -h '^repair count\|^hold classes\|^insertion \|^power ' $(COUNT_OUT)/$(1)/*.log > $(COUNT_OUT)/$(1)/summary.txt && \
   cat $(COUNT_OUT)/$(1)/summary.txt $(COUNT_OUT)/$(1)/compare_*.txt
 
 # The power tables read the sign-off runs of the levels, which make signoff leaves in build/signoff.
