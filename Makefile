@@ -78,11 +78,15 @@ cluster-final: cluster-route
 	  -- $(call orfs,nc_cluster) do-gds
 
 # Setup ECO on the routed database
+# The cluster's hold target in the ECO is its 10 ps sign-off target and 2 ps for the difference to
+# sign-off's reading; the top keeps its hold as its repair leaves it.
+VT_ECO_HOLD_TARGET_nc_cluster := 12
+VT_ECO_HOLD_TARGET_nc_core    :=
 # The last few ps of setup are closed by swapping RVT cells on the failing paths to LVT, which keeps
 # the routing, and the final report then extracts the database again. A swap that brings a path
 # under 10 ps of hold goes back.
 setup_eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/setup_vt.tcl RUN_LOG_NAME_STEM=6_setup_eco \
-  VT_ECO_SETUP_MARGIN=5 VT_ECO_HOLD_MARGIN=10 && $(call orfs,$(1)) do-6_report
+  VT_ECO_SETUP_MARGIN=5 VT_ECO_HOLD_MARGIN=10 VT_ECO_HOLD_TARGET=$(VT_ECO_HOLD_TARGET_$(1)) && $(call orfs,$(1)) do-6_report
 
 # nc_core synthesis, with the clusters as black boxes
 CORE      := $(call results,nc_core)

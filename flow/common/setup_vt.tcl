@@ -76,5 +76,51 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 vt_report after
 puts "setup ECO: [dict size $swapped] cells swapped from RVT to LVT"
 
+# Hold ECO by threshold voltage
+# Swap LVT cells on a fast-corner path under the hold target to their RVT twins, the launching
+# flop first, and keep a swap only while every path through the cell keeps the setup margin. The
+# repair's estimate leaves up to 9.6 ps on the routed cluster of release 1.2, where the margin
+# below 18 ps keeps the repair buffers within budget, so the last few endpoints are met here.
+proc rvt_twin {master} {
+  if {[string match ICG* $master] || ![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return NULL }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+}
+
+proc instance_setup {inst} {
+  set pins [get_pins -of_objects [get_cells [$inst getName]]]
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay max -through $pins -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+if {[info exists ::env(VT_ECO_HOLD_TARGET)] && $::env(VT_ECO_HOLD_TARGET) ne ""} {
+  set hold_target $::env(VT_ECO_HOLD_TARGET)
+  set slowed {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set holding [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_target]
+    set count 0
+    dict for {name inst} [path_instances $holding] {
+      if {[dict exists $slowed $name] || [dict exists $swapped $name]} continue
+      set twin [rvt_twin [[$inst getMaster] getName]]
+      if {$twin eq "NULL"} continue
+      set master [$inst getMaster]
+      if {![$inst swapMaster $twin]} continue
+      if {[instance_setup $inst] < $setup_margin} {
+        $inst swapMaster $master
+        continue
+      }
+      dict set slowed $name $master
+      incr count
+    }
+    puts "hold ECO: pass $pass: [llength $holding] endpoints under $hold_target ps, $count cells to RVT"
+    if {!$count} break
+  }
+  vt_report hold
+  puts "hold ECO: [dict size $slowed] cells swapped from LVT to RVT"
+}
+
 # The final report extracts and writes the final database again from this one
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
