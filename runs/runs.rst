@@ -341,3 +341,9 @@ Records
   the stock builder, the balancing step and the builder with the gates as
   plain sinks (record "Release 1.2: the clock tree on one gate level",
   sections "Every gate on one level" and "Enable setup before repair").
+- signoff13-1 (with cluster-signoff-13, cluster-raise-signoff-13,
+  core-signoff-13 and core-raise-signoff-13 inside it), fit13-1, heco-1,
+  probetop-1, port13-base and port13-raise: the first build of release 1.2
+  at both levels (record "Release 1.2: first build of both levels").
+- port-1, port-bad-1: the port slack report on release 1.1's top, and on a
+  port pattern that matches nothing, which stops it with an error.

@@ -87,7 +87,7 @@ equal the required sustained rate.
 | release | commit | what changed | runs |
 |---|---|---|---|
 | 1.0 | 19a3f47 | first release: RTL, flow, ECO rounds to 943 ps, sign-off configurations | cluster-signoff-4, cluster-release-1, cluster-raise-signoff-4, cluster-raise-release-2, core-signoff-5, core-raise-signoff-3, flat-timing-4, flat-raise-2, clean-signoff-1 |
-| 1.2 (in progress) | head | register clock gates in the clusters (104) and at the top (52), the cluster 87.534 um wide, the block 381.024 um wide, a new pin plan, a 20 ps cluster margin; not built, signed off or released | duty-1, duty-top-1, function-core-1, function-cluster-1, trial12-1, count12-1, trial12-signoff |
+| 1.2 (in progress) | head | register clock gates in the clusters (104) and at the top (52), the cluster 87.534 um wide, the block 381.024 um wide, a new pin plan, every gate on one level with a balancing step after the tree, a 15 ps cluster margin and a hold Vt ECO; built, the cluster passes sign-off but `record` in both bins, the top fails; not released | duty-1, duty-top-1, function-core-1, function-cluster-1, trial12-1, probe13-6, signoff13-1 |
 | 1.1 | e09d797 | hold repair at its cause: the tree step's repair estimate fitted to extraction and a 15 ps cluster margin, scan chains ordered by clock leaf at both levels, per-level margins of the ECO rounds; RTL, bench and limits unchanged | count-1, fit-1, hold-trial-1 to -3, cluster-full-3, core-full-3, count-2, cluster-signoff-6, cluster-release-3, cluster-raise-signoff-6, cluster-raise-release-3, core-signoff-7, core-raise-signoff-4, flat-timing-5, flat-raise-4, full-signoff-1, clean-signoff-2 |
 
 ### 1.0 and 1.1 side by side
@@ -247,20 +247,28 @@ runs/signoff.rst has the sign-off runs. In short:
   `scan_out[13]` falls to +2.27 ps, since chain 1's kept last flop is a port
   register of the packer with a second load. Ending each chain on a flop with
   no other load is the next fix (runs/scan_chain_ends.rst).
-- Release 1.2 is not built to sign-off. Its cluster trial (run trial12-1)
-  misses three figures that release 1.1 holds: clock skew 65.7 ps against a
-  budget of 43 ps, because the tree builder puts each lane's group gates on
-  a tree of their own and balances the whole lane to it (insertion 380.6 ps
-  against 273.1 ps); hold +9.43 ps at the ports against +10 ps at the 15 ps
-  margin that the trial used (the build takes 20 ps); and 81 pins of one net
-  in lane 1 at 348 ps of slew against 320 ps. The rebuild of both levels, the
-  943 ps rounds, sign-off, the clean `make signoff` and the hand-off of
-  release 1.2 wait for a tree step of the project's own.
+- Release 1.2 is built but not signed off (record "Release 1.2: first build
+  of both levels", run signoff13-1). The cluster passes every check in both
+  bins except `record`, whose rows in runs/signoff.csv still hold release
+  1.1's figures. The top fails hold by 4.81 ps, port skew (57.6 ps against
+  49), clock slew (84.4 ps against 60) and flat hold at its input ports
+  (-32.88 ps), because its 52 gates hang on the stock builder's macro tree;
+  its scan chains differ by 5 flops. The balancing step on the top's placed
+  database brings its registers' spread from 454 ps to 71 ps (run
+  probetop-1) and is the next build's fix, with the segment lengths shared
+  out without rounding each alike. Neither has run through routing. The bump
+  sources and the repair buffer and power counts are still to be written for
+  the new outline.
 - At the head, with release 1.2's RTL, the top's mutant bar is met (27 of 30
   and 17 of 20, run function-core-1), but only because the changed text moved
   the draw: two of release 1.1's survivors are no longer drawn and would
   still survive. The pending rows of the top's mutant bar were removed for
   that reason, and release 1.1's own runs stay OPEN on it.
+- At nc_core, the release 1.1 survivors 5 and 11 are not drawn on the
+  release 1.2 text at the head; 11 (a lane gate's enable stuck at 1) is drawn
+  again on the one-level RTL and survives, since a gate held open changes no
+  port. Survivor 93 is caught by the read-cycle checks in the errors run
+  (run s93-6, 26 of 30 and 19 of 20).
 - In a checkout without the specification's lock beside it, as in run
   clean-signoff-1, sign-off reads its lock check as not applicable; the limits
   that the configurations include are the committed copies in `signoff/`.
@@ -282,12 +290,14 @@ the trial of its cluster is the run record "Release 1.2: cluster trial".
 | RTL | done | 156 gates behind `nc_clock_gate`, no hold multiplexers behind them; synthesis 51,484 cluster cells (59,171) and 13,633 top cells (21,433) |
 | bench, coverage, mutants | done | every bench figure unchanged (49,435 cycles, 30.26, latency 10); cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (function-cluster-1, function-core-1) |
 | four-state run, latency probe | done | pass, worst lane 10 cycles |
-| scan shift, bench on netlists | cluster done, top not run | the trial cluster's netlists pass the bench from every start (gatesim12-1) and the shift through its four chains (scan12-1); the top has no 1.2 layout |
+| scan shift, bench on netlists | cluster done, top fails | the trial cluster's netlists pass the bench from every start (gatesim12-1); the built cluster's shift passes (signoff13-1); the top's shift fails its balance, chain 16 holds 1,876 flops against 1,880 and 1,881 |
 | outline and pin plan | done | cluster 87.534 x 315.36 um at 52.01%, block 381.024 x 358.992 um, aspect 1.061, channels 10.002 um; pin plan check PASS (pins-12-1) |
-| trial and hold margin | done | largest loss 9.21 ps on the new tree, margin 20 ps (count12-1) |
-| clock tree | open | insertion 380.6 ps, skew 65.7 ps against 43 ps (trial12-signoff) |
-| cluster power on the trial | met | 11.70 mW apart from the memories, 81.91 mW in all (trial12-signoff) |
-| both levels rebuilt, 943 ps rounds, sign-off, release | not run | wait for the tree |
+| hold margin | done | one gate level at 15 ps, loss 9.56 ps (fit13-1); the last two endpoints met by a Vt ECO, fast-corner hold +13.32 ps (heco-1) |
+| clock tree of the cluster | met | every gate on one level and a balancing step: tree step 26.2 ps, sign-off skew 40.2 ps against 43 ps, insertion 308.0 ps (probe13-6, signoff13-1) |
+| cluster power | trial met, build not counted | trial 11.70 mW apart from the memories (trial12-signoff); build 82.51 mW in all against 87.61 (signoff13-1), not broken down |
+| both levels rebuilt, 943 ps rounds, sign-off | cluster passes but `record`, top fails | cluster +10.20 / +13.32 ps and +2.49 / +10.00 ps at 943 ps; top hold -4.81 ps, port skew 57.6 ps, clock slew 84.4 ps, flat hold -32.88 ps at its input ports (signoff13-1) |
+| scan outputs at the top | met | worst +125.12 ps at 980 ps and +103.14 ps at 943 ps, against +3.50 ps in 1.1 (port13-base, port13-raise) |
+| release | not run | the top does not sign off |
 
 ## Clean checkouts
 
