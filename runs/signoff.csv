@@ -4,35 +4,35 @@ nc_cluster,bench_load_cycles,13988
 nc_cluster,bench_updates_per_cycle,30.26
 nc_cluster,bench_window_end_ns,48038.6
 nc_cluster,bench_window_start_ns,14149.2
-nc_cluster,cell_area_um2,7824.84
-nc_cluster,core_area_um2,28704.6
-nc_cluster,die_area_um2,29103.3
+nc_cluster,cell_area_um2,7372.2
+nc_cluster,core_area_um2,27226.6
+nc_cluster,die_area_um2,27604.7
 nc_cluster,excepted_endpoints,0
 nc_cluster,exceptions,2
-nc_cluster,hold_slack_ns,0.012425
+nc_cluster,hold_slack_ns,0.013315
 nc_cluster,period_ns,0.98
-nc_cluster,power_mw,87.948
-nc_cluster,setup_slack_ns,0.005672
-nc_cluster,synth_cells,59171
-nc_cluster,timed_endpoints,31564
-nc_cluster,wire_length_um,385973
+nc_cluster,power_mw,82.5133
+nc_cluster,setup_slack_ns,0.010197
+nc_cluster,synth_cells,51520
+nc_cluster,timed_endpoints,31772
+nc_cluster,wire_length_um,356350
 nc_cluster_raise,bench_cycles,49435
 nc_cluster_raise,bench_load_cycles,13988
 nc_cluster_raise,bench_updates_per_cycle,30.26
 nc_cluster_raise,bench_window_end_ns,48038.6
 nc_cluster_raise,bench_window_start_ns,14149.2
-nc_cluster_raise,cell_area_um2,7824.84
-nc_cluster_raise,core_area_um2,28704.6
-nc_cluster_raise,die_area_um2,29103.3
+nc_cluster_raise,cell_area_um2,7372.2
+nc_cluster_raise,core_area_um2,27226.6
+nc_cluster_raise,die_area_um2,27604.7
 nc_cluster_raise,excepted_endpoints,0
 nc_cluster_raise,exceptions,2
-nc_cluster_raise,hold_slack_ns,0.012425
+nc_cluster_raise,hold_slack_ns,0.010003
 nc_cluster_raise,period_ns,0.943
-nc_cluster_raise,power_mw,90.4742
-nc_cluster_raise,setup_slack_ns,0.006705
-nc_cluster_raise,synth_cells,59171
-nc_cluster_raise,timed_endpoints,31564
-nc_cluster_raise,wire_length_um,385973
+nc_cluster_raise,power_mw,84.7966
+nc_cluster_raise,setup_slack_ns,0.002486
+nc_cluster_raise,synth_cells,51520
+nc_cluster_raise,timed_endpoints,31772
+nc_cluster_raise,wire_length_um,356350
 nc_core,bench_cycles,49435
 nc_core,bench_load_cycles,13988
 nc_core,bench_updates_per_cycle,30.26
