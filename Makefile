@@ -79,9 +79,10 @@ cluster-final: cluster-route
 
 # Setup ECO on the routed database
 # The cluster's hold target in the ECO is its 10 ps sign-off target and 2 ps for the difference to
-# sign-off's reading; the top keeps its hold as its repair leaves it.
+# sign-off's reading. The top's routed hold fell 15 ps under its repair's 10 ps margin in release
+# 1.2's first build (-4.81 ps on one scan link, run signoff13-1), so its ECO aims at 5 ps.
 VT_ECO_HOLD_TARGET_nc_cluster := 12
-VT_ECO_HOLD_TARGET_nc_core    :=
+VT_ECO_HOLD_TARGET_nc_core    := 5
 # The last few ps of setup are closed by swapping RVT cells on the failing paths to LVT, which keeps
 # the routing, and the final report then extracts the database again. A swap that brings a path
 # under 10 ps of hold goes back.

@@ -141,7 +141,8 @@ dict for {clock indices} $balanced {
   foreach pass $pass_list { set block_total [expr {$block_total + [lindex $pass 4]}] }
   set chain_count [expr {[llength $pass_list] + [llength $indices]}]
   set target [expr {($total + $block_total) / $chain_count}]
-  set segment [expr {max(0, round($target - $block_total / [llength $pass_list]))}]
+  # A segment's share stays fractional, so that rounding it does not add a flop to every chain
+  set share [expr {max(0.0, $target - $block_total / [llength $pass_list])}]
 
   # Take each cluster's segments from the units nearest its pins across the strip, west to east
   set free $units
@@ -153,7 +154,7 @@ dict for {clock indices} $balanced {
     set center 0.0
     foreach pass $block_passes { set center [expr {$center + [lindex $pass 3]}] }
     set center [expr {$center / [llength $block_passes]}]
-    set wanted [expr {$segment * [llength $block_passes]}]
+    set wanted [expr {round($share * [llength $block_passes])}]
     set nearest [lsort -real -index 0 [lmap unit $free {list [expr {abs([lindex $unit 1] - $center)}] $unit}]]
     set taken {}
     set count 0
@@ -178,7 +179,7 @@ dict for {clock indices} $balanced {
       lassign $pass index iterm buffers pin_x
       incr slab
       set units_in {}
-      set limit [expr {$slab == [llength $block_passes] ? $wanted + 2 : $slab * $segment}]
+      set limit [expr {$slab == [llength $block_passes] ? $wanted + 2 : round($slab * $share)}]
       while {$position < [llength $taken] && $cut < $limit} {
         set unit [lindex $taken $position]
         lappend units_in $unit

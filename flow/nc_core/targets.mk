@@ -44,6 +44,7 @@ core-place: core-gplace
 core-cts: core-place
 	$(STAGE) "nc_core clock tree" $(STAMPS)/nc_core.cts $(CORE)/4_cts.odb \
 	  $(STAMPS)/nc_core.place $(CORE_BASE) flow/common/cts.mk flow/nc_core/cts.mk $(TREE_HOOKS) \
+	  flow/nc_core/tree_hook.tcl flow/nc_core/tree_top.tcl \
 	  -- $(call orfs,nc_core) do-4_1_cts do-4_cts
 
 core-grt: core-cts
@@ -64,8 +65,11 @@ core-final: core-route
 	  $(STAMPS)/nc_core.final flow/nc_core/slew_vt.tcl \
 	  -- sh -c "$(call orfs,nc_core) run RUN_SCRIPT=$(CURDIR)/flow/nc_core/slew_vt.tcl \
 	    RUN_LOG_NAME_STEM=6_slew_eco SLEW_ECO_LIMIT=300 && $(call orfs,nc_core) do-6_report"
+	$(STAGE) "nc_core hold ECO" $(STAMPS)/nc_core.hold_eco $(CORE)/6_final.odb \
+	  $(STAMPS)/nc_core.slew_eco flow/common/setup_vt.tcl \
+	  -- sh -c "$(call setup_eco,nc_core)"
 	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
-	  $(STAMPS)/nc_core.slew_eco $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
+	  $(STAMPS)/nc_core.hold_eco $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
 	  -- $(call orfs,nc_core) do-klayout_tech do-klayout do-klayout_wrap do-gds-blocks
 
 # Scan chains of the top after global placement
