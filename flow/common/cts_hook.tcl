@@ -162,9 +162,8 @@ proc tree_sink_arrival {net} {
 
 # Balance the groups of registers on the repair's estimate, then go back to the tree's own
 if {[info exists ::env(TREE_BALANCE)] && $::env(TREE_BALANCE)} {
-  foreach {kind variable} {-clock TREE_REPAIR_CLOCK_RC -signal TREE_REPAIR_SIGNAL_RC} {
-    if {$::env($variable) ne ""} { set_wire_rc $kind {*}$::env($variable) }
-  }
+  set_wire_rc -clock {*}$::env(TREE_REPAIR_CLOCK_RC)
+  set_wire_rc -signal {*}$::env(TREE_REPAIR_SIGNAL_RC)
   source [file join [file dirname [info script]] tree_balance.tcl]
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::env(TREE_CLOCK_LAYER)
