@@ -1327,6 +1327,20 @@ parasitics fitted to extraction and repairs hold to 15 ps, the top's with the
 M5 estimate to 10 ps (section "Release 1.1"). A block's hold reads 4 to 6 ps
 worse in flat timing than alone, which the cluster's 10 ps target covers.
 
+The top keeps the stock builder with groups of 20 registers within 40 um, and
+its own steps follow it (``flow/nc_core/tree_top.tcl``, run record "Release
+1.2: the top's clock tree"). Each leaf net whose registers span more than
+40 um, or stand more than 20 um from their buffer, is cut into groups of at
+most 40 um, each with a BUFx12 at its centre on the net above the leaf
+buffer. Each cluster's clock pin then gets BUFx12 buffers in series until the
+cluster's registers, taken as the pin's arrival plus the middle of the view's
+clock tree path, meet the mean of the top's registers, since flat timing's
+port budgets count from the mean over every register of the die, which the
+clusters' registers make. Last, each leaf whose registers lie more than half a
+buffer before its clock's mean gets buffers ahead of it; ``reg_clk`` is
+measured on its own. The top's routed hold is brought to 5 ps by swapping
+LVT cells on its fast paths to RVT where setup keeps 5 ps.
+
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer, the only asynchronous-reset flops in the design, which
 ``test_mode`` bypasses. Every other register takes a synchronous reset from

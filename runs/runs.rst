@@ -347,3 +347,9 @@ Records
   at both levels (record "Release 1.2: first build of both levels").
 - port-1, port-bad-1: the port slack report on release 1.1's top, and on a
   port pattern that matches nothing, which stops it with an error.
+- probetop2-1 to -6: the top's tree alone on the placed top of signoff13-1
+  with the common balancing step, a shortened register chain, delayed
+  cluster pins, regrouped leaves and early leaves (record "Release 1.2: the
+  top's clock tree", section "Probes").
+- rec14-1, rec14-2: sign-off of both cluster bins with ``--record`` on the
+  build of signoff13-1 (same record, section "Cluster figures recorded").
