@@ -353,3 +353,6 @@ Records
   top's clock tree", section "Probes").
 - rec14-1, rec14-2: sign-off of both cluster bins with ``--record`` on the
   build of signoff13-1 (same record, section "Cluster figures recorded").
+- count14-1: ``make count-cluster`` on the cluster of signoff13-1: repair
+  buffers, hold by class at each stage, insertion by gate level and power
+  by group (record "Release 1.2: counts on the built cluster").
