@@ -78,3 +78,62 @@ the build of signoff13-1, whose cluster is unchanged: SIGNOFF PASS in both
 (28 and 29 checks passed). Figures: cell area 7,372.2 um2, die 27,604.7
 um2, power 82.51 mW (943 ps: 84.80 mW), setup +10.20 ps (943: +2.49 ps),
 hold +13.32 ps (943: +10.00 ps), 51,520 synthesized cells.
+
+The top's rebuild
+-----------------
+
+build14-1 rebuilt the top from global placement in the clone of
+signoff13-1, at 8 threads, with the cluster's stages current. Its first
+global route stopped with 10 gcells over by one track in the middle channel
+(7.5% usage, GRT-0116); the top's global route now takes a 15% layer
+adjustment, and the run went on from there.
+
+- Scan balance: segments of 136 to 138 flops, the top's own chain 1,880.
+- Tree step: 443 leaf nets read, 18 cut, 23 brought to their registers, 64
+  buffers added and 29 leaf buffers removed; 15 buffers ahead of the
+  cluster pins; 255 early-leaf buffers. Registers on ``clk`` 508.3 to 591.1
+  ps (mean 539.5), ``reg_clk`` 136.4 to 140.0 ps. Repair added 2,980
+  instances.
+- Global route: setup +18.14 ps on its estimate, 0 overflow. Detailed
+  route: 32 minutes, no violation by the router's own check.
+- Slew ECO: 2 drivers to LVT. Hold ECO: 2 endpoints under 5 ps, 4 cells to
+  RVT; slow setup +31.71 ps, fast hold +6.61 ps.
+- 943 ps round (raise1): extracted setup -5.29 ps, +8.71 ps after its
+  swaps; hold +6.61 ps fast.
+
+Sign-off and the project's checks on this build (runs rec14-3 and rec14-4
+are sign-off with ``--record`` at nc_core and nc_core_raise):
+
+- nc_core (rec14-3): every check passes but ``routing``, which finds two M4
+  end-of-line keep-out violations between ``queue_read_data[60]``, ``[61]``
+  and ``[62]`` at x 154.051 um, y 8.05 and 8.10 um, beside the event queue
+  memory's pins. The router's own check passes them. ``slack``,
+  ``clocks``, ``levels`` and ``record`` failed only on pending rows of
+  signoff13-1 under which nothing failed any more; those rows are removed.
+  Setup +31.71 ps, hold +6.61 ps (fast), port skew 44.4 ps against 49 ps
+  (slow), clock slew 31.2 ps against 60 ps, insertion 525.5 ps, drop 1.31%
+  (VDD) and 1.78% (VSS), power 349.42 mW of which the top's clock network
+  2.08 mW and its flops 0.84 mW (2.92 mW against at most 7.73 mW), cell
+  area 2,875.6 um2, mutants and faults pass.
+- Flat timing at 980 ps: setup +10.20 ps (inside a cluster), hold +19.52 ps
+  slow and +6.61 ps fast, in both modes; PASS (against -32.88 ps in
+  signoff13-1).
+- Scan shift on the top's netlists: PASS, the balanced chains within 2
+  flops. Bump sources match the committed file. Four-state run, latency
+  probe and target check pass.
+- nc_core_raise (rec14-4): every check passes but ``routing``, with the
+  same two violations. Setup +8.71 ps at 943 ps, hold +6.61 ps, port skew
+  44.4 ps, clock slew 31.2 ps, power 359.20 mW.
+- 943 ps: flat timing, scan shift and the SLVT target pass.
+
+Run eco14-1 destroyed the wires of the three nets on a copy of the routed
+top and ran global and detailed routing again at 4 threads; the router's
+check in the area read the two violations before the change, and the run
+was still in the router's pin access after 25 minutes and was stopped.
+
+Picture
+-------
+
+``runs/nc_core_1_2_build14.png``: the routed top of build14-1 by unit
+(``flow/common/placement_picture.tcl`` at 0.4 um a pixel), the four
+clusters above the band of the top's logic.

@@ -356,3 +356,8 @@ Records
 - count14-1: ``make count-cluster`` on the cluster of signoff13-1: repair
   buffers, hold by class at each stage, insertion by gate level and power
   by group (record "Release 1.2: counts on the built cluster").
+- build14-1, rec14-3, rec14-4, eco14-1: the top rebuilt with its own tree
+  steps in the clone of signoff13-1, its 943 ps round, the project's checks
+  on both bins, sign-off with ``--record`` at nc_core and nc_core_raise, and
+  a reroute probe of the two routing violations (record "Release 1.2: the
+  top's clock tree", section "The top's rebuild").

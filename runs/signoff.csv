@@ -38,34 +38,34 @@ nc_core,bench_load_cycles,13988
 nc_core,bench_updates_per_cycle,30.26
 nc_core,bench_window_end_ns,48038.6
 nc_core,bench_window_start_ns,14149.2
-nc_core,cell_area_um2,3252.8
-nc_core,core_area_um2,142263
-nc_core,die_area_um2,143608
-nc_core,excepted_endpoints,1226
+nc_core,cell_area_um2,2875.61
+nc_core,core_area_um2,135489
+nc_core,die_area_um2,136785
+nc_core,excepted_endpoints,1220
 nc_core,exceptions,18
-nc_core,hold_slack_ns,0.002213
+nc_core,hold_slack_ns,0.006607
 nc_core,max_delays_ns,10.98
 nc_core,period_ns,0.98
-nc_core,power_mw,377.031
-nc_core,setup_slack_ns,0.02141
-nc_core,synth_cells,21426
-nc_core,timed_endpoints,18188
-nc_core,wire_length_um,188412
+nc_core,power_mw,349.425
+nc_core,setup_slack_ns,0.031714
+nc_core,synth_cells,13626
+nc_core,timed_endpoints,18268
+nc_core,wire_length_um,163306
 nc_core_raise,bench_cycles,49435
 nc_core_raise,bench_load_cycles,13988
 nc_core_raise,bench_updates_per_cycle,30.26
 nc_core_raise,bench_window_end_ns,48038.6
 nc_core_raise,bench_window_start_ns,14149.2
-nc_core_raise,cell_area_um2,3252.8
-nc_core_raise,core_area_um2,142263
-nc_core_raise,die_area_um2,143608
-nc_core_raise,excepted_endpoints,1226
+nc_core_raise,cell_area_um2,2875.61
+nc_core_raise,core_area_um2,135489
+nc_core_raise,die_area_um2,136785
+nc_core_raise,excepted_endpoints,1220
 nc_core_raise,exceptions,18
-nc_core_raise,hold_slack_ns,0.002213
+nc_core_raise,hold_slack_ns,0.006607
 nc_core_raise,max_delays_ns,10.943
 nc_core_raise,period_ns,0.943
-nc_core_raise,power_mw,388.002
-nc_core_raise,setup_slack_ns,0.010063
-nc_core_raise,synth_cells,21426
-nc_core_raise,timed_endpoints,18188
-nc_core_raise,wire_length_um,188412
+nc_core_raise,power_mw,359.202
+nc_core_raise,setup_slack_ns,0.008714
+nc_core_raise,synth_cells,13626
+nc_core_raise,timed_endpoints,18268
+nc_core_raise,wire_length_um,163306

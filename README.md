@@ -247,18 +247,17 @@ runs/signoff.rst has the sign-off runs. In short:
   `scan_out[13]` falls to +2.27 ps, since chain 1's kept last flop is a port
   register of the packer with a second load. Ending each chain on a flop with
   no other load is the next fix (runs/scan_chain_ends.rst).
-- Release 1.2 is built but not signed off (record "Release 1.2: first build
-  of both levels", run signoff13-1). The cluster passes every check in both
-  bins except `record`, whose rows in runs/signoff.csv still hold release
-  1.1's figures. The top fails hold by 4.81 ps, port skew (57.6 ps against
-  49), clock slew (84.4 ps against 60) and flat hold at its input ports
-  (-32.88 ps), because its 52 gates hang on the stock builder's macro tree;
-  its scan chains differ by 5 flops. The balancing step on the top's placed
-  database brings its registers' spread from 454 ps to 71 ps (run
-  probetop-1) and is the next build's fix, with the segment lengths shared
-  out without rounding each alike. Neither has run through routing. The bump
-  sources and the repair buffer and power counts are still to be written for
-  the new outline.
+- Release 1.2 is built at both levels and not released. The cluster signs off
+  in both bins (SIGNOFF PASS, runs rec14-1 and rec14-2). The top, rebuilt
+  with its own tree steps (record "Release 1.2: the top's clock tree", run
+  build14-1), passes every check in both bins but `routing`: two M4
+  end-of-line keep-out violations between `queue_read_data[60]` to `[62]`
+  beside the event queue memory's pins, which the router's own check passes
+  (runs rec14-3 and rec14-4). Flat timing, scan shift, the four-state run,
+  the latency probe and the target check pass in both bins. A scripted
+  reroute of those nets on the routed top is the next fix; a probe of it
+  (run eco14-1) did not finish its pin access in 25 minutes. The release
+  build from a clean checkout, `--release` and the handoff wait for it.
 - At the head, with release 1.2's RTL, the top's mutant bar is met (27 of 30
   and 17 of 20, run function-core-1), but only because the changed text moved
   the draw: two of release 1.1's survivors are no longer drawn and would
@@ -290,14 +289,17 @@ the trial of its cluster is the run record "Release 1.2: cluster trial".
 | RTL | done | 156 gates behind `nc_clock_gate`, no hold multiplexers behind them; synthesis 51,484 cluster cells (59,171) and 13,633 top cells (21,433) |
 | bench, coverage, mutants | done | every bench figure unchanged (49,435 cycles, 30.26, latency 10); cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (function-cluster-1, function-core-1) |
 | four-state run, latency probe | done | pass, worst lane 10 cycles |
-| scan shift, bench on netlists | cluster done, top fails | the trial cluster's netlists pass the bench from every start (gatesim12-1); the built cluster's shift passes (signoff13-1); the top's shift fails its balance, chain 16 holds 1,876 flops against 1,880 and 1,881 |
+| scan shift, bench on netlists | done | the trial cluster's netlists pass the bench from every start (gatesim12-1); both levels' shift passes in both bins, the top's chains within 2 flops (signoff13-1, build14-1) |
 | outline and pin plan | done | cluster 87.534 x 315.36 um at 52.01%, block 381.024 x 358.992 um, aspect 1.061, channels 10.002 um; pin plan check PASS (pins-12-1) |
 | hold margin | done | one gate level at 15 ps, loss 9.56 ps (fit13-1); the last two endpoints met by a Vt ECO, fast-corner hold +13.32 ps (heco-1) |
 | clock tree of the cluster | met | every gate on one level and a balancing step: tree step 26.2 ps, sign-off skew 40.2 ps against 43 ps, insertion 308.0 ps (probe13-6, signoff13-1) |
-| cluster power | trial met, build not counted | trial 11.70 mW apart from the memories (trial12-signoff); build 82.51 mW in all against 87.61 (signoff13-1), not broken down |
-| both levels rebuilt, 943 ps rounds, sign-off | cluster passes but `record`, top fails | cluster +10.20 / +13.32 ps and +2.49 / +10.00 ps at 943 ps; top hold -4.81 ps, port skew 57.6 ps, clock slew 84.4 ps, flat hold -32.88 ps at its input ports (signoff13-1) |
+| cluster power | met | 12.31 mW apart from the memories against 15.39 mW, clock network 4.32 mW the largest group (count14-1); 82.51 mW in all against 87.61 |
+| top's flops and clock | met | 2.92 mW (clock network 2.08, flops 0.84) against 7.73 mW (rec14-3) |
+| repair buffers | met | 6,924 in the cluster against 7,000 (count14-1) |
+| both levels rebuilt, 943 ps rounds, sign-off | cluster PASS, top fails `routing` alone | cluster +10.20 / +13.32 ps and +2.49 / +10.00 ps at 943 ps (rec14-1, rec14-2); top +31.71 / +6.61 ps, port skew 44.4 ps, clock slew 31.2 ps, two M4 end-of-line violations (rec14-3, rec14-4); flat timing +10.20 / +6.61 ps (build14-1) |
 | scan outputs at the top | met | worst +125.12 ps at 980 ps and +103.14 ps at 943 ps, against +3.50 ps in 1.1 (port13-base, port13-raise) |
-| release | not run | the top does not sign off |
+| clock tree of the top | met | leaves regrouped, cluster pins delayed to the top's registers, early leaves delayed: port skew 44.4 ps against 49, clock slew 31.2 ps against 60 (build14-1, rec14-3); the scan outputs read +49.3 ps at 980 ps on this build (rec14-3) |
+| release | not run | the top does not sign off (`routing`); 1.1 stays the current release |
 
 ## Clean checkouts
 
