@@ -361,3 +361,7 @@ Records
   on both bins, sign-off with ``--record`` at nc_core and nc_core_raise, and
   a reroute probe of the two routing violations (record "Release 1.2: the
   top's clock tree", section "The top's rebuild").
+- eco15-1 to eco15-6, eco15-check-1 and -2: the top's routing ECO stage
+  (``flow/nc_core/route_eco.tcl``) on copies of the routed top of
+  build14-1, and its judge on the unrepaired database, which fails (record
+  "Release 1.2: the top's routing ECO").

@@ -17,6 +17,11 @@ cluster-abstract: cluster-final
 	$(STAGE) "nc_cluster abstract, fast" $(STAMPS)/nc_cluster.abstract_fast $(CLUSTER)/nc_cluster_fast.lib \
 	  $(CLUSTER_VIEW_INPUTS) -- $(call cluster_view,fast)
 
+# Routing ECO on the routed top, one session a step (flow/nc_core/route_eco.tcl)
+route_eco = $(call orfs,nc_core) run RUN_SCRIPT=$(CURDIR)/flow/nc_core/route_eco.tcl \
+  RUN_LOG_NAME_STEM=6_route_eco_$(1) ROUTE_ECO_STEP=$(1) ROUTE_ECO_HALO=0.064 ROUTE_ECO_REACH=1 \
+  ROUTE_ECO_END_ITER=1 $(2)
+
 # nc_core stages, with the clusters as hardened blocks
 CORE_LAYOUT = flow/nc_core/floorplan.mk flow/nc_core/pin_plan.tcl flow/nc_core/pins.tcl \
   flow/nc_core/macros.tcl flow/nc_core/pdn.tcl flow/nc_core/scan.tcl flow/common/scan_swap.tcl
@@ -68,8 +73,12 @@ core-final: core-route
 	$(STAGE) "nc_core hold ECO" $(STAMPS)/nc_core.hold_eco $(CORE)/6_final.odb \
 	  $(STAMPS)/nc_core.slew_eco flow/common/setup_vt.tcl \
 	  -- sh -c "$(call setup_eco,nc_core)"
+	$(STAGE) "nc_core routing ECO" $(STAMPS)/nc_core.route_eco $(CORE)/6_final.odb \
+	  $(STAMPS)/nc_core.hold_eco flow/nc_core/route_eco.tcl \
+	  -- sh -c "$(call route_eco,find) && $(call route_eco,repair) && \
+	    $(call route_eco,judge,ROUTE_ECO_ODB=6_route_eco.odb) && $(call orfs,nc_core) do-6_report"
 	$(STAGE) "nc_core GDS" $(STAMPS)/nc_core.gds $(CORE)/6_final.gds \
-	  $(STAMPS)/nc_core.hold_eco $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
+	  $(STAMPS)/nc_core.route_eco $(STAMPS)/nc_cluster.gds flow/nc_core/gds_merge.py flow/nc_core/route.mk \
 	  -- $(call orfs,nc_core) do-klayout_tech do-klayout do-klayout_wrap do-gds-blocks
 
 # Scan chains of the top after global placement
