@@ -1684,6 +1684,15 @@ and the lane's other registers keep release 1.1's skew (section "Clocking and
 resets"). The cluster's hold margin is the 10 ps target plus the loss between
 the repair's estimate and extraction on this tree.
 
+The top is routed by the flow and then by a routing ECO stage. The router
+places a via about 40 nm from the event queue memory's pin edge and patches
+its pad out to the edge, between the pins of unused outputs, which breaks
+M4's end-of-line keep-out. The router's own check passes it, so the stage
+finds such violations by the full router check over the die, routes the nets
+again with blockages over the violations and in front of the macro's unused
+pins, and keeps the result only when a second full check finds none left and
+none new (run record "Release 1.2: the top's routing ECO").
+
 The budgets of release 1.2 are the cluster's power apart from the memories at
 most 15.39 mW on the workload at 980 ps, typical, the top's own flops and
 clock network at most 7.73 mW, clock skew in a cluster at most 43 ps, and

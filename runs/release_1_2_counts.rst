@@ -63,6 +63,86 @@ delays early groups with BUFx12 chains. Smaller leaf buffers where the slew
 limit allows, and raising late groups instead of delaying early ones, would
 recover part of it; neither was tried.
 
-Not counted here: each gated group's saving against its estimate (the
-estimate's groups are not split out of this table), and the top, whose
-count waits for its rebuild.
+Saving by group
+---------------
+
+Run group15-1 is ``scripts/group_saving.py`` on sign-off's instance power
+tables of release 1.1 (run clean-signoff-2) and release 1.2 (runs rec14-1
+and rec14-3), with each level's routed netlist to trace the clock tree (``python3
+scripts/group_saving.py`` with the four tables, cluster 1.1 and 1.2 and then
+the top's, and ``--netlists`` with the four netlists in the same order). A
+group's registers are matched by name in each release. A clock buffer
+counts to a group whole when only that group's registers lie below it, and
+a shared leaf is split by its sinks, which is how most of release 1.1's
+leaf power is shared out. The multiplexers that left are the difference of
+the group's own data cone between releases. The saving is release 1.1's
+flops, leaves and multiplexers less release 1.2's flops, leaves and gate.
+
+.. list-table:: Saving of the gated groups on the workload at 980 ps, typical (mW; run group15-1)
+   :header-rows: 1
+
+   * - group
+     - gates
+     - bits
+     - estimate
+     - measured
+   * - FIFO pushed bits
+     - 32
+     - 1,568
+     - 2.529
+     - 2.283
+   * - FIFO note bits
+     - 32
+     - 832
+     - 1.316
+     - 1.111
+   * - ``word_buffer``
+     - 16
+     - 1,024
+     - 1.550
+     - 1.378
+   * - ``fetch_addr``, ``fetch_left``
+     - 8
+     - 144
+     - 0.190
+     - 0.148
+   * - ``fire_leak``, ``fire_threshold``
+     - 8
+     - 160
+     - 0.255
+     - 0.229
+   * - record buffer
+     - 7
+     - 273
+     - 0.630
+     - 0.560
+   * - ``hold_data``
+     - 1
+     - 64
+     - 0.149
+     - 0.133
+   * - cluster, all groups
+     - 104
+     - 4,065
+     - 6.619
+     - 5.842
+   * - top, all 52 groups (the largest: egress ``slot_*`` 2.601 / 2.268, ingress ``spare_*`` 1.144 / 1.017, broadcast ``cmd_*`` 0.622 / 0.422)
+     - 52
+     - 3,662
+     - 7.352
+     - 6.358
+
+Every group saves what its flops were estimated to save, within 0.04 mW,
+and less on the clock leaves: 2.352 mW against 3.215 in the cluster and
+1.994 against 3.021 at the top, since each gated group keeps a small
+subtree of its own below the gate. The clock cells that serve no one group
+(the trunks to the gates and the balancing step's delays) grew by 0.819 mW
+in the cluster and 0.493 mW at the top, so the levels' flops and clock
+together fell by 4.94 mW and 5.83 mW, against 5.84 and 6.36 mW summed over
+the groups. The full table, with flops, leaves, gates and multiplexers
+apart, is the script's output. Cells that feed two groups' data pins fall
+in neither group's cone, and the enable logic of release 1.2 (0.007 mW in
+the cluster) is not counted. On a table with one group's rows removed the
+script stops with "group 'hold_data' matches no register".
+
+Not counted here: the top's ``make count-core``, which was not run.
