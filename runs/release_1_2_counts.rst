@@ -145,4 +145,29 @@ in neither group's cone, and the enable logic of release 1.2 (0.007 mW in
 the cluster) is not counted. On a table with one group's rows removed the
 script stops with "group 'hold_data' matches no register".
 
-Not counted here: the top's ``make count-core``, which was not run.
+The top's count
+---------------
+
+Run count15-1 is ``make count-core`` on the top of run clean15-1, with the
+power table of that run's nc_core step. Its summary and comparison are
+``runs/count15/nc_core_summary.txt`` and
+``runs/count15/nc_core_compare_estimate.txt``.
+
+- Repair buffers: 4,202 (release 1.1: 2,230), of which 1,109 at global
+  placement (767 slew and setup, 322 port, 20 scan port), 21 at placement,
+  2,982 for hold at the tree step (register 951, scan link 853, port 774,
+  bank input 399) and 110 at global route. The 925 tree buffers are not
+  counted. Why the port and register classes grew from release 1.1 was not
+  traced.
+- Hold, fast corner, worst in ps: tree step scan 10.02, register 9.99,
+  port 10.05, bank 9.12; routed, after the hold Vt ECO, scan 6.63,
+  register 6.61, port 8.37, bank 8.40, with 51 endpoints under 10 ps. The
+  top's repair aims at 10 ps on the tree step's estimate, and the largest
+  loss to extraction is 22.88 ps (``u_ingress/event_op[26]``), so the
+  top's routed hold sits at +6.61 ps, which passes sign-off.
+- Insertion at the slow corner, routed: gated registers 129.6 to 554.8 ps
+  (mean 517.6), trunk registers 131.7 to 574.0 (486.4), cluster pins 252.0
+  to 282.4, memories 536.7 to 543.0. The earliest pins, near 130 ps, were
+  not traced.
+- Power by group: clock network 2.021 mW, flops 0.839 mW, logic 0.169 mW,
+  repair buffers 0.131 mW.

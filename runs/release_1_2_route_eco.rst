@@ -96,3 +96,13 @@ eco15-6
 The stage as committed is that of eco15-6: find, repair and judge in
 sessions of their own, the router stopped after iteration 1, 64 nm of halo
 and 1 um of reach, then the final report.
+
+In the clean build (run clean15-1) the stage chose the same two violations,
+blocked the same boxes and ended with "2 violations removed, none new; the
+full check finds 154, against 156 before", in 1,749 s with sign-off runs
+beside it. Sign-off's ``routing`` check then passes at nc_core and
+nc_core_raise (runs core-release-1 and core-raise-release-1).
+
+What was not done: the cause of the router's 477 worker violations on the
+reloaded routing was not found, and the stage was not tried on any other
+database than this top's.
