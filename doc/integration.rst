@@ -2,8 +2,8 @@ Integration of nc_core
 ======================
 
 nc_core is the sparse neuron-update core of the chip's event mesh, built in
-ASAP7 as one hard block of 400.032 by 358.992 um. It holds four hardened
-clusters (``nc_cluster``, 92.286 by 315.36 um each) in one row along its north
+ASAP7 as one hard block of 381.024 by 358.992 um. It holds four hardened
+clusters (``nc_cluster``, 87.534 by 315.36 um each) in one row along its north
 edge and a strip of its own logic and three memories below them. The mesh
 router abuts its south edge, and the register host and the test controller
 reach its west edge. Every signal pin is on those two edges, and the supplies
@@ -11,16 +11,15 @@ enter from above through M9.
 
 The block is delivered in two revisions with the same floorplan, pins and
 clock structure: the base at 980 ps (1.02 GHz) and a revision at 943 ps (1.06 GHz)
-made from it by ECO. These notes describe release 1.1, which keeps the RTL,
-pins, outline and clocks of release 1.0 and repairs hold with far fewer
-buffers (the run record "Release 1.1: hold repair and power"). The cluster of the base has passed sign-off
-(SIGNOFF PASS, runs cluster-signoff-6 and cluster-release-3 on the layout of
-run cluster-full-3). The cluster of the 943 ps revision has passed sign-off
-too (SIGNOFF PASS, runs cluster-raise-signoff-6 and cluster-raise-release-3, release true). The top is not
-signed off in either revision: the base's whole run core-signoff-7 reads SIGNOFF
-OPEN on the mutant bar alone, and the revision's run core-raise-signoff-4 reads SIGNOFF OPEN on the same item
-(runs/signoff.rst). The open
-items are listed at the end of this page.
+made from it by ECO. These notes describe release 1.2, which gates the
+clocks of the registers that seldom load and keeps the ports, pin order,
+clocks and modes of release 1.1. Both levels have passed sign-off in both
+revisions, with release true (runs cluster-release-4,
+cluster-raise-release-4, core-release-1 and core-raise-release-1 on the
+build of run clean15-1). The sections on timing, power, drop and scan below
+still give release 1.1's figures with their runs, and they were not read
+again for release 1.2. Release 1.2's figures are in the README's targets
+table and in the run record "Release 1.2: the clean build and the release".
 
 Hand-off views
 --------------
@@ -28,9 +27,9 @@ Hand-off views
 ``make handoff`` writes the base revision's views to ``build/handoff/base/``
 from the final databases of both levels, and ``make handoff-raise`` writes the
 943 ps revision's to ``build/handoff/raise/`` from the rounds' databases.
-Both were written from the layouts of runs cluster-full-3 and core-full-3 and
-of the rounds cluster-raise-5 and core-raise-5 (runs handoff-base-5 and
-handoff-raise-5), and both pin plans equal ``doc/pin_plan.csv``.
+Both were written from the build of run clean15-1 and its rounds (runs
+handoff-base-6 and handoff-raise-6), and both pin plans equal
+``doc/pin_plan.csv``.
 ``SHA256SUMS`` in each folder lists its files.
 
 .. list-table::
@@ -486,14 +485,12 @@ memory models and is an estimate. At the top, the clusters are timed through
 their timing models, and each cluster enters the top's power and drop as the
 total of its own sign-off run, drawn at its supply pins.
 
-Changes coming with release 1.2
--------------------------------
+Changes from release 1.1
+------------------------
 
 Release 1.2 gates the clock of the registers that seldom load, in the
-clusters and at the top, to save power. Its RTL, pin plan and outlines are in
-the repository, and its layout has not been built to sign-off, so release
-1.1 is the one to integrate. When 1.2 arrives, you should expect these
-changes:
+clusters and at the top, to save power. The outlines change, and you must
+place the block again:
 
 .. list-table::
    :header-rows: 1
@@ -519,29 +516,16 @@ changes:
      - unchanged
 
 The pin plan (doc/pin_plan.csv) is the one of release 1.2, written from the
-top's floorplan on the trial cluster's outline and checked (run record
-"Release 1.2: cluster trial", section "Outline"). Release 1.1's pin plan is
-the file at its release commit.
+top's floorplan and checked against both revisions' routed databases by
+``make handoff`` (runs handoff-base-6 and handoff-raise-6). Release 1.1's
+pin plan is the file at its release commit.
 
 Open items
 ----------
 
-The list holds the items that keep the top from sign-off in either revision.
-Every other check of the top is given for runs core-signoff-5 and
-core-raise-signoff-3 in runs/signoff.rst.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 50 25
-
-   * - item
-     - figure
-     - run
-   * - mutants at the top, both revisions
-     - 25 of 30 caught (83.3%) against 85%. The five survivors change logic
-       that no input at the core's ports reaches. The revision has the same
-       RTL and bench.
-     - mutants-3 of the bench, core-signoff-5, core-raise-signoff-3
-   * - 943 ps revision, release of the top
-     - not run, since the top's run is not a pass in either revision
-     - none
+No sign-off item is open in release 1.2. Two margins are small: the top's
+hold at the fast corner is +6.61 ps in both revisions, on a path inside the
+top (``u_ingress/word0[57]`` to ``u_ingress/event_fire``), and the port skew
+at the top is 44.4 ps against 49 ps (run clean15-1). Both are judged with
+the clusters' own timing views, and flat timing across the whole core
+passes with the same +6.61 ps.

@@ -365,3 +365,12 @@ Records
   (``flow/nc_core/route_eco.tcl``) on copies of the routed top of
   build14-1, and its judge on the unrepaired database, which fails (record
   "Release 1.2: the top's routing ECO").
+- group15-1: ``scripts/group_saving.py`` on the sign-off power tables of
+  clean-signoff-2 (release 1.1) and rec14-1, rec14-3 (release 1.2) (record
+  "Release 1.2: counts on the built cluster", section "Saving by group").
+- clean15-1, cluster-release-4, cluster-raise-release-4, core-release-1,
+  core-raise-release-1, handoff-base-6, handoff-raise-6: release 1.2 built
+  from a clean clone, its ``make signoff``, the release runs and the
+  hand-off (record "Release 1.2: the clean build and the release").
+- count15-1: ``make count-core`` on the top of clean15-1 (record "Release
+  1.2: counts on the built cluster", section "The top's count").

@@ -809,3 +809,17 @@ any bench result can show survivor 11 was not examined. No full ``signoff
 run`` was made, and ``gatesim`` was not run, because this worktree has no
 netlists. The combined case was run at 200 ps only, and nc_cluster's bench
 was not run.
+
+Release 1.2: clean build and release runs
+-----------------------------------------
+
+Run clean15-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS at
+nc_cluster (29 checks, setup +10.20 ps, hold +13.32 ps, 82.51 mW) and
+nc_cluster_raise (30 checks, setup +2.49 ps, hold +10.00 ps, 84.80 mW).
+Its nc_core and nc_core_raise steps gave SIGNOFF FAIL on ``routing`` alone,
+whose only failing item was the stale pending row of the two violations
+that the run's routing ECO had removed. The release runs on the same build
+followed at commit 686901e, which drops those rows: cluster-release-4,
+cluster-raise-release-4, core-release-1 and core-raise-release-1 gave
+SIGNOFF PASS with release true. The record "Release 1.2: the clean build and
+the release" has the figures of every run.

@@ -11,72 +11,67 @@ cycle. There are 67 memories in all.
 
 ![Routed nc_cluster of release 1.1 (run cluster-full-3): banks along both edges, each lane's cells in its own color, shared and repair cells in grey](runs/nc_cluster_routed.png)
 
-The current release is 1.1 (commit e09d797). It keeps the RTL, ports, pins,
-memories, outline, clocks, modes and limits of release 1.0 and repairs hold
-at its cause, with 5,475 repair buffers in a cluster instead of 11,977 (the
-run record "Release 1.1: hold repair and power").
+The current release is 1.2 (commit 686901e). It gives the register groups
+that seldom load clock gates of their own, 104 in each cluster and 52 at the
+top, and keeps the function, ports, pin order, memories, clocks, modes,
+limits and bench of release 1.1. The cluster is 87.534 um wide and the block
+381.024 um. The cluster's power apart from the memories falls from 17.39 mW
+to 12.31 mW on the workload, and the top's own flops and clock network from
+8.73 mW to 2.92 mW (the run records "Release 1.2: counts on the built
+cluster" and "Release 1.2: the clean build and the release").
 
-nc_cluster is **signed off** at 1.02 GHz (980 ps): runs cluster-signoff-6
-and cluster-release-3 on the layout of run cluster-full-3 gave SIGNOFF PASS,
-the second with release true. nc_core is **not signed off** at 980 ps on one
-item: its sign-off run core-signoff-7 on the layout of run core-full-3 gave
-SIGNOFF OPEN, with 30 checks passed, and the mutant bar open at 25 of 30 against
-26, with the same RTL and bench as release 1.0 (runs/signoff.rst).
+Both levels are **signed off** in both bins, at 1.02 GHz (980 ps) and at
+1.06 GHz (943 ps) after one ECO round of Vt swaps at each level. Run
+clean15-1 built every level from a clean checkout and ran `make signoff`.
+Every step passed but the top's two sign-off runs, which failed only on the
+routing rows of `signoff/pending` that its own routing ECO had made stale.
+Commit 686901e drops those rows, and `signoff run --release` on the same
+build gave SIGNOFF PASS with release true at every level and bin: runs
+cluster-release-4, cluster-raise-release-4, core-release-1 and
+core-raise-release-1. Flat timing passes in both modes at both corners in
+both bins.
 
-The 1.06 GHz (943 ps) revision is made by one ECO round of Vt swaps at each
-level on these layouts (runs cluster-raise-5 and core-raise-5: 1,442 cells in
-the cluster and 42 at the top to SLVT, nothing added, moved or rerouted).
-nc_cluster's revision is **signed off** at 943 ps: runs
-cluster-raise-signoff-6 and cluster-raise-release-3 gave SIGNOFF PASS, the
-second with release true, with hold +10.09 ps at the fast corner. nc_core's
-revision is **not signed off** on the same item: run core-raise-signoff-4 gave
-SIGNOFF OPEN with 31 checks passed and the mutant bar open at 25 of 30. Flat
-timing of both revisions passes in both modes at both corners (runs
-flat-timing-5 and flat-raise-4).
-
-The head of the repository holds the RTL of release 1.2, which gates the
-clocks of the registers that seldom load, with the cluster's width, the
-block's outline and the pin plan derived again from its netlist. Release 1.2
-is not built to sign-off and not released. Its bench, coverage and mutant
-checks pass at both levels with every bench figure unchanged, and a trial of
-its cluster through routing (run trial12-1) shows the clock tree as the next
-work (section "Release 1.2 in progress"). To build release 1.1, check out its
-commit (section "Rebuilding release 1.1").
+To build release 1.1, check out its commit (section "Rebuilding release
+1.1").
 
 ## Targets and results
 
-The figures are from release 1.1's runs at both levels (runs/signoff.rst and
-the run record "Release 1.1: hold repair and power"): the cluster's from
-cluster-signoff-6 and cluster-raise-signoff-6, the top's from core-signoff-7
-and core-raise-signoff-4, flat timing from flat-timing-5 and flat-raise-4, on
-the layouts of runs cluster-full-3 and core-full-3 and their rounds.
+The figures are from run clean15-1 (`make signoff` from a clean checkout,
+commit f92199d) and the release runs on its build (record "Release 1.2: the
+clean build and the release"), with the counts of runs count14-1 and
+group15-1 on the same cluster.
 
 | target | specification | base, 980 ps | 943 ps revision | run |
 |---|---|---|---|---|
-| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +11.18 ps, hold +11.91 ps; nc_core: setup +3.50 ps, hold +2.60 ps; flat: setup +11.17 ps, hold +2.48 ps, no unconstrained endpoint | nc_cluster: setup +7.27 ps, hold +10.09 ps; nc_core: setup +5.41 ps, hold +2.60 ps; flat: setup +5.41 ps, hold +2.48 ps, no unconstrained endpoint | cluster-signoff-6, core-signoff-7, flat-timing-5; cluster-raise-signoff-6, core-raise-signoff-4, flat-raise-4 |
-| cluster hold at the fast corner (release 1.1) | at least 10 ps in its own sign-off | +11.91 ps | +10.09 ps | cluster-signoff-6, cluster-raise-signoff-6 |
-| repair buffers a cluster (release 1.1) | at most 7,000 | 5,475 (1.0: 11,977) | none added | count-2 |
+| core clock | 1.02 GHz (980 ps), then 1.06 GHz (943 ps) by ECO, at SS 0.63 V 100 C, setup and hold at SS and FF | nc_cluster: setup +10.20 ps, hold +13.32 ps; nc_core: setup +31.73 ps, hold +6.61 ps; flat: setup +10.20 ps, hold +6.61 ps, no unconstrained endpoint | nc_cluster: setup +2.49 ps, hold +10.00 ps; nc_core: setup +8.73 ps, hold +6.61 ps; flat: setup +8.73 ps, hold +6.61 ps, no unconstrained endpoint | clean15-1, cluster-release-4, cluster-raise-release-4, core-release-1, core-raise-release-1 |
+| cluster hold at the fast corner | at least 10 ps in its own sign-off | +13.32 ps | +10.00 ps | clean15-1 |
+| repair buffers a cluster | at most 7,000 | 6,924 | none added | count14-1 |
+| cluster power apart from the memories, workload at 980 ps, typical | at most 15.39 mW | 12.31 mW (clock network 4.32, flops 4.27, logic 2.99, repair buffers 0.73) | | count14-1 |
+| top's own flops and clock network | at most 7.73 mW | 2.92 mW (clock network 2.08, flops 0.84) | 3.03 mW | clean15-1 |
+| cluster clock skew | at most 43 ps in its sign-off | 40.2 ps, insertion 308.0 ps | same tree | clean15-1 |
 | sustained throughput, 75% sparsity | 24 updates a cycle | 30.26 | same RTL | bench `+case=workload`, every sign-off run |
 | peak throughput | 4 x lanes a cycle | 32 (8 lanes a cluster) | same | |
 | ingress to first decoded weight, every lane | 12 cycles | 10 | same | latency probe |
-| cluster starting utilization | 52% | 52.05% of the synthesized netlist (53.82% after the scan swap) | same | target check |
-| cluster cells, estimate | about 26,000 | 59,171 at synthesis, 60,807 placed (54,168 logic) | 1,442 of them swapped to SLVT | cluster-signoff-6, cluster-raise-5 |
-| top cells, estimate | about 14,000 | 22,360 placed of its own with 2,230 repair buffers | 42 of them swapped to SLVT | core-raise-5, count-2 |
+| cluster starting utilization | 52% | 52.13% of the synthesized netlist (53.99% after the scan swap) | same | clean15-1 (targets) |
+| cluster cells, estimate | about 26,000 | 51,520 at synthesis, 56,400 placed (48,010 logic) | 1,027 of them swapped to SLVT | clean15-1 |
+| top cells, estimate | about 14,000 | 13,626 at synthesis, 18,359 placed of its own with 4,202 repair buffers | 35 of them swapped to SLVT | clean15-1, count15-1 |
 | memories | 16 a cluster, 3 at the top, 67 in all | 67 | 67 | |
-| SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 2.37%, top 0.19%, 2.19% of the core's cells with four clusters | targets-raise-3, cluster-raise-5, core-raise-5 |
-| ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,442 resized of 60,823 (2.37%), top 42 of 22,367 (0.19%), nothing added, removed, moved or rerouted | cluster-raise-5, core-raise-5 |
-| cluster outline | about 70 x 306 um | die 92.286 x 315.36 um (29,103 um2), core 92.286 x 311.04 um (28,705 um2) | same | cluster-signoff-6 |
-| block outline | near square, aspect 1.2 at most | die 400.032 x 358.992 um (143,608 um2), aspect 1.114 | same | target check |
-| channels between clusters | 12 um at most | 10.002 um | same | target check |
-| clock insertion and skew, slow corner | reported | cluster 273.1 ps mean, 33.0 ps skew; top flops 444.6 ps mean, 53.1 ps spread (target check) | same tree | cluster-signoff-6, full-signoff-1 |
-| clock slew at the typical corner | 60 ps | cluster 23.4 ps; top 40.0 ps | same tree | cluster-signoff-6, core-signoff-7 |
-| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | cluster-signoff-6, core-signoff-7 |
-| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.31%; top 1.46% on the worse rail with the clusters drawn at their power | cluster 0.33%; top 1.50% on the worse rail | cluster-signoff-6, core-signoff-7, cluster-raise-signoff-6, core-raise-signoff-4 |
-| power on the workload | | nc_cluster 87.6 mW, 70.2 mW of it the banks' estimates; the core with four clusters 375.7 mW | nc_cluster 90.1 mW at 943 ps, 2.12 mW of it leakage; the core with four clusters 386.6 mW | cluster-signoff-6, core-signoff-7, cluster-raise-signoff-6, core-raise-signoff-4 |
-| scan chains | | 16 chains of 1,880 or 1,881 flops through the clusters, the top's own 1,882 and 125, each ordered by clock leaf; shift passes through every chain | same connectivity | full-signoff-1, scan-raise-3 |
+| SLVT share | at most 28%, under 10% in the base | 0% at both levels (LVT and RVT only) | cluster 1.82%, top 0.19% | clean15-1 (targets_raise) |
+| ECO round size | at most 4% of a cluster's instances, 6% of the top's own | | cluster 1,027 resized of 56,416 (1.82%), top 35 of 18,366 (0.19%), nothing added, removed, moved or rerouted | clean15-1 |
+| cluster outline | about 70 x 306 um | die 87.534 x 315.36 um (27,605 um2), core 27,227 um2 | same | clean15-1 |
+| block outline | near square, aspect 1.2 at most | die 381.024 x 358.992 um (136,785 um2), aspect 1.061 | same | clean15-1 (targets) |
+| channels between clusters | 12 um at most | 10.002 um | same | clean15-1 (targets) |
+| clock insertion and skew at the top, slow corner | reported | port skew 44.4 ps (limit 49), insertion 525.5 ps; top flops 521.9 to 610.5 ps (target check) | same tree | clean15-1 |
+| clock slew at the typical corner | 60 ps | cluster 34.9 ps; top 31.2 ps | same tree | clean15-1 |
+| routing layers | clusters M1 to M6, top M1 to M7, M8 and M9 power | held by sign-off's routing check | same | clean15-1, core-release-1 |
+| static IR drop | 3% per rail (1.0% cluster, 2.0% top) | cluster 0.30%; top 1.78% on the worse rail with the clusters drawn at their power | cluster 0.31%; top 1.85% | clean15-1 |
+| power on the workload | | nc_cluster 82.5 mW, 70.2 mW of it the banks' estimates; the core with four clusters 349.4 mW | nc_cluster 84.8 mW; the core 359.2 mW | clean15-1 |
+| scan chains | | 4 chains a cluster of 1,743 or 1,744 flops; 17 at the top of 1,879 to 1,881 flops through the clusters and the top's own segments; shift passes through every chain | same connectivity | clean15-1 (scan_cluster, scan_core, scan_raise) |
+| top's setup to `scan_out` | | worst +50.59 ps (`scan_out[14]`) | +28.39 ps | clean15-1 |
 
-The cell counts are 2.3 and 1.6 times the estimates, which made the cluster
-92.29 um wide instead of 70 and the block 400 um wide instead of 324. The count
+The cluster's cell count is twice the estimate, which makes the cluster
+87.53 um wide instead of 70 and the block 381 um wide instead of 324 (in
+release 1.1, 2.3 times, 92.29 um and 400 um). The count
 comes from what the lanes must hold (a 75-bit four-entry command FIFO in each
 of the 32 lanes, four-slot fire arithmetic) and from the synthesis recipe that
 closes timing. The cluster keeps eight lanes, because at six the peak would
@@ -87,7 +82,7 @@ equal the required sustained rate.
 | release | commit | what changed | runs |
 |---|---|---|---|
 | 1.0 | 19a3f47 | first release: RTL, flow, ECO rounds to 943 ps, sign-off configurations | cluster-signoff-4, cluster-release-1, cluster-raise-signoff-4, cluster-raise-release-2, core-signoff-5, core-raise-signoff-3, flat-timing-4, flat-raise-2, clean-signoff-1 |
-| 1.2 (in progress) | head | register clock gates in the clusters (104) and at the top (52), the cluster 87.534 um wide, the block 381.024 um wide, a new pin plan, every gate on one level with a balancing step after the tree, a 15 ps cluster margin and a hold Vt ECO; built, the cluster passes sign-off but `record` in both bins, the top fails; not released | duty-1, duty-top-1, function-core-1, function-cluster-1, trial12-1, probe13-6, signoff13-1 |
+| 1.2 | 686901e | register clock gates in the clusters (104) and at the top (52), the cluster 87.534 um wide, the block 381.024 um wide, a new pin plan, every gate on one level with a balancing step after the tree, the top's own tree steps, a 15 ps cluster margin, hold Vt ECOs and the top's routing ECO; both levels signed off and released in both bins | duty-1, duty-top-1, function-core-1, function-cluster-1, trial12-1, probe13-6, signoff13-1, count14-1, build14-1, eco15-6, group15-1, clean15-1, cluster-release-4, cluster-raise-release-4, core-release-1, core-raise-release-1, handoff-base-6, handoff-raise-6 |
 | 1.1 | e09d797 | hold repair at its cause: the tree step's repair estimate fitted to extraction and a 15 ps cluster margin, scan chains ordered by clock leaf at both levels, per-level margins of the ECO rounds; RTL, bench and limits unchanged | count-1, fit-1, hold-trial-1 to -3, cluster-full-3, core-full-3, count-2, cluster-signoff-6, cluster-release-3, cluster-raise-signoff-6, cluster-raise-release-3, core-signoff-7, core-raise-signoff-4, flat-timing-5, flat-raise-4, full-signoff-1, clean-signoff-2 |
 
 ### 1.0 and 1.1 side by side
@@ -118,13 +113,51 @@ extracted database, each at the fast corner alone), the rest from the sign-off
 runs of each release. Flat hold is the worst of both modes (shift mode at the
 fast corner in every column).
 
+### 1.1 and 1.2 side by side
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| register gates, cluster / top | 8 lane gates / none | 8 lane gates and 104 group gates / 52 |
+| gated bits, cluster / top | none beyond the lane gates | 4,065 / 3,662 |
+| cluster power apart from the memories | 17.39 mW | 12.31 mW |
+| cluster flops / clock network / repair buffers | 7.73 / 5.74 / 0.98 mW | 4.27 / 4.32 / 0.73 mW |
+| gated groups' saving, cluster / top (estimate) | | 5.84 / 6.36 mW (6.62 / 7.35) |
+| top's own flops and clock network | 8.73 mW (5.19 and 3.54) | 2.92 mW (0.84 and 2.08) |
+| power of the core with four clusters, 980 / 943 ps | 375.7 / 386.6 mW | 349.4 / 359.2 mW |
+| cluster cells at synthesis / placed / cell area | 59,171 / 60,807 / 7,824.8 um2 | 51,520 / 56,400 / 7,372.2 um2 |
+| top's own cells at synthesis / placed / cell area | 21,426 / 22,360 / 3,192.2 um2 | 13,626 / 18,359 / 2,875.6 um2 |
+| cluster die and starting utilization | 92.286 x 315.36 um, 52.05% | 87.534 x 315.36 um, 52.13% |
+| block die and aspect | 400.032 x 358.992 um, 1.114 | 381.024 x 358.992 um, 1.061 |
+| 980 ps: setup, cluster / top / flat | +11.18 / +3.50 / +11.17 ps | +10.20 / +31.73 / +10.20 ps |
+| 980 ps: hold, cluster / top / flat | +11.91 / +2.60 / +2.48 ps | +13.32 / +6.61 / +6.61 ps |
+| 943 ps: setup, cluster / top / flat | +7.27 / +5.41 / +5.41 ps | +2.49 / +8.73 / +8.73 ps |
+| 943 ps: hold, cluster / top / flat | +10.09 / +2.60 / +2.48 ps | +10.00 / +6.61 / +6.61 ps |
+| cluster clock skew and insertion, slow corner | 33.0 ps, 273.1 ps | 40.2 ps, 308.0 ps |
+| top port skew and insertion, slow corner | 24.8 ps, 416.9 ps | 44.4 ps, 525.5 ps |
+| clock slew, typical, cluster / top | 23.4 / 40.0 ps | 34.9 / 31.2 ps |
+| repair buffers, cluster / top | 5,475 / 2,230 | 6,924 / 4,202 |
+| ECO rounds: cells swapped to SLVT, cluster / top | 1,442 / 42 | 1,027 / 35 |
+| static IR drop, cluster / top, 980 ps | 0.31% / 1.46% | 0.30% / 1.78% |
+
+Release 1.1's figures are from runs clean-signoff-2, count-2 and the
+sign-off runs of the table above; release 1.2's from clean15-1, count14-1,
+group15-1 and count15-1. The cluster's skew and repair buffers grew with the
+gates: every gated group has its own subtree, and the tree's one gate level
+and its balancing step took 1,908 more hold buffers at the tree step (record
+"Release 1.2: counts on the built cluster"). The skew stays inside the 43 ps
+budget of release 1.2. The top's repair buffers nearly doubled, and why its
+port and register hold classes grew was not traced. The bound of 7,000
+repair buffers applies to a cluster.
+
 ### Rebuilding release 1.1
 
 Release 1.1 stays buildable from its records' commit. In a fresh clone,
 `git checkout 1fb0942` (the design, flow and configurations of e09d797 with
 the release's records) and then `make signoff` rebuild both of its revisions
 and run its sign-off, as run clean-signoff-2 did in 169 minutes at 8
-threads. The head's `make signoff` builds release 1.2 instead.
+threads. The head's `make signoff` builds release 1.2 instead. Release 1.1's
+hand-off notes describe its outlines (92.286 um clusters, a 400.032 um
+block).
 
 ### Rebuilding release 1.0
 
@@ -196,7 +229,9 @@ side by side and fails if either does:
 The layout targets run outside CI. `make cluster-final` takes nc_cluster to
 GDS, through a last setup ECO by Vt swaps on the routed database, `make
 cluster-abstract` writes its LEF and Liberty views, one session a corner, and
-`make core-final` takes nc_core to GDS. `make cluster-raise`, `make
+`make core-final` takes nc_core to GDS, through a slew and a hold ECO by Vt
+swaps and a routing ECO on the routed database (flow/nc_core/route_eco.tcl).
+`make cluster-raise`, `make
 cluster-raise-views` and `make core-raise` make the 943 ps revision by ECO on
 the routed base (flow/raise). `make handoff` writes the base's hand-off views
 to `build/handoff/base` (doc/integration.rst). `make signoff` builds every
@@ -219,87 +254,89 @@ cause, hold by path class at the tree step, after global route and on the
 extracted database, the comparison of the tree step's estimate with
 extraction, and power by group and unit from the sign-off run's instance
 table (the run record "Release 1.1: hold repair and power").
+`scripts/group_saving.py` compares each gated group's power between two
+releases' sign-off tables with the estimate (run group15-1).
 
 Each stage keeps a hash of its inputs under `build/flow/stamps` and runs again
 only when their content changes. `build/` may be a link to a cache folder. On
-a 15-core machine at 8 threads the cluster takes about an hour to GDS, 35
-minutes of it in detailed routing (run cluster-full-3), and the top about 30
-minutes.
+a 15-core machine at 8 threads the cluster takes about 80 minutes to GDS
+and its views, and the top about 100 minutes, of which 46 in detailed routing
+and 29 in the routing ECO, with sign-off runs beside it (run clean15-1).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause, and
-runs/signoff.rst has the sign-off runs. In short:
+`signoff/pending` is empty: release 1.2 has no open sign-off item.
+runs/signoff.rst has the sign-off runs. Still open or worth knowing:
 
-- `nc_core:mutants` and `nc_core_raise:mutants`: 25 of 30 mutants are caught,
-  against 26, in both revisions (same RTL and bench as release 1.0). No
-  sequence at the core's ports reaches the five survivors. Sign-off's proofs
-  do not replace them either: given 1,800 s of CPU each by hand (run
-  proofs-1), three of the proofs show an output changing in the prover's
-  model and four decide nothing, because register matching cannot use the
-  invariants on which their reasons rest (runs/signoff.rst, section "Mutant
-  proofs at nc_core").
-- The top's worst setup path at 980 ps runs from cluster 3's last scan flop
-  to `scan_out[15]` (+3.50 ps, against +21.41 ps in release 1.0), because
-  the leaf order made an accumulator register the last flop of that chain.
-  The flow now keeps each chain's first and last flop in place. On a trial
-  with the cluster routed again (run trial3-1) that path reads +75.36 ps, but
-  `scan_out[13]` falls to +2.27 ps, since chain 1's kept last flop is a port
-  register of the packer with a second load. Ending each chain on a flop with
-  no other load is the next fix (runs/scan_chain_ends.rst).
-- Release 1.2 is built at both levels and not released. The cluster signs off
-  in both bins (SIGNOFF PASS, runs rec14-1 and rec14-2). The top, rebuilt
-  with its own tree steps (record "Release 1.2: the top's clock tree", run
-  build14-1), passes every check in both bins but `routing`: two M4
-  end-of-line keep-out violations between `queue_read_data[60]` to `[62]`
-  beside the event queue memory's pins, which the router's own check passes
-  (runs rec14-3 and rec14-4). Flat timing, scan shift, the four-state run,
-  the latency probe and the target check pass in both bins. A scripted
-  reroute of those nets on the routed top is the next fix; a probe of it
-  (run eco14-1) did not finish its pin access in 25 minutes. The release
-  build from a clean checkout, `--release` and the handoff wait for it.
-- At the head, with release 1.2's RTL, the top's mutant bar is met (27 of 30
-  and 17 of 20, run function-core-1), but only because the changed text moved
-  the draw: two of release 1.1's survivors are no longer drawn and would
-  still survive. The pending rows of the top's mutant bar were removed for
-  that reason, and release 1.1's own runs stay OPEN on it.
-- At nc_core, the release 1.1 survivors 5 and 11 are not drawn on the
-  release 1.2 text at the head; 11 (a lane gate's enable stuck at 1) is drawn
-  again on the one-level RTL and survives, since a gate held open changes no
-  port. Survivor 93 is caught by the read-cycle checks in the errors run
-  (run s93-6, 26 of 30 and 19 of 20).
+- Run clean15-1's `make signoff` did not end with every step passing: the
+  top's two sign-off steps failed on the routing rows of `signoff/pending`,
+  under which nothing failed any more once the routing ECO had run. Commit
+  686901e drops the rows; the release runs on the same build pass. A second
+  `make signoff` at that commit was not run.
+- The top's routing ECO (`flow/nc_core/route_eco.tcl`) stops the router
+  after its second iteration. On the reloaded routing the router's workers
+  count about 477 M1 and M2 spacing violations that its own full check and
+  sign-off's routing check do not show, and repair none of them, so the
+  stage keeps its result only when the full check finds no chosen violation
+  left and none new (record "Release 1.2: the top's routing ECO"). The cause
+  of that count was not found.
+- Top hold at the fast corner is +6.61 ps in both bins, inside the top
+  (`u_ingress/word0[57]` to `u_ingress/event_fire`), and port skew 44.4 ps
+  against 49 ps. Both pass, with little margin.
+- The gated groups save 5.84 mW a cluster against the 6.62 mW estimated
+  and 6.36 mW at the top against 7.35 mW (run group15-1). The flops save as
+  estimated; each group's own subtree keeps part of the leaf power.
+- Releases 1.0 and 1.1 stay OPEN at nc_core on the mutant bar (25 of 30
+  against 26 in both revisions). No sequence at the core's ports reaches
+  their five survivors, and sign-off's proofs did not settle them (run
+  proofs-1; runs/signoff.rst, section "Mutant proofs at nc_core"). On
+  release 1.2's text the bar is met (27 of 30 and 17 of 20), but only
+  because the changed text moved the draw: release 1.1's survivors 5 and 11
+  are not drawn at the head, and both would still survive. 11 (a lane
+  gate's enable stuck at 1) is drawn again on the one-level RTL and
+  survives, since a gate held open changes no port. Survivor 93 is caught
+  by the read-cycle checks in the errors run (run s93-6, 26 of 30 and 19 of
+  20).
+- In release 1.1 the top's worst setup path at 980 ps ran to `scan_out[15]`
+  (+3.50 ps), because a chain ended on a loaded register. Release 1.2 ends
+  each chain on a flop with no other load; its worst is `scan_out[14]`,
+  +50.59 ps at 980 ps and +28.39 ps at 943 ps (run clean15-1).
 - In a checkout without the specification's lock beside it, as in run
   clean-signoff-1, sign-off reads its lock check as not applicable; the limits
   that the configurations include are the committed copies in `signoff/`.
 
-## Release 1.2 in progress
+## Release 1.2
 
 Release 1.2 gives the register groups that seldom load clock gates of their
-own, to cut the clusters' power apart from the memories from 17.39 mW to at
-most 15.39 mW and the top's own flops and clock network from 8.73 mW to at
-most 7.73 mW. Its RTL, outline and pin plan are at the head. The estimate that
-chose the groups is the run record "Release 1.2: clock gating estimate", and
-the trial of its cluster is the run record "Release 1.2: cluster trial".
+own. The estimate that chose the groups is the run record "Release 1.2:
+clock gating estimate", the trial of its cluster the record "Release 1.2:
+cluster trial", and the build and release the records "Release 1.2: the
+top's clock tree", "Release 1.2: the top's routing ECO" and "Release 1.2:
+the clean build and the release".
 
-![Routed nc_cluster of the release 1.2 trial (run trial12-1), 87.534 um wide](runs/nc_cluster_1_2_trial.png)
+![Routed nc_core of release 1.2 (run build14-1, whose databases clean15-1 repeats up to the routing ECO), 381.024 um wide](runs/nc_core_1_2_build14.png)
+
+| level | revision | run | verdict |
+|---|---|---|---|
+| nc_cluster | base, 980 ps | clean15-1 (`nc_cluster` step), cluster-release-4 (`--release`) | SIGNOFF PASS; SIGNOFF PASS, release true |
+| nc_cluster | 943 ps | clean15-1 (`nc_cluster_raise` step), cluster-raise-release-4 (`--release`) | SIGNOFF PASS; SIGNOFF PASS, release true |
+| nc_core | base, 980 ps | core-release-1 (`--release`, commit 686901e) | SIGNOFF PASS, release true |
+| nc_core | 943 ps | core-raise-release-1 (`--release`, commit 686901e) | SIGNOFF PASS, release true |
+| flat | both | clean15-1 (`flat_timing`, `flat_raise`) | pass in both modes at both corners |
+| all | both | clean15-1 (`make signoff` from a clean checkout) | every step passes but `nc_core` and `nc_core_raise`, which fail only on the stale pending rows |
+| hand-off | both | handoff-base-6, handoff-raise-6 (`make handoff`, `make handoff-raise`) | pin plan check PASS, both pin plans equal `doc/pin_plan.csv` |
 
 | item | state | figures and runs |
 |---|---|---|
-| estimate by group | done | cluster 6.62 mW from 104 gates, top 7.35 mW from 52 gates (duty-1, duty-top-1) |
-| RTL | done | 156 gates behind `nc_clock_gate`, no hold multiplexers behind them; synthesis 51,484 cluster cells (59,171) and 13,633 top cells (21,433) |
-| bench, coverage, mutants | done | every bench figure unchanged (49,435 cycles, 30.26, latency 10); cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 (function-cluster-1, function-core-1) |
-| four-state run, latency probe | done | pass, worst lane 10 cycles |
-| scan shift, bench on netlists | done | the trial cluster's netlists pass the bench from every start (gatesim12-1); both levels' shift passes in both bins, the top's chains within 2 flops (signoff13-1, build14-1) |
-| outline and pin plan | done | cluster 87.534 x 315.36 um at 52.01%, block 381.024 x 358.992 um, aspect 1.061, channels 10.002 um; pin plan check PASS (pins-12-1) |
-| hold margin | done | one gate level at 15 ps, loss 9.56 ps (fit13-1); the last two endpoints met by a Vt ECO, fast-corner hold +13.32 ps (heco-1) |
-| clock tree of the cluster | met | every gate on one level and a balancing step: tree step 26.2 ps, sign-off skew 40.2 ps against 43 ps, insertion 308.0 ps (probe13-6, signoff13-1) |
-| cluster power | met | 12.31 mW apart from the memories against 15.39 mW, clock network 4.32 mW the largest group (count14-1); 82.51 mW in all against 87.61 |
-| top's flops and clock | met | 2.92 mW (clock network 2.08, flops 0.84) against 7.73 mW (rec14-3) |
-| repair buffers | met | 6,924 in the cluster against 7,000 (count14-1) |
-| both levels rebuilt, 943 ps rounds, sign-off | cluster PASS, top fails `routing` alone | cluster +10.20 / +13.32 ps and +2.49 / +10.00 ps at 943 ps (rec14-1, rec14-2); top +31.71 / +6.61 ps, port skew 44.4 ps, clock slew 31.2 ps, two M4 end-of-line violations (rec14-3, rec14-4); flat timing +10.20 / +6.61 ps (build14-1) |
-| scan outputs at the top | met | worst +125.12 ps at 980 ps and +103.14 ps at 943 ps, against +3.50 ps in 1.1 (port13-base, port13-raise) |
-| clock tree of the top | met | leaves regrouped, cluster pins delayed to the top's registers, early leaves delayed: port skew 44.4 ps against 49, clock slew 31.2 ps against 60 (build14-1, rec14-3); the scan outputs read +49.3 ps at 980 ps on this build (rec14-3) |
-| release | not run | the top does not sign off (`routing`); 1.1 stays the current release |
+| estimate by group | done | cluster 6.62 mW from 104 gates, top 7.35 mW from 52 gates (duty-1, duty-top-1); measured 5.84 and 6.36 mW (group15-1) |
+| RTL | done | 156 gates behind `nc_clock_gate`, no hold multiplexers behind them |
+| bench, coverage, mutants | done | every bench figure unchanged (49,435 cycles, 30.26, latency 10); cluster 27 of 30 and 17 of 20, top 27 of 30 and 17 of 20 |
+| clock tree of the cluster | met | every gate on one level and a balancing step: sign-off skew 40.2 ps against 43 ps, insertion 308.0 ps |
+| clock tree of the top | met | leaves regrouped, cluster pins delayed to the top's registers, early leaves delayed: port skew 44.4 ps against 49, clock slew 31.2 ps against 60 |
+| hold margin and repair buffers | met | cluster hold +13.32 ps (+10.00 ps at 943 ps) against 10 ps, 6,924 repair buffers against 7,000 (count14-1) |
+| power | met | cluster 12.31 mW apart from the memories against 15.39 mW (count14-1); top's flops and clock 2.92 mW against 7.73 mW |
+| routing | met | two M4 end-of-line violations beside the event queue memory removed by the routing ECO (eco15-6, clean15-1) |
+| release | done | every level and bin SIGNOFF PASS with release true |
 
 ## Clean checkouts
 
@@ -318,6 +355,14 @@ Run clean-signoff-2 is `make signoff` in a fresh clone of commit 1fb0942
 step passed in 169 minutes, and every figure of the tables above that one of
 its steps gives is equal to the figure in the table (runs/signoff.rst,
 section "Clean checkout").
+
+Run clean15-1 is release 1.2's build from a clean clone at 8 threads with
+an empty build folder: `make cluster-abstract` at commit 1f81097 (83
+minutes), `make core-route` (62 minutes), and `make signoff` at commit
+f92199d (93 minutes), which adds the top's routing ECO stage and changes no
+input of the stages already built. Its steps and figures are in the record
+"Release 1.2: the clean build and the release". The cluster's final database
+and views and the top's routed database equal build14-1's byte for byte.
 
 ## Release 1.0
 
