@@ -127,3 +127,4 @@ include tests/ci.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/count.mk
+include eco/source.mk

@@ -358,13 +358,30 @@ word w from the layer's state base to its last word (``last - base`` modulo
 128, plus 1 words, so base = last gives one word and last = base - 1 gives
 128), and for each slot s:
 
-- ``u = v - (v >>> leak)``, with an arithmetic shift
+- the leaked potential u is formed from v and the layer's leak
 - if ``u >= threshold`` (signed), the neuron fires: its mask bit is set and
   its potential becomes 0
 - otherwise the potential becomes u
 
-A leak of 0 sets u to 0. A fire for a layer whose integration entry is not
-valid is dropped and sets bit 0 of the error register.
+For leaks 1 to 14, ``u = v - (v >>> leak)`` with an arithmetic shift, and a
+leak of 0 sets u to 0. A leak of 15 differs between the steppings, which the
+ID register tells apart:
+
+.. list-table:: Leaked potential at a leak of 15
+   :header-rows: 1
+
+   * - stepping
+     - ID
+     - u
+   * - release 1.2 (980 ps and 943 ps revisions)
+     - 0x4E43_0100
+     - ``v - (v >>> 15)``, which is v for ``v >= 0`` and v + 1 for ``v < 0``
+   * - release 1.3
+     - 0x4E43_0101
+     - v (the potential is kept)
+
+A fire for a layer whose integration entry is not valid is dropped and sets
+bit 0 of the error register.
 
 One spike record goes out for each cluster and word with at least one spike.
 Records of one cluster leave in word order. Records of different clusters may
@@ -449,7 +466,7 @@ into ``clk`` and back, so it takes about 6 ``reg_clk`` cycles.
    * - 0x0000
      - ID
      - RO
-     - 0x4E43_0100
+     - 0x4E43_0100 in release 1.2, 0x4E43_0101 in release 1.3
    * - 0x0004
      - STATUS
      - RO

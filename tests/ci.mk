@@ -1,6 +1,6 @@
 # Continuous integration checks
 
-.PHONY: ci ci-layout ci-checks ci-function ci-latency ci-fourstate ci-early-cluster ci-early-core ci-pins ci-gds-merge ci-block-views ci-scan-order
+.PHONY: ci ci-layout ci-checks ci-function ci-eco-function ci-latency ci-fourstate ci-early-cluster ci-early-core ci-pins ci-gds-merge ci-block-views ci-scan-order
 
 # Two branches side by side: the cluster's flow with its checks, and the checks that need no layout.
 # Each branch runs to its end, and ci fails if either does.
@@ -15,12 +15,17 @@ ci:
 
 ci-layout: ci-flow ci-early-cluster
 
-ci-checks: ci-function ci-latency ci-fourstate ci-early-core ci-pins ci-gds-merge ci-block-views ci-scan-order
+ci-checks: ci-function ci-eco-function ci-latency ci-fourstate ci-early-core ci-pins ci-gds-merge ci-block-views ci-scan-order
 
 # Bench, coverage and mutants at both levels
 ci-function:
 	signoff run -j 12 signoff/nc_core.toml --only lock,design,bench,coverage,mutants --out build/ci/nc_core_function
 	signoff run -j 12 signoff/nc_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/nc_cluster_function
+
+# Bench of release 1.3's patched copy at both levels
+ci-eco-function: eco-source
+	signoff run -j 12 signoff/nc_core_eco_function.toml --only lock,design,bench --out build/ci/nc_core_eco_function
+	signoff run -j 12 signoff/nc_cluster_eco_function.toml --only lock,design,bench --out build/ci/nc_cluster_eco_function
 
 # Ingress flit to the first decoded pair of every lane
 ci-latency:
