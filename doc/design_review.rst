@@ -344,6 +344,7 @@ The last column says what closes each finding and whether it has run.
      - Reconnecting only the group gates' clock pins would time their
        enables without the lane's term, where the trial's worst setup
        before repair was on the lane gates' enables.
+     - medium
      - The probe puts a two-input AND on each group gate's enable, fed from
        its lane gate's enable net, and reports the enables' setup at 980
        and 943 ps.
@@ -355,6 +356,7 @@ The last column says what closes each finding and whether it has run.
      - A scan link inside one leaf holds by 15 to 54 ps at the fast corner
        (18 ps on the median), so a 20 ps margin would buffer more than half
        of about 6,300 links and take the cluster past 7,000 repair buffers.
+     - medium
      - The margin stays below 18 ps. The one-level tree is a trunk with
        gated leaves, as in release 1.1, so the build takes 1.1's 15 ps, and
        the count on its routed cluster gives the loss and the repair
@@ -366,6 +368,7 @@ The last column says what closes each finding and whether it has run.
      - Release 1.1 spread its registers over 26.7 ps at the tree step and
        signed off at 33.0 ps, so a probe judged against 43 ps could pass at
        40 ps and sign off near 46 ps.
+     - medium
      - The probe's spread is judged against 36.7 ps. report_clock_skew is
        run on the fitted estimate as well.
      - the probe's 26.5 ps against 36.7 ps (run probe13-6).
@@ -377,7 +380,82 @@ The last column says what closes each finding and whether it has run.
        the group enables would bring the reset pin to 96 more gate enables,
        where no enable may come straight from a cluster pin, and under the
        AND it could open no group gate on its own.
+     - low
      - Each group's enable is ANDed with ``accept || busy`` only, and the
        reset term stays on the lane's gate. No group register has a reset.
      - the bench's reset cases and the four-state run on the one-level RTL
        (runs rtl13-1 to rtl13-3, all pass)
+
+The leak-15 ECO of release 1.3
+------------------------------
+
+The plan for release 1.3's late change, a leak of 15 that keeps the
+potential and an ID of 0x4E43_0101, was read against release 1.2's routed
+databases and its records. The last column says what closes each finding and
+whether it has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - ``write_data`` is also the accumulator's write register, so a fresh
+       synthesis of the changed registers' fan-in cones takes in the
+       add-and-forward loop, about 80 cells a slot, and 32 remapped slots
+       touch about 5,100 instances against the bound of 2,256.
+     - high
+     - A hand patch, found by reading the netlist. The sign bit's entry into
+       the shifter alone does not carry the change in these netlists, since
+       synthesis merged it with the threshold test and the write
+       multiplexer. The patch gates the sign bit at every load but the
+       accumulate path's and mends one to three shared nets a slot: 196
+       cells a cluster and 5 at the top.
+     - ``flow/eco/find_patch.py``, which checks every potential at every
+       leak and fails on a leak-14 decode (runs findpatch-base-1,
+       findpatch-raise-1, findpatch-fault-1). The count of instances
+       touched and equivalence of the ECO netlists have not run yet.
+   * - R27
+     - The patch's loads sit on the accumulator loop behind the cluster's
+       +2.49 ps at 943 ps, and raise rounds run again could only swap Vt,
+       which is spent, and would be proved against the patched RTL.
+     - high
+     - The same ECO script runs on the 980 ps base and on the 943 ps raise
+       database, and the raise rounds stay as signed off.
+     - The fire paths read +10.20 ps at 980 ps and +9.23 ps at 943 ps
+       before the change (runs firepaths-base-1, firepaths-raise-1). The
+       ECO's round table and sign-off at 943 ps have not run yet.
+   * - R28
+     - Blockages before the base's detailed routing, or dropping the top's
+       routing ECO stage, edit the base's scripts and route the whole top
+       again, away from the signed-off hold and 943 ps setup.
+     - high
+     - The base stays as released. The ECO script blocks M4 in front of
+       every macro pin that no wire reaches, found by query, before its own
+       route (none in a cluster, where every macro pin has a wire).
+     - The base's databases are rebuilt from release 1.2's commit (run
+       clean16-1). The routing check on the ECO databases has not run yet.
+   * - R29
+     - Legalization may move clock gates, balancing buffers and scan flops,
+       and hold repaired only on changed paths misses links that sit just
+       above +10 ps.
+     - medium
+     - Every cell of the source is locked while the new cells are
+       legalized. Hold is repaired to +10 ps in a cluster on the extracted
+       parasitics of the patched routing, over every path, and the repair's
+       cells are routed and the rows filled again.
+     - ``flow/eco/eco.tcl``. Its hold step and the [frozen] table's
+       clock-tree check have not run yet.
+   * - R30
+     - A decode written ``&fire_leak[3:1]`` also changes leak 14, yet a case
+       of leaks 15 and 0 and the leak-3 workload pass.
+     - medium
+     - The new case fires at leaks 0, 1, 14 and 15 with potentials -32768,
+       -1, 0, 16384 and 32767 and thresholds at u and u + 1.
+     - ``leak_keep`` fails on release 1.2's RTL and on the leak-14 decode
+       and passes on the patched RTL (runs eco-func-4 to -6). The ECO
+       netlists' bench has not run yet.
