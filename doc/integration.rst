@@ -10,16 +10,21 @@ reach its west edge. Every signal pin is on those two edges, and the supplies
 enter from above through M9.
 
 The block is delivered in two revisions with the same floorplan, pins and
-clock structure: the base at 980 ps (1.02 GHz) and a revision at 943 ps (1.06 GHz)
-made from it by ECO. These notes describe release 1.2, which gates the
-clocks of the registers that seldom load and keeps the ports, pin order,
-clocks and modes of release 1.1. Both levels have passed sign-off in both
-revisions, with release true (runs cluster-release-4,
+clock structure. The base runs at 980 ps (1.02 GHz), and a revision at 943 ps
+(1.06 GHz) is made from it by ECO. These notes describe release 1.2, which
+gates the clocks of the registers that seldom load and keeps the ports, pin
+order, clocks and modes of release 1.1. Both levels have passed sign-off in
+both revisions, with release true (runs cluster-release-4,
 cluster-raise-release-4, core-release-1 and core-raise-release-1 on the
-build of run clean15-1). The sections on timing, power, drop and scan below
-still give release 1.1's figures with their runs, and they were not read
-again for release 1.2. Release 1.2's figures are in the README's targets
-table and in the run record "Release 1.2: the clean build and the release".
+build of run clean15-1).
+
+Most figures below come from run clean15-1 and the release runs on its
+build. Some were read on earlier builds of release 1.2 whose databases
+clean15-1 repeats, and those name their run. The cluster of clean15-1 equals
+the cluster of run signoff13-1 (sign-off runs cluster-signoff-13 and
+cluster-raise-signoff-13). The top's routed database equals that of run
+build14-1 (sign-off runs rec14-3 and rec14-4) up to the routing ECO, which
+clean15-1 then ran to remove two violations beside the event queue memory.
 
 Hand-off views
 --------------
@@ -80,11 +85,11 @@ track, 0.192 um apart.
 
    * - edge
      - layer
-     - span, um
+     - pin centres, um
      - pins, in order
    * - south, router band
      - M5
-     - x = 174.396 to 225.276
+     - x = 164.892 to 215.772
      - ingress (``mesh_in_credit``, ``mesh_in_valid``, ``mesh_in_vc``,
        ``mesh_in_flit``), ``clk`` and ``rst_n``, egress
        (``mesh_out_flit``, ``mesh_out_valid``, ``mesh_out_credit``)
@@ -97,9 +102,9 @@ track, 0.192 um apart.
 
 Buses run lowest bit first, west to east on the south edge and south to north
 on the west edge, and one free slot separates two groups. ``clk`` and
-``rst_n`` sit at the middle of the south edge (x = 199.932 and 200.124). The
-router's pins must meet the band at the same x on M5. Every port, with its
-edge, layer, order and position, is in ``doc/pin_plan.csv``, which
+``rst_n`` sit near the middle of the south edge (x = 190.428 and 190.620).
+The router's pins must meet the band at the same x on M5. Every port, with
+its edge, layer, order and position, is in ``doc/pin_plan.csv``, which
 ``scripts/pin_plan.tcl`` writes from the final database and
 ``scripts/check_pin_plan.tcl`` holds to the flow's pin order.
 
@@ -129,21 +134,58 @@ Clocks and resets
      - scan shift, with ``scan_en`` and ``test_mode`` at 1
 
 ``clk`` enters at the middle of the band and its tree is built inside the
-block. Each cluster's clock pin is driven by a BUFx12 of its own about 3 um
-away, and each memory clock pin by a buffer of its own, hung where it is
-clocked no later than the registers of its leaf. The mean arrival of ``clk``
-at the core's registers and of ``reg_clk`` at the register port, at each
-corner, and the skew are given by the sign-off runs in runs/signoff.rst
-(release 1.1: run core-signoff-7). At the slow corner the check of the targets
-on the layout of run core-full-3 (run full-signoff-1) reads 422.1 to
-475.2 ps, with a mean of 444.6 ps, at the top's 4,076 ``clk`` flops and 169.7
-to 188.7 ps at the four cluster clock pins. Inside the cluster, run
-cluster-signoff-6 reads a mean arrival of 273.1, 206.5 and 169.1 ps after the
-cluster's pin at the slow, typical and fast corners, with 33.0 ps of skew and
-23.4 ps of clock slew at the typical corner (limit 60 ps). The timing models carry these delays. You must treat
-``clk`` and ``reg_clk`` as asynchronous. Every crossing between them is a
-two-flop synchronizer or held data inside the block, which the block's own
-constraints bound.
+block. Each cluster's clock pin is delayed by tree buffers in series until
+the cluster's registers meet the mean arrival of the top's registers (15
+buffers for the four pins in run build14-1). Register leaves that come more
+than half a buffer before their clock's mean are delayed the same way,
+because the top's port registers must stand within 49 ps of that mean. Each
+memory clock pin is driven by a buffer of its own, hung where it is clocked
+no later than the registers of its leaf. ``reg_clk`` is balanced on its own.
+
+.. list-table:: Clock arrival at the slow corner, routed
+   :header-rows: 1
+   :widths: 44 30 26
+
+   * - figure
+     - value
+     - run
+   * - port skew at the top (the specification's limit 49 ps)
+     - 44.4 ps
+     - clean15-1
+   * - insertion delay at the top
+     - 525.5 ps
+     - rec14-3
+   * - the top's gated registers
+     - 129.6 to 554.8 ps, mean 517.6 ps
+     - count15-1
+   * - the top's other registers
+     - 131.7 to 574.0 ps, mean 486.4 ps
+     - count15-1
+   * - the four cluster clock pins
+     - 252.0 to 282.4 ps
+     - count15-1
+   * - the top's three memories
+     - 536.7 to 543.0 ps
+     - count15-1
+   * - cluster insertion delay after its pin
+     - 308.0 ps
+     - cluster-signoff-13
+   * - cluster skew (the specification's limit 43 ps)
+     - 40.2 ps
+     - cluster-signoff-13
+   * - cluster registers: trunk, lane gates, group gates
+     - 287.9 to 312.4, 299.9 to 328.1, 289.0 to 320.6 ps
+     - count14-1
+
+The earliest pins in the top's two register groups, near 130 ps, were not
+traced. The ``reg_clk`` registers stood at 136.4 to 140.0 ps at the tree
+step of run build14-1, and their routed arrival was not recorded. Clock slew at the typical corner is 31.2 ps at the top (run rec14-3)
+and 34.9 ps in the cluster (run cluster-signoff-13), against the
+specification's 60 ps. The arrivals at the typical and fast corners were not
+recorded for release 1.2. The timing models carry the delays of every
+corner. You must treat ``clk`` and ``reg_clk`` as asynchronous. Every
+crossing between them is a two-flop synchronizer or held data inside the
+block, which the block's own constraints bound.
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer of their own domain. ``test_mode`` bypasses the
@@ -179,14 +221,15 @@ Power
 -----
 
 The block has one supply, VDD (0.7 V at the typical corner), and ground,
-VSS. Both are M9 straps 1.6 um wide that run from y = 2.151 to 358.569 um,
-5.4 um apart on each rail. In the database of run core-full-2 the 74 VSS
-straps have their west edges at x = 3.632 + 5.4k um (k = 0 to 73) and the 73
-VDD straps at x = 6.332 + 5.4k um (k = 0 to 72). Below them the block's own
-grid runs on M8 (1.2 um wide, 5.4 um pitch), M7 (5.44 um), M6 and M5 (5.4 um)
-and the M1 and M2 rails, and M7 crosses each cluster's M6 supply pins. Over
-each of the strip's memories, M5 straps 0.216 um wide at a pitch of 1.08 um
-pick up the memory's M4 supply rails.
+VSS. Both are M9 straps 1.6 um wide, 5.4 um apart on each rail, which run
+from south to north over the die and are the block's supply pins in its
+LEF. Their
+positions in release 1.2's database are not listed in any run record, so
+take them from the hand-off LEF. Below them the block's own grid runs on M8
+(1.2 um wide, 5.4 um pitch), M7 (5.44 um), M6 and M5 (5.4 um) and the M1
+and M2 rails, and M7 crosses each cluster's M6 supply pins. Over each of the
+strip's memories, M5 straps 0.216 um wide at a pitch of 1.08 um pick up the
+memory's M4 supply rails.
 
 The static drop is shared between the levels, 1.0% inside a cluster and 2.0%
 in the top's grid, so that the two add to the 3% of the specification on each
@@ -214,38 +257,35 @@ as ``scripts/bump_sources.tcl`` models them:
        most 2 um apart
 
 The script stops if a pad crosses no strap of its rail, so each rail's M9
-pitch must stay below the pad size less the strap width. A different bump map
-changes the top's figure, and you must run the drop again with it.
+pitch must stay below the pad size less the strap width. The feed points of
+release 1.2 are in ``signoff/nc_core_bumps.toml``, and run clean15-1 found
+them equal to those written from its floorplan. A different bump map changes
+the top's figure, and you must run the drop again with it.
 
 .. list-table:: Static drop at the typical corner on the workload
    :header-rows: 1
-   :widths: 25 15 25 35
+   :widths: 25 15 30 30
 
    * - level
-     - limit
+     - the specification's limit
      - measured
      - run
    * - nc_cluster
      - 1.0%
-     - 0.31% on the worse rail (2.2 mV); 0.33% at 943 ps
-     - cluster-signoff-6, cluster-raise-signoff-6
-   * - nc_core's own grid, with the clusters at 87.6 mW each
+     - 0.30% at 980 ps, 0.31% at 943 ps
+     - cluster-signoff-13, cluster-raise-signoff-13
+   * - nc_core's own grid, with the clusters at their sign-off power
      - 2.0%
-     - 1.46% on the worse rail (10.2 mV); 1.50% at 943 ps, with the
-       clusters at 90.1 mW
-     - core-signoff-7, core-raise-signoff-4
+     - 1.78% on VSS and 1.31% on VDD at 980 ps
+     - rec14-3
 
-Run core-ir-1 redrew the new grid on the routed database of run core-full-1
-and fed it at 2,240 points on 105 pads. The top's figure on the layout of run
-core-full-2, in its whole sign-off run core-signoff-4, is in runs/signoff.rst,
-section "Run core-signoff-4".
-
-Sign-off draws each cluster at its M6 supply pins with the power figure of the
-cluster's own sign-off run, read from that run's report. The top must
-therefore be signed off after the cluster's run has ended, as ``make
-signoff`` does. Run core-signoff-7 draws 87.61 mW for each copy (run
-cluster-signoff-6), and run core-raise-signoff-4 90.11 mW (run
-cluster-raise-signoff-6).
+The drop at the top at 943 ps is not in any run record of release 1.2, and
+neither are the drops in mV. Sign-off draws each cluster at its M6 supply
+pins with the power figure of the cluster's own sign-off run, read from that
+run's report. The top must therefore be signed off after the cluster's run
+has ended, as ``make signoff`` does. The cluster's run gives 82.51 mW at
+980 ps and 84.80 mW at 943 ps (run clean15-1, and runs rec14-1 and rec14-2
+on the same cluster).
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -257,64 +297,65 @@ placeholders whose Liberty gives some power of its own, and sign-off adds the
 specification's estimate for each memory on top of it. Both parts go into the
 power and into the drop.
 
-.. list-table:: Memory power, mW a memory, banks in run cluster-signoff-4 and the strip's memories in run core-signoff-4
+.. list-table:: The specification's power estimate for each memory
    :header-rows: 1
-   :widths: 22 18 10 14 16 20
+   :widths: 30 30 15 25
 
    * - memory
      - macro
      - count
-     - estimate
-     - Liberty, on the workload
-     - total in power and drop
+     - estimate, mW a memory
    * - weight bank
      - ``fakeram_256x64``
      - 32
      - 1.1
-     - 2.06 to 2.08
-     - 3.17
    * - state bank
      - ``fakeregfile_128x64``
      - 32
      - 1.6
-     - 3.98 to 4.04
-     - 5.61
    * - event queue, spike buffer
      - ``fakeregfile_64x64``
      - 2
      - 0.7
-     - 5.62
-     - 6.32
    * - descriptor table
      - ``fakeram7_64x28``
      - 1
      - 0.7
-     - 2.87
-     - 3.57
 
-.. list-table:: Power by level, mW
+Each memory's own Liberty figure was not recorded for release 1.2. Only the
+memories' total at each level was.
+
+.. list-table:: Power by level at 980 ps, mW
    :header-rows: 1
-   :widths: 30 14 14 14 28
+   :widths: 28 12 12 28 20
 
    * - level
      - total
      - memories
-     - of which estimates
+     - other cells
      - run
    * - nc_cluster, one copy
-     - 87.6
-     - 70.2
-     - 21.6
-     - cluster-signoff-6
+     - 82.51
+     - 70.21
+     - 12.31 (clock network 4.32, flops 4.27, logic 2.99, repair buffers
+       0.73)
+     - clean15-1, count14-1
+   * - nc_core's own cells, without the clusters
+     - 19.37
+     - 16.21
+     - clock network 2.02, flops 0.84, logic 0.17, repair buffers 0.13
+     - count15-1
    * - nc_core with its four clusters
-     - 375.7
-     - 297.1
-     - 88.5
-     - core-signoff-7
+     - 349.42
+     -
+     -
+     - rec14-3
 
-At 943 ps the cluster takes 90.1 mW and the core 386.6 mW (runs
-cluster-raise-signoff-6 and core-raise-signoff-4). The breakdown by group and
-unit is in the run record "Release 1.1: hold repair and power", section "Power".
+At 943 ps the cluster takes 84.80 mW (run clean15-1) and the core 359.20 mW
+(run rec14-4). The release runs' record check passes against the recorded
+figures of the core. The breakdown by group and unit is in the run record
+"Release 1.2: counts on the built cluster", sections "Power by group" and
+"The top's count".
 
 Timing at the ports
 -------------------
@@ -359,34 +400,38 @@ insertion delay, which the models carry, rather than against the ``clk`` pin.
 
    * - level
      - setup, slow corner
-     - hold, slow / typical / fast corner
+     - hold, slow / fast corner
      - run
    * - nc_cluster alone
-     - +11.18
-     - +27.6 / +20.1 / +11.9
-     - cluster-signoff-6
+     - +10.20
+     - not recorded / +13.32
+     - clean15-1
    * - nc_core, clusters by their models
-     - +3.50
-     - fast +2.60
-     - core-signoff-7
+     - +31.73
+     - not recorded / +6.61
+     - clean15-1
    * - flat, functional mode
-     - +11.17
-     - +17.40 / not run / +4.83
-     - flat-timing-5
+     - +10.20
+     - +19.51 / +6.61
+     - clean15-1 (``flat_timing``)
    * - flat, shift mode
-     - +4,318.80
-     - +14.51 / not run / +2.48
-     - flat-timing-5
+     - not recorded
+     - +19.51 / +6.61
+     - clean15-1 (``flat_timing``)
 
-Flat timing reads both netlists and each copy's parasitics, and leaves no
-endpoint unconstrained in either mode. Its worst setup path lies inside
-``u_cluster0`` (lane 6's accumulator), at the cluster's own figure, and its
-worst hold paths are scan links inside the top. The top's own worst setup
-path, timed with the clusters' models, runs from cluster 3's last scan flop
-to ``scan_out[15]`` (the run record "Release 1.1: hold repair and power").
+Hold at the typical corner, and the slow-corner hold of each level alone at
+980 ps, were not recorded for release 1.2. Flat timing reads both netlists
+and each copy's parasitics, and leaves no endpoint unconstrained in either
+mode. Its worst setup path lies inside ``u_cluster0``, at the cluster's own
+figure, and its worst hold at the fast corner equals the top's own +6.61 ps.
 
-The 943 ps revision is made by one round of Vt swaps to SLVT at each level on
-the base of runs cluster-full-3 and core-full-3:
+The setup slack at the scan outputs of the released top is not given in any
+run record. On the first build of release 1.2, whose top was then rebuilt
+with its own tree steps, the worst was ``scan_out[10]`` at +125.12 ps at
+980 ps and +103.14 ps at 943 ps (runs port13-base and port13-raise).
+
+The 943 ps revision is made by one round of Vt swaps at each level on the
+routed base. In run clean15-1 the rounds gave these figures:
 
 .. list-table:: 943 ps revision, slow corner, ps
    :header-rows: 1
@@ -397,27 +442,30 @@ the base of runs cluster-full-3 and core-full-3:
      - setup, after the round
      - round
    * - nc_cluster
-     - -25.83
-     - +7.27
-     - cluster-raise-5: 1,442 cells to SLVT (2.37% of 60,823 instances),
-       none added or moved, hold +25.60 (slow) and +10.09 (fast)
+     - -26.80
+     - +2.49
+     - 1,027 cells resized (1,083 to SLVT, 56 back for hold), 1.82% of
+       56,416 instances, none added, removed or moved; hold +26.07 (slow)
+       and +10.00 (fast)
    * - nc_core, cluster views
-     - -32.80
-     - +5.41
-     - core-raise-5: 42 cells to SLVT (0.19% of 22,367 instances), none
-       added or moved, hold +17.06 (slow) and +2.60 (fast), each corner
+     - -5.27
+     - +8.73
+     - 35 cells resized by Vt swaps, 0.19% of 18,366 instances, none added,
+       removed or moved; hold +14.82 (slow) and +6.61 (fast), each corner
        judged in a session of its own
    * - flat, functional mode
      - not run
-     - +5.41
-     - flat-raise-4, hold +14.32 (slow) and +4.83 (fast); shift mode
-       +4,319.67 setup and +2.48 hold
+     - +8.73
+     - hold +19.51 (slow) and +6.61 (fast); shift mode +4,322.90 setup and
+       +19.51 / +6.61 hold
 
-Neither round adds, removes or moves a cell or changes a wire, so the 943 ps
-revision has the base's placement, routing, pins and clock tree; only the
-threshold voltage of 1,442 cells in the cluster (in each of its four copies)
-and of 42 cells at the top differs.
-Its sign-off runs are in runs/signoff.rst.
+The cluster's +2.49 ps is judged one corner a session. With both corners
+loaded in one session it reads +9.23 ps. Neither round adds, removes or
+moves a cell or changes a wire, so the 943 ps revision has the base's
+placement, routing, pins and clock tree. Only the threshold voltage of 1,027
+cells in the cluster (in each of its four copies) and of 35 cells at the top
+differs. Its sign-off runs are listed in the run record "Sign-off runs",
+section "Release 1.2: clean build and release runs".
 
 Scan and test
 -------------
@@ -444,35 +492,41 @@ selects the reset bypasses.
    * - 0 to 15 at the top (``scan_in[k]``, ``scan_out[k]``), each a top
        segment ahead of cluster ``k / 4``, chain ``k mod 4``
      - ``clk``
-     - 137
+     - 136 to 138
      - 1,743 or 1,744
-     - 1,880 or 1,881
+     - 1,879 to 1,881
    * - 16, the top's own (``scan_in[16]``, ``scan_out[16]``)
      - ``clk``
-     - 1,882
+     - 1,880
      -
-     - 1,882
+     - 1,880
    * - 17, the top's own (``scan_in[17]``, ``scan_out[17]``)
      - ``reg_clk``
-     - 125
+     - not recorded
      -
-     - 125
+     - not recorded
 
-Each top segment is cut from the flops nearest its cluster's pins. The top has
-few flops east of cluster 3's pins, so in run core-full-2 (release 1.0) three segments end
-47 to 89 um from the ``scan_in`` pin that they feed. ``test_mode`` is buffered from its pin
-(a BUFx16f) to the clusters and both reset synchronizers. The SDFH scan flop
-of ASAP7 has only an inverted output, so every stage inverts, and a chain's
-output is true or inverted with the parity of its length.
+The chain lengths are those of run clean15-1 (steps ``scan_cluster`` and
+``scan_core``), and the segments and chain 16 those of the scan balance in
+run build14-1. The length of chain 17 was not recorded for release 1.2.
 
-Since release 1.1 each chain is ordered by clock leaf once the tree is built,
-with its flops, ends and length kept, so the order of flops inside a chain is
-the layout's and not a stitch by location. From the next build each chain
-also keeps its first and last flop, the ones beside its ports. A shift
-simulation from the all-zero and the all-one state passed through the four
-chains of run cluster-full-3 and through all 18 chains of run core-full-3
-(run full-signoff-1, 32,091 scan flops, with chains 0 to 16 holding 1,880 to
-1,882 flops), and through both rounds' netlists (run scan-raise-3).
+Each top segment is cut from the flops nearest its cluster's pins, and the
+segments' fractional share is spread over each cluster's four chains. How
+far each segment reaches from the ``scan_in`` pin that feeds it was not
+measured for release 1.2. ``test_mode`` is buffered from its pin to the
+clusters and both reset synchronizers by the flow's repair. The SDFH scan
+flop of ASAP7 has only an inverted output, so every stage inverts, and a
+chain's output is true or inverted with the parity of its length.
+
+Each chain is ordered by clock leaf once the tree is built, with its flops,
+length, first flop and last flop kept, so the order of flops inside a chain
+is the layout's and not a stitch by location. The stitch ends each chain on
+the flop nearest its ``scan_out`` pin that drives no port and exactly one
+functional pin besides the scan path (run record "Scan chain ends and the
+top's hold tables"). A shift simulation from the all-zero and the all-one
+state passed through every chain of both levels and of the 943 ps
+revision's top (run clean15-1, steps ``scan_cluster``, ``scan_core`` and
+``scan_raise``).
 
 Estimates
 ---------
@@ -484,6 +538,7 @@ figure and every drop figure on this page therefore rests on typical-only
 memory models and is an estimate. At the top, the clusters are timed through
 their timing models, and each cluster enters the top's power and drop as the
 total of its own sign-off run, drawn at its supply pins.
+
 
 Changes from release 1.1
 ------------------------
@@ -508,24 +563,25 @@ place the block again:
    * - cluster pitch, channels
      - 102.288 um, 10.002 um
      - 97.536 um, 10.002 um
-   * - south-edge band
-     - centered at 200.016 um
-     - centered at 190.524 um, in the same order and pitch
+   * - south-edge band, pin centres
+     - x = 174.396 to 225.276 um, ``clk`` at 199.932 um
+     - x = 164.892 to 215.772 um, ``clk`` at 190.428 um, in the same order
+       and pitch
    * - ports, pin order, layers, clocks and modes
      - as listed above
      - unchanged
 
-The pin plan (doc/pin_plan.csv) is the one of release 1.2, written from the
-top's floorplan and checked against both revisions' routed databases by
+The pin plan (``doc/pin_plan.csv``) is the one of release 1.2, written from
+the top's floorplan and checked against both revisions' routed databases by
 ``make handoff`` (runs handoff-base-6 and handoff-raise-6). Release 1.1's
 pin plan is the file at its release commit.
 
 Open items
 ----------
 
-No sign-off item is open in release 1.2. Two margins are small: the top's
-hold at the fast corner is +6.61 ps in both revisions, on a path inside the
-top (``u_ingress/word0[57]`` to ``u_ingress/event_fire``), and the port skew
-at the top is 44.4 ps against 49 ps (run clean15-1). Both are judged with
-the clusters' own timing views, and flat timing across the whole core
-passes with the same +6.61 ps.
+No sign-off item is open in release 1.2, but two margins are small. The
+top's hold at the fast corner is +6.61 ps in both revisions, on a path
+inside the top (``u_ingress/word0[57]`` to ``u_ingress/event_fire``), and
+the port skew at the top is 44.4 ps against the specification's 49 ps (run
+clean15-1). Both are judged with the clusters' own timing views, and flat
+timing across the whole core passes with the same +6.61 ps.

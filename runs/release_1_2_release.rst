@@ -149,3 +149,79 @@ of clean15-1 (runs handoff-base-6 and handoff-raise-6) wrote both bins'
 views. Every stage was up to date, the pin plan check passed (387 signal
 ports, 264 pins on the south edge in the plan's order, every south pin on
 M5 at the die's edge) and both pin plans equal ``doc/pin_plan.csv``.
+
+Second clean build (run clean16-1)
+----------------------------------
+
+Run clean16-1 built release 1.2 again, from a fresh clone of commit dd91eb9
+at 8 threads with an empty build folder, so that the released databases
+could be rebuilt on a new build machine. The first ``make signoff`` (00:02
+to 02:42) built both clusters and the top up to its routing ECO, and passed
+nc_cluster, nc_cluster_raise, scan_cluster and cluster_raise_build. It was
+then stopped by a process kill aimed at another run, whose pattern matched
+the routing ECO's script, and its build_core step failed at the routing
+ECO's judge. A second ``make signoff`` in the same clone and build folder
+(03:03 to 04:17, 74 minutes) kept every stamped stage, built the top from
+its routing ECO on and ran every step again:
+
+.. code-block:: text
+
+   build_cluster        pass  nc_cluster abstract, fast: up to date
+   build_core           pass  nc_core GDS: done in 34 s
+   nc_cluster           pass  SIGNOFF PASS nc_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   nc_core              pass  SIGNOFF PASS nc_core: 31 passed; not applicable: frozen, antenna, rebuilt
+   flat_timing          pass  flat timing PASS
+   nc_cluster_raise     pass  SIGNOFF PASS nc_cluster_raise: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   nc_core_raise        pass  SIGNOFF PASS nc_core_raise: 32 passed; not applicable: antenna, rebuilt
+   targets_raise        pass  Targets: PASS (nc_cluster, nc_core, only slvt)
+
+Every other step (bump sources, scan at both levels and in the raise, four
+state, latency, targets, flat timing at 943 ps) passed too. Both top steps
+pass with an empty pending list, which clean15-1's did not.
+
+.. list-table:: clean16-1 against clean15-1 and the release runs
+   :header-rows: 1
+
+   * - figure
+     - clean15-1 and release runs
+     - clean16-1
+   * - nc_cluster setup and hold, 980 ps
+     - +10.20, +13.32 ps
+     - +10.20, +13.32 ps
+   * - nc_cluster setup and hold, 943 ps
+     - +2.49, +10.00 ps
+     - +2.49, +10.00 ps
+   * - nc_core setup and hold, 980 ps
+     - +31.73, +6.61 ps
+     - +31.73, +6.61 ps
+   * - nc_core setup and hold, 943 ps
+     - +8.73, +6.61 ps
+     - +8.73, +6.61 ps
+   * - cluster skew, insertion, clock slew
+     - 40.2, 308.0, 34.9 ps
+     - 40.2, 308.0, 34.9 ps
+   * - top port skew, insertion, clock slew
+     - 44.4, 525.5, 31.2 ps
+     - 44.4, 525.5, 31.2 ps
+   * - IR drop, cluster and top, 980 ps
+     - 0.30%, 1.78%
+     - 0.30%, 1.78%
+   * - power, cluster and core, 980 ps
+     - 82.51, 349.42 mW
+     - 82.51, 349.42 mW
+   * - power, cluster and core, 943 ps
+     - 84.80, 359.20 mW
+     - 84.80, 359.20 mW
+   * - top cells, placed
+     - 18,359
+     - 18,359
+   * - top mutants, all and control
+     - not in this record
+     - 26 of 30, 19 of 20
+
+The top's ``scan_out`` setup was read again on clean16-1's databases with
+``scripts/port_slack.tcl`` (runs portslack16-1 and -2): +50.59 ps at 980 ps
+and +28.39 ps at 943 ps, both at ``scan_out[14]`` from
+``u_cluster3/scan_out[2]``. The databases of clean15-1 were gone from the
+build machine, so clean16-1's were not compared with them byte for byte.
+No release run was repeated on clean16-1's build.

@@ -374,3 +374,23 @@ Records
   hand-off (record "Release 1.2: the clean build and the release").
 - count15-1: ``make count-core`` on the top of clean15-1 (record "Release
   1.2: counts on the built cluster", section "The top's count").
+- topbuf-1 to -6: the top's repair buffers by stage and class on the tree
+  database of clean16-1, and the clock terms of the paths they repair
+  (record "Release 1.2: the top's repair buffers").
+- eco-func-1 to -14: the function of release 1.3's patched copy at both
+  levels, the new leak case on release 1.2's RTL and on a leak-14 decode,
+  coverage and mutants (record "Release 1.3: function of the leak ECO").
+- findpatch-base-1, findpatch-raise-1, findpatch-fault-1,
+  firepaths-base-1, firepaths-raise-1: the leak-15 patch found on the
+  routed cluster netlists of both steppings of clean16-1, the search's check
+  on a leak-14 decode, and the fire paths' slack before the change (record
+  "Release 1.3: reading the netlist for the leak-15 change").
+- clean16-1, portslack16-1, portslack16-2: release 1.2 built again from a
+  fresh clone of commit dd91eb9, in two ``make signoff`` commands on one
+  build folder, every step passing, and the top's ``scan_out`` setup read on
+  its databases (record "Release 1.2: the clean build and the release",
+  section "Second clean build").
+- ecoroute-1 to -3, ecotop-1: release 1.3's ECO patch session on copies of
+  clean16-1's base cluster and top, and the router's own count on the
+  reloaded top read against the full check (record "Release 1.3: the ECO
+  stage on the routed cluster").
