@@ -128,3 +128,4 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/count.mk
 include eco/source.mk
+include flow/eco/eco.mk
