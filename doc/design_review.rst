@@ -427,8 +427,10 @@ whether it has run.
      - The same ECO script runs on the 980 ps base and on the 943 ps raise
        database, and the raise rounds stay as signed off.
      - The fire paths read +10.20 ps at 980 ps and +9.23 ps at 943 ps
-       before the change (runs firepaths-base-1, firepaths-raise-1). The
-       ECO's round table and sign-off at 943 ps have not run yet.
+       before the change (runs firepaths-base-1, firepaths-raise-1). On the
+       base the routed patch reads -164.35 ps, and the repair's estimate
+       +1.24 ps (runs ecoroute-4, ecohold-4). The 943 ps ECO and its
+       sign-off have not run yet.
    * - R28
      - Blockages before the base's detailed routing, or dropping the top's
        routing ECO stage, edit the base's scripts and route the whole top

@@ -112,12 +112,114 @@ top's 3 ps margin and filled the rows. The change count then gave:
 The flow's final report gave +31.74 ps of setup. The GDS of this top was not
 written.
 
+The cluster's patch session with the rules off
+-----------------------------------------------
+
+Run ecoroute-4 repeated the patch session at 8 threads with the machine to
+itself. The router went from 750 violations to 70, 51 and none in four
+iterations, where ecoroute-1 had stood at 705 after three:
+
+.. code-block:: text
+
+   eco: non-default rules taken off 228 clock nets
+   [INFO DRT-0199]   Number of violations = 750.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 51.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: patched
+
+The cluster's hold session
+--------------------------
+
+Extracted, the patched cluster misses setup by 164 ps at the slow corner.
+Every worst path starts at a leak flop, whose output now also drives the
+lane's leak-15 decode:
+
+.. code-block:: text
+
+   eco extracted  slow setup WNS  -164.35 TNS   -8748.47  hold WNS    39.62 TNS      0.00
+   eco extracted  fast setup WNS   296.26 TNS       0.00  hold WNS    13.30 TNS      0.00
+
+   fire_leak[1]$_DFF_P_/QN (SDFHx1)       fanout 11  13.6 fF  slew 138.9  120.1 ps
+   eco_lane7_not_leak15_or/Y (OR4x2)      fanout 11  13.1 fF  slew  94.7  144.7 ps
+   eco_lane7_slot1_sign_gated_nand/Y      fanout  9   9.0 fF  slew 147.7  109.2 ps
+   ... the slot's leak arithmetic and threshold test ...
+   g_lane[7].u_lane/u_acc/spike_mask[1]$_DFF_P_/D   arrival 1399.8, required 1235.5, slack -164.3
+
+The decode and the gated sign add about 250 ps in front of the shifter's
+data inputs, where the leak flops reached the shifter's select inputs
+directly, and the new cells are unsized. The hold session's repair needs
+global routes for the nets it changes, and five runs found the limits of
+that:
+
+.. list-table:: Hold session runs on the patched cluster of ecoroute-4
+   :header-rows: 1
+
+   * - run
+     - how the repair was given routes
+     - result
+   * - ecohold-1
+     - the patch session's guides, window open
+     - RSZ-0074 on a leak flop's output: its route reaches 1 pin of 13
+   * - ecohold-2
+     - no routing window during the repair
+     - the resizer crashed in global routing's callback on its first Vt
+       swap (signal 11)
+   * - ecohold-3
+     - the window open, placement estimates, the parasitics read again
+     - RSZ-0074 again
+   * - ecohold-4
+     - each patch cell's net reconnected in the window and its global
+       route built again
+     - repair met setup on the estimate (table below), but the router then
+       lost the pins of nets that the ECO did not change (179
+       ``checkConnectivity`` breaks) and crashed
+   * - ecohold-5
+     - the failing net set dont_touch with its cells, as the raise round
+       does
+     - ODB-0373: the resizer tried to connect to the dont_touch net
+
+.. list-table:: Round 1 at 980 ps on the base cluster, slow corner setup and fast corner hold, ps
+   :header-rows: 1
+
+   * - state
+     - WNS
+     - TNS
+     - hold
+     - instances touched
+   * - released base (run clean16-1, sign-off)
+     - +10.20
+     - 0
+     - +13.32
+     - 0
+   * - patched and routed (ecoroute-4, flow's extraction)
+     - -164.35
+     - -8,748.47
+     - +13.30
+     - 196 added
+   * - after setup repair (ecohold-4, placement estimates for changed nets)
+     - +1.24
+     - 0
+     - +13.30
+     - 196 + 11 added, 46 sizing moves on 29 cells, 4 clones, 5 pin swaps
+
+The repair's figure is an estimate on unrouted changes, and its changes were
+not routed. The round's count, the extraction after its routing and its
+sign-off did not run.
+
 Runs that did not finish
 ------------------------
 
 Runs ecoroute-2 and ecoroute-3 repeated the patch session with the rules
 off. The router needs about 20 GB on the cluster, and both runs were ended
 by the machine's out-of-memory killer during the router's first iteration,
-while the clean build's sign-off runs shared the machine. The hold session,
-the change count, the views, the top's ECO, the synthesis of the patched RTL
-and the ECO's sign-off have not run.
+while the clean build's sign-off runs shared the machine.
+
+Not run yet: the detailed routing of the cluster's repair, the cluster's
+change count, final report, GDS and views, the 943 ps stepping's ECO, the
+top's ECO on the clusters' ECO views, and every check of an ECO database
+(equivalence with the patched RTL's synthesis, which ``make
+cluster-eco-synth core-eco-synth`` wrote, the netlist bench, four-state,
+latency and scan runs, and sign-off). The next step is to put the patch's
+timing into its cells (a decode a slot, or a buffered one, and sized
+gates), so that the hold session needs no setup repair.

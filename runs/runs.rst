@@ -390,7 +390,7 @@ Records
   build folder, every step passing, and the top's ``scan_out`` setup read on
   its databases (record "Release 1.2: the clean build and the release",
   section "Second clean build").
-- ecoroute-1 to -3, ecotop-1: release 1.3's ECO patch session on copies of
-  clean16-1's base cluster and top, and the router's own count on the
+- ecoroute-1 to -4, ecohold-1 to -5, ecotop-1: release 1.3's ECO patch session on copies of
+  clean16-1's base cluster and top, its hold session, and the router's own count on the
   reloaded top read against the full check (record "Release 1.3: the ECO
   stage on the routed cluster").

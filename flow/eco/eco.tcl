@@ -200,7 +200,7 @@ proc footprint {master} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
   return $base
 }
-proc finish_routing {before_cells before_connections obstructions guides} {
+proc changed_nets {before_cells before_connections} {
   global block
   set changed {}
   foreach net [signal_nets] {
@@ -218,8 +218,12 @@ proc finish_routing {before_cells before_connections obstructions guides} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
     }
   }
-  puts "eco: [dict size $changed] nets to route"
-  foreach net [dict values $changed] {
+  return [dict values $changed]
+}
+proc finish_routing {before_cells before_connections obstructions guides} {
+  set changed [changed_nets $before_cells $before_connections]
+  puts "eco: [llength $changed] nets to route"
+  foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
@@ -394,7 +398,32 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_patched.spef
 }
 report_slack extracted
+
+# Repair on whole global routes of the patch's nets
+# The resizer builds each net that it changes from its global route, and the patch session's
+# guides give a leak flop's output a route to one pin of 13 (RSZ-0074). Each net of a patch cell
+# is therefore reconnected inside the routing window, so that global routing builds it again,
+# and the window is opened once more for the repair. Opening the routing only after the repair
+# crashed the resizer in global routing's callback, and a dont_touch on the net stopped it at
+# ODB-0373. Routing these guides in detail is still open: the rebuild also moved the guides of
+# nets that the ECO did not change, and the router lost their pins (run ecohold-4).
 open_routing $::env(RESULTS_DIR)/6_eco_patched.guide
+set patch_nets {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set patch_nets [$net getName] $iterm }
+  }
+}
+dict for {name iterm} $patch_nets {
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+}
+global_route -end_incremental
+global_route -start_incremental
+puts "eco: global routes of [dict size $patch_nets] patch nets built again"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_slack setup

@@ -125,11 +125,12 @@ those of `flow/eco/eco.mk`.
   `signoff/`.
 - Release 1.3's layout ECO (`flow/eco/`) has not run to the end. Its patch
   was found and checked on both steppings' cluster netlists (196 cells a
-  cluster, 5 at the top). The cluster's router needs about 20 GB, and its
-  runs were ended by the out-of-memory killer while clean16-1's sign-off
-  shared the machine. The hold session, the change count, the proof of the
-  ECO netlists against the patched RTL, the netlist bench, four-state,
-  latency and scan runs, the ECO's sign-off, its `make signoff`, release
-  runs and hand-off have not run. The patched RTL's bench, coverage and
-  mutants pass at both levels (record "Release 1.3: function of the leak
-  ECO").
+  cluster, 5 at the top). On the base cluster it routes clean, but misses
+  setup by 164.35 ps, since the leak decode now sits in front of the
+  shifter. The hold session's repair met setup on estimates (+1.24 ps), and
+  routing its changes failed (record "Release 1.3: the ECO stage on the
+  routed cluster"). The 943 ps stepping's ECO, the top's ECO on the
+  clusters' views, every check of an ECO database, the ECO's `make
+  signoff`, release runs and hand-off have not run. The patched RTL's
+  bench, coverage and mutants pass at both levels (record "Release 1.3:
+  function of the leak ECO").
