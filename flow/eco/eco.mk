@@ -24,6 +24,10 @@ ECO_BUDGET_nc_cluster := 4
 ECO_BUDGET_nc_core    := 6
 ECO_HOLD_MARGIN_nc_cluster := 10
 ECO_HOLD_MARGIN_nc_core    := 3
+# Setup margin of the repair, in ps: release 1.2's cluster had +10.20 ps at sign-off
+ECO_SETUP_MARGIN := 10
+# Vt of the patch's cells: the decode and the gated sign sit on the fire paths
+ECO_VT := L
 
 # Copy the source, find the patch on a cluster's netlist, patch and route, repair, count, report
 # $(1) level, $(2) source results, $(3) ECO results, $(4) constraints, $(5) SLVT cap in %,
@@ -36,9 +40,9 @@ eco_run = mkdir -p $(3) $(call eco_log,$(1),$(2),$(3)) && \
   cp $(2)/6_final.odb $(3)/6_eco_source.odb && cp $(call results,$(1))/route.guide $(3)/6_eco_source.guide && \
   $(if $(filter nc_cluster,$(1)),$(call eco_find,$(1),$(2),$(3)),echo "eco: the top's patch is the ID read") && \
   $(call orfs,$(1)) FLOW_VARIANT=$(notdir $(3)) $(6) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl ECO_STEP=patch \
-    RUN_LOG_NAME_STEM=6_eco_patch ECO_SDC=$(CURDIR)/$(4) ECO_PATCH=$(3)/6_eco_patch.json && \
+    RUN_LOG_NAME_STEM=6_eco_patch ECO_SDC=$(CURDIR)/$(4) ECO_PATCH=$(3)/6_eco_patch.json ECO_VT=$(ECO_VT) && \
   $(call orfs,$(1)) FLOW_VARIANT=$(notdir $(3)) $(6) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl ECO_STEP=hold \
-    RUN_LOG_NAME_STEM=6_eco_hold ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) && \
+    RUN_LOG_NAME_STEM=6_eco_hold ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) && \
   COUNT_LEVEL=$(1) COUNT_BASE=$(3)/6_eco_source.odb COUNT_ROUND=$(3)/6_1_fill.odb \
     COUNT_LIMIT_PCT=$(ECO_BUDGET_$(1)) COUNT_SLVT_LIMIT_PCT=$(5) \
     openroad -no_init -no_splash -exit -threads 1 $(CURDIR)/flow/raise/count_changes.tcl \

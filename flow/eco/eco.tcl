@@ -194,8 +194,8 @@ proc open_routing {guides} {
   global_route -start_incremental
 }
 
-# Route the nets whose pins changed, and those of resized cells, since a resized cell changes
-# its pin shapes. A Vt swap keeps them.
+# Route the nets whose pins changed, and those of resized or moved cells, since a resized cell
+# changes its pin shapes. A Vt swap keeps them.
 proc footprint {master} {
   regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
   return $base
@@ -212,7 +212,8 @@ proc changed_nets {before_cells before_connections} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name]} continue
-    if {[footprint [lindex [dict get $before_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} continue
+    lassign [dict get $before_cells $name] master x y
+    if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
@@ -220,19 +221,52 @@ proc changed_nets {before_cells before_connections} {
   }
   return [dict values $changed]
 }
-proc finish_routing {before_cells before_connections obstructions guides} {
+# Reconnect a pin of each net inside the routing window, so that global routing builds it again
+proc reconnect {nets} {
+  foreach net $nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+proc finish_routing {before_cells before_connections obstructions guides {also {}}} {
   set changed [changed_nets $before_cells $before_connections]
+  foreach net $also {
+    if {$net ni $changed} { lappend changed $net }
+  }
   puts "eco: [llength $changed] nets to route"
+  # Global routing routes the resizer's nets as it works, before the legalization moves their
+  # cells, so every changed net is built again here.
+  reconnect $changed
   foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
   global_route -end_incremental
+  # Drop the guides of nets left with fewer than two pins, which the router refuses (DRT-0222,
+  # runs ecohold-10 to -12). The source's guides still route the patched sign's buffers.
+  set dropped 0
+  foreach net [signal_nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+      incr dropped
+    }
+  }
+  puts "eco: $dropped guides of nets with one pin dropped"
   write_guides $guides
   set end_iter [expr {[info exists ::env(ECO_ROUTE_END_ITER)] ? $::env(ECO_ROUTE_END_ITER) : 64}]
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${::step}_route_drc.rpt -droute_end_iter $end_iter -verbose 1
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-  if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+  # Check that every net of two pins or more has a wire
+  set unrouted {}
+  foreach net [signal_nets] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} { error "eco: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]" }
 }
 
 proc report_slack {stage} {
@@ -242,6 +276,17 @@ proc report_slack {stage} {
       [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
       [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
   }
+}
+
+# Extract the patched routing once the database is written
+# The extraction rewrites the wires' order in the database, and the router of a later session on
+# that database then broke the connectivity of nets that no step had touched (ports, scan inputs)
+# and counted 676,363 violations (runs ecohold-4 and -13), so the hold session reads the file.
+proc extract_patched {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_eco_patched.spef
 }
 
 # Read 0x4E43_0101 from the ID register
@@ -290,6 +335,7 @@ if {$step eq "patch" && $::env(DESIGN_NAME) eq "nc_core"} {
   set obstructions [block_unused_macro_pins]
   finish_routing $before_cells $before_connections $obstructions $::env(RESULTS_DIR)/6_eco_patched.guide
   orfs_write_db $::env(RESULTS_DIR)/6_eco_patched.odb
+  extract_patched
   puts "eco: patched"
   exit
 }
@@ -304,7 +350,11 @@ if {$step eq "patch"} {
   set added {}
 
   # Decode a leak of 15 in each lane
-  # The leak register's flops give QN, so an OR of the four outputs is low at a leak of 15.
+  # The leak register's flops give QN, so a leak of 15 is the AND of two NORs of their outputs.
+  # The fire path runs from these flops through the decode and the sign's gate into the shifter,
+  # and it had 10 ps of slack before the change: the decode is two single-stage gates, since one
+  # OR4 for a lane (a NOR4 and an inverter, 11 loads) put 145 ps on it (run ecoroute-4).
+  set vt $::env(ECO_VT)
   set decodes {}
   foreach slot $solution {
     set lane [dict get $slot lane]
@@ -313,68 +363,116 @@ if {$step eq "patch"} {
       error "eco: lane $lane: a leak flop gives Q"
     }
     set leak [lmap name [dict get $slot leak_nets] { find_object Net $name }]
+    set halves {}
+    foreach half {lo hi} pair {{0 1} {2 3}} {
+      set net [new_net eco_lane${lane}_leak15_$half]
+      dict set added [[new_cell NOR2x2_ASAP7_75t_$vt eco_lane${lane}_leak15_${half}_nor \
+        [dict create A [lindex $leak [lindex $pair 0]] B [lindex $leak [lindex $pair 1]] Y $net]] getName] 1
+      lappend halves $net
+    }
     set not15 [new_net eco_lane${lane}_not_leak15]
-    dict set added [[new_cell OR4x2_ASAP7_75t_R eco_lane${lane}_not_leak15_or \
-      [dict create A [lindex $leak 0] B [lindex $leak 1] C [lindex $leak 2] D [lindex $leak 3] Y $not15]] getName] 1
-    dict set decodes $lane $not15
+    dict set added [[new_cell NAND2x2_ASAP7_75t_$vt eco_lane${lane}_not_leak15_nand \
+      [dict create A [lindex $halves 0] B [lindex $halves 1] Y $not15]] getName] 1
+    dict set decodes $lane [list {*}$halves $not15]
+  }
+
+  # Split a list of load pins, in order of place, into groups of at most the given size
+  proc load_groups {loads size} {
+    set placed {}
+    foreach load $loads {
+      lassign $load inst_name pin
+      lassign [[find_object Inst $inst_name] getLocation] x y
+      lappend placed [list $x $y $load]
+    }
+    set placed [lsort -integer -index 0 [lsort -integer -index 1 $placed]]
+    set count [expr {([llength $placed] + $size - 1) / $size}]
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+      set first [expr {$i * [llength $placed] / $count}]
+      set last [expr {($i + 1) * [llength $placed] / $count - 1}]
+      lappend groups [lmap item [lrange $placed $first $last] { lindex $item 2 }]
+    }
+    return $groups
   }
 
   # Gate the sign bit into the leak arithmetic, and mend the nets that the synthesis shared
+  # The sign net is the sign flop's QN, so the gated sign is AOI21(lo, hi, QN) and its
+  # complement AO21(lo, hi, QN): one gate from the decode, each driving at most four loads.
   foreach slot $solution {
     set lane [dict get $slot lane]
     set index [dict get $slot slot]
     set tag eco_lane${lane}_slot${index}
-    set not15 [dict get $decodes $lane]
+    lassign [dict get $decodes $lane] lo hi not15
     if {![dict get $slot sign_inverted]} { error "eco: $tag: the sign flop gives Q" }
     set sign [find_object Net [dict get $slot sign_net]]
-    set polarities [lmap load [dict get $slot gated] { lindex $load 2 }]
-    # The gated sign is taken from the sign and the leak's decode, two gates from either flop.
-    set positive [new_net ${tag}_sign]
-    dict set added [[new_cell INVx2_ASAP7_75t_R ${tag}_sign_inv [dict create A $sign Y $positive]] getName] 1
-    set gate_nets {}
-    if {"true" in $polarities || 1 in $polarities} {
-      set net [new_net ${tag}_sign_gated]
-      dict set added [[new_cell AND2x2_ASAP7_75t_R ${tag}_sign_gated_and [dict create A $positive B $not15 Y $net]] getName] 1
-      dict set gate_nets 1 $net
-    }
-    if {"false" in $polarities || 0 in $polarities} {
-      set net [new_net ${tag}_sign_gated_n]
-      dict set added [[new_cell NAND2x1_ASAP7_75t_R ${tag}_sign_gated_nand [dict create A $positive B $not15 Y $net]] getName] 1
-      dict set gate_nets 0 $net
-    }
-    foreach load [dict get $slot gated] {
-      lassign $load inst_name pin positive
-      set iterm [[find_object Inst $inst_name] findITerm $pin]
-      if {$iterm eq "NULL"} { error "eco: $tag: no pin $pin on $inst_name" }
-      $iterm disconnect
-      $iterm connect [dict get $gate_nets [expr {$positive in {true 1}}]]
+    foreach positive {1 0} master [list AOI21x1_ASAP7_75t_$vt AO21x2_ASAP7_75t_$vt] suffix {gated gated_n} {
+      set loads {}
+      foreach load [dict get $slot gated] {
+        if {([lindex $load 2] in {true 1}) == $positive} { lappend loads $load }
+      }
+      if {![llength $loads]} continue
+      set group 0
+      foreach part [load_groups $loads 4] {
+        set net [new_net ${tag}_sign_${suffix}$group]
+        dict set added [[new_cell $master ${tag}_sign_${suffix}${group}_[expr {$positive ? "aoi" : "ao"}] \
+          [dict create A1 $lo A2 $hi B $sign Y $net]] getName] 1
+        foreach load $part {
+          lassign $load inst_name pin
+          set iterm [[find_object Inst $inst_name] findITerm $pin]
+          if {$iterm eq "NULL"} { error "eco: $tag: no pin $pin on $inst_name" }
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr group
+      }
     }
     set ops [lmap item [dict get $slot patch] { lindex $item 1 }]
     set marks {}
     if {"or" in $ops || "xor" in $ops} {
       set net [new_net ${tag}_kept]
-      dict set added [[new_cell NOR2x1_ASAP7_75t_R ${tag}_kept_nor [dict create A $sign B $not15 Y $net]] getName] 1
+      dict set added [[new_cell NOR2x1_ASAP7_75t_$vt ${tag}_kept_nor [dict create A $sign B $not15 Y $net]] getName] 1
       dict set marks 1 $net
     }
     if {"and~" in $ops} {
       set net [new_net ${tag}_kept_n]
-      dict set added [[new_cell OR2x2_ASAP7_75t_R ${tag}_kept_or [dict create A $sign B $not15 Y $net]] getName] 1
+      dict set added [[new_cell OR2x2_ASAP7_75t_$vt ${tag}_kept_or [dict create A $sign B $not15 Y $net]] getName] 1
       dict set marks 0 $net
     }
+    # A mended net keeps its name with a suffix; its gate is named apart from it, since an
+    # instance and a net of one name make the parasitics' node names ambiguous (STA-1652).
     set count 0
     foreach item [dict get $slot patch] {
       lassign $item name op
       set old [find_object Net $name]
       set net [new_net ${tag}_mend$count]
-      set master [dict get {or OR2x2_ASAP7_75t_R and~ AND2x2_ASAP7_75t_R xor XOR2x2_ASAP7_75t_R} $op]
+      set master [dict get [list or OR2x2_ASAP7_75t_$vt and~ AND2x2_ASAP7_75t_$vt xor XOR2x2_ASAP7_75t_$vt] $op]
       set mark [dict get $marks [expr {$op eq "and~" ? 0 : 1}]]
-      set inst [new_cell $master ${tag}_mend$count [dict create A $old B $mark Y $net]]
+      set inst [new_cell $master ${tag}_mend${count}_[dict get {or or and~ and xor xor} $op] \
+        [dict create A $old B $mark Y $net]]
       dict set added [$inst getName] 1
       move_loads $old $net $inst
       incr count
     }
   }
   puts "eco: [dict size $added] cells added"
+
+  # Remove the sign's buffers and inverters whose every load is now gated
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $added [$inst getName]] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+      if {[llength [dict get $before_connections [$output getName]]] == 1} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  puts "eco: $removed buffers and inverters left without a load removed"
 
   # Place and legalize the new cells
   dict for {name _} $added { place_beside [$block findInst $name] }
@@ -384,51 +482,54 @@ if {$step eq "patch"} {
   set obstructions [block_unused_macro_pins]
   finish_routing $before_cells $before_connections $obstructions $::env(RESULTS_DIR)/6_eco_patched.guide
   orfs_write_db $::env(RESULTS_DIR)/6_eco_patched.odb
+  extract_patched
   puts "eco: patched"
   exit
 }
 
-# Extract the patched database and repair hold on it
+# Repair the patched database on its extraction
 lassign [snapshot] before_cells before_connections
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_patched.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_patched.spef
 }
 report_slack extracted
 
-# Repair on whole global routes of the patch's nets
-# The resizer builds each net that it changes from its global route, and the patch session's
-# guides give a leak flop's output a route to one pin of 13 (RSZ-0074). Each net of a patch cell
-# is therefore reconnected inside the routing window, so that global routing builds it again,
-# and the window is opened once more for the repair. Opening the routing only after the repair
-# crashed the resizer in global routing's callback, and a dont_touch on the net stopped it at
-# ODB-0373. Routing these guides in detail is still open: the rebuild also moved the guides of
-# nets that the ECO did not change, and the router lost their pins (run ecohold-4).
-open_routing $::env(RESULTS_DIR)/6_eco_patched.guide
+# Repair on the source's global routes, with the patch's nets routed again globally
+# Global routing reads the source database's guides, since the guides that it writes are not those
+# that it read: the router, given the patch session's guides for every net, found 679,347
+# violations against wires that they no longer covered (run ecohold-4). Without global routing
+# loaded, the resizer's callback into it crashes on the first resize (run ecohold-2), and with it
+# loaded the resizer builds each net that it changes from its global route (RSZ-0074 on the patch's
+# nets, runs ecohold-1 and -7 to -9). A pin of every patch cell's net is therefore reconnected in the
+# window, so that global routing builds the net, and the extraction is read again afterwards,
+# since the rebuild estimated those nets anew and hid a miss of 20 ps (run ecohold-6).
+open_routing $::env(RESULTS_DIR)/6_eco_source.guide
 set patch_nets {}
 foreach inst [$block getInsts] {
   if {![string match eco_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set patch_nets [$net getName] $iterm }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set patch_nets [$net getName] $net }
   }
 }
-dict for {name iterm} $patch_nets {
-  set net [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-}
+reconnect [dict values $patch_nets]
 global_route -end_incremental
-global_route -start_incremental
 puts "eco: global routes of [dict size $patch_nets] patch nets built again"
+global_route -start_incremental
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_patched.spef
+}
+report_slack reread
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_slack setup
-repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-report_slack hold
+set hold_worst [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) { worst_slack -corner $corner -min }]]
+if {$hold_worst < $::env(ECO_HOLD_MARGIN)} {
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  report_slack hold
+} else {
+  puts "eco: hold at least $::env(ECO_HOLD_MARGIN) ps at every corner, no hold repair"
+}
 
 set added {}
 foreach inst [$block getInsts] {
@@ -442,17 +543,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $added] cells added and $resized resized by the repairs"
-if {[dict size $added] || $resized} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-      dict set added $name 1
-    }
+# Legalize the new cells and those that changed footprint; a Vt swap stays where it is.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [footprint [lindex [dict get $before_cells $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+    dict set added $name 1
   }
-  legalize_new $added
-  set obstructions [block_unused_macro_pins]
-  finish_routing $before_cells $before_connections $obstructions $::env(RESULTS_DIR)/6_eco_final.guide
 }
+legalize_new $added
+# The patch's nets are routed again too, on their new global routes
+set also [dict values $patch_nets]
+set obstructions [block_unused_macro_pins]
+finish_routing $before_cells $before_connections $obstructions $::env(RESULTS_DIR)/6_eco_final.guide $also
 
 # Fill the rows again and write the database
 filler_placement $::env(FILL_CELLS)
