@@ -190,8 +190,29 @@ proc open_routing {guides} {
   }
   puts "eco: non-default rules taken off $cleared clock nets"
   source $::env(FASTROUTE_TCL)
-  read_guides $guides
+  read_guides [live_guides $guides]
   global_route -start_incremental
+}
+
+# Copy a guide file without the nets that the patch removed, which global routing refuses (GRT-0234)
+proc live_guides {guides} {
+  global block
+  set live [file rootname $guides]_live.guide
+  set in [open $guides]
+  set out [open $live w]
+  set keep 1
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$line ne "(" && $line ne ")" && [string first " " $line] < 0} {
+      set keep [expr {[$block findNet $line] ne "NULL"}]
+      if {!$keep} { incr dropped }
+    }
+    if {$keep} { puts $out $line }
+  }
+  close $in
+  close $out
+  puts "eco: guides of $dropped removed nets left out"
+  return $live
 }
 
 # Route the nets whose pins changed, and those of resized or moved cells, since a resized cell
