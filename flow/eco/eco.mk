@@ -2,7 +2,8 @@
 
 .PHONY: cluster-eco-synth core-eco-synth cluster-eco cluster-eco-raise
 
-ECO_SCRIPTS := flow/eco/eco.mk flow/eco/eco.tcl flow/eco/find_patch.py flow/raise/count_changes.tcl
+ECO_SCRIPTS := flow/eco/eco.mk flow/eco/eco.tcl flow/eco/find_patch.py flow/raise/count_changes.tcl \
+  flow/common/setup_vt.tcl
 ECO_SYNTH_nc_cluster := $(WORK_HOME)/results/asap7/nc_cluster/eco_synth
 ECO_SYNTH_nc_core    := $(WORK_HOME)/results/asap7/nc_core/eco_synth
 
@@ -30,6 +31,8 @@ ECO_SETUP_MARGIN := 10
 ECO_VT := L
 
 # Copy the source, find the patch on a cluster's netlist, patch and route, repair, count, report
+# The routed repair missed by 1.55 ps on one path that its estimate had given 12 ps (run eco-base-1),
+# so the base's setup ECO by Vt follows on the extracted ECO database as the third round.
 # $(1) level, $(2) source results, $(3) ECO results, $(4) constraints, $(5) SLVT cap in %,
 # $(6) further ORFS variables
 eco_log = $(WORK_HOME)/logs/asap7/$(1)/$(notdir $(3))
@@ -43,6 +46,10 @@ eco_run = mkdir -p $(3) $(call eco_log,$(1),$(2),$(3)) && \
     RUN_LOG_NAME_STEM=6_eco_patch ECO_SDC=$(CURDIR)/$(4) ECO_PATCH=$(3)/6_eco_patch.json ECO_VT=$(ECO_VT) && \
   $(call orfs,$(1)) FLOW_VARIANT=$(notdir $(3)) $(6) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl ECO_STEP=hold \
     RUN_LOG_NAME_STEM=6_eco_hold ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) && \
+  $(call orfs,$(1)) FLOW_VARIANT=$(notdir $(3)) $(6) do-6_report && \
+  $(call orfs,$(1)) FLOW_VARIANT=$(notdir $(3)) $(6) run RUN_SCRIPT=$(CURDIR)/flow/common/setup_vt.tcl \
+    RUN_LOG_NAME_STEM=6_setup_eco VT_ECO_SETUP_MARGIN=5 VT_ECO_HOLD_MARGIN=10 \
+    VT_ECO_HOLD_TARGET=$(VT_ECO_HOLD_TARGET_$(1)) && \
   COUNT_LEVEL=$(1) COUNT_BASE=$(3)/6_eco_source.odb COUNT_ROUND=$(3)/6_1_fill.odb \
     COUNT_LIMIT_PCT=$(ECO_BUDGET_$(1)) COUNT_SLVT_LIMIT_PCT=$(5) \
     openroad -no_init -no_splash -exit -threads 1 $(CURDIR)/flow/raise/count_changes.tcl \
