@@ -83,7 +83,7 @@ define eco_views
 	  $(STAMPS)/nc_cluster.$(1) $(3) flow/nc_core/cluster_abstract.tcl -- $(call eco_view,slow,$(1),$(3),$(4))
 	$(STAGE) "nc_cluster $(1) views, typical" $(STAMPS)/nc_cluster.$(1)_typical $(2)/nc_cluster_typical.lib \
 	  $(STAMPS)/nc_cluster.$(1) $(3) flow/nc_core/cluster_abstract.tcl \
-	  -- $(call eco_view,typical,$(1),$(3),$(4) TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(BANK_LIBS)')
+	  -- $(call eco_view,typical,$(1),$(3),$(4) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(BANK_LIBS)')
 	$(STAGE) "nc_cluster $(1) views, fast" $(STAMPS)/nc_cluster.$(1)_fast $(2)/nc_cluster_fast.lib \
 	  $(STAMPS)/nc_cluster.$(1) $(3) flow/nc_core/cluster_abstract.tcl -- $(call eco_view,fast,$(1),$(3),$(4))
 endef

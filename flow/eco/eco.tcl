@@ -302,7 +302,8 @@ proc report_slack {stage} {
 # Extract the patched routing once the database is written
 # The extraction rewrites the wires' order in the database, and the router of a later session on
 # that database then broke the connectivity of nets that no step had touched (ports, scan inputs)
-# and counted 676,363 violations (runs ecohold-4 and -13), so the hold session reads the file.
+# and counted 676,363 violations (run ecohold-13, and 679,347 in ecohold-4), so the hold session
+# reads the file.
 proc extract_patched {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   define_process_corner -ext_model_index 0 X
@@ -447,16 +448,25 @@ if {$step eq "patch"} {
         incr group
       }
     }
+    # Mark a kept sign on fire cycles only
+    # A shared net can also carry the accumulate result, which a mark outside fire cycles would
+    # corrupt: sign-off's equivalence check found write_data[47] of lanes 1 to 7 differing from
+    # the patched RTL with the marks on the sign and decode alone (run signoff-eco-1). The fire
+    # flop gives QN, so the mark is NOR3(sign QN, not 15, fire QN) and its complement an OR3.
+    set fire_n [[[find_object Inst "g_lane\[$lane\].u_lane/u_acc/add_fire\$_SDFF_PN0_"] findITerm QN] getNet]
+    if {$fire_n eq "NULL"} { error "eco: $tag: the fire flop has no output net" }
     set ops [lmap item [dict get $slot patch] { lindex $item 1 }]
     set marks {}
     if {"or" in $ops || "xor" in $ops} {
       set net [new_net ${tag}_kept]
-      dict set added [[new_cell NOR2x1_ASAP7_75t_$vt ${tag}_kept_nor [dict create A $sign B $not15 Y $net]] getName] 1
+      dict set added [[new_cell NOR3x1_ASAP7_75t_$vt ${tag}_kept_nor \
+        [dict create A $sign B $not15 C $fire_n Y $net]] getName] 1
       dict set marks 1 $net
     }
     if {"and~" in $ops} {
       set net [new_net ${tag}_kept_n]
-      dict set added [[new_cell OR2x2_ASAP7_75t_$vt ${tag}_kept_or [dict create A $sign B $not15 Y $net]] getName] 1
+      dict set added [[new_cell OR3x2_ASAP7_75t_$vt ${tag}_kept_or \
+        [dict create A $sign B $not15 C $fire_n Y $net]] getName] 1
       dict set marks 0 $net
     }
     # A mended net keeps its name with a suffix; its gate is named apart from it, since an
@@ -515,16 +525,16 @@ foreach corner $::env(CORNERS) {
 }
 report_slack extracted
 
-# Repair on the source's global routes, with the patch's nets routed again globally
-# Global routing reads the source database's guides, since the guides that it writes are not those
-# that it read: the router, given the patch session's guides for every net, found 679,347
-# violations against wires that they no longer covered (run ecohold-4). Without global routing
-# loaded, the resizer's callback into it crashes on the first resize (run ecohold-2), and with it
-# loaded the resizer builds each net that it changes from its global route (RSZ-0074 on the patch's
-# nets, runs ecohold-1 and -7 to -9). A pin of every patch cell's net is therefore reconnected in the
-# window, so that global routing builds the net, and the extraction is read again afterwards,
-# since the rebuild estimated those nets anew and hid a miss of 20 ps (run ecohold-6).
-open_routing $::env(RESULTS_DIR)/6_eco_source.guide
+# Repair on the patch session's global routes, with the patch's nets routed again globally
+# Global routing only knows the nets of the guides that it reads, so the patch session's guides are
+# read: on the source's, the router left the patch's 236 nets without a wire (run ecohold-15).
+# Without global routing loaded, the resizer's callback into it crashes on the first resize (run
+# ecohold-2), and with it loaded the resizer builds each net that it changes from its global route,
+# which the patch session wrote to one pin of a leak flop's 13 (RSZ-0074, runs ecohold-1 and -7 to
+# -9). A pin of every patch cell's net is therefore reconnected in the window, so that global
+# routing builds the net, and the extraction is read again afterwards, since the rebuild estimated
+# those nets anew and hid a miss of 20 ps (run ecohold-6).
+open_routing $::env(RESULTS_DIR)/6_eco_patched.guide
 set patch_nets {}
 foreach inst [$block getInsts] {
   if {![string match eco_* [$inst getName]]} continue
