@@ -601,3 +601,40 @@ merges copies of a register written in the RTL (run core-trial-1). From then
 on an RTL change needs a reason from a report, a review or a failing test,
 recorded in ``runs/``. Release 1.2 changes the RTL for power, with the run
 record "Release 1.2: clock gating estimate" as its reason.
+
+Release 1.3 (not released)
+--------------------------
+
+Release 1.3 changes one rule after netlist freeze: a layer's leak of 15 keeps
+the potential (``u = v``), and ID reads 0x4E43_0101. It is made by ECO on
+release 1.2's routed databases in both steppings, with its RTL, model, cases
+and bench as the patch ``eco/release_1_3.patch``. Release 1.2 stays the
+current release until the ECO signs off. The frozen databases are rebuilt
+from commit dd91eb9 by ``make signoff``, which also rebuilds release 1.2 from
+any later commit, since the ECO changes none of release 1.2's inputs.
+
+.. list-table:: Cluster ECO at its latest run, slow corner setup and fast corner hold, ps
+   :header-rows: 1
+
+   * - stepping
+     - run
+     - setup
+     - hold
+     - touched (budget 2,256)
+     - equivalence
+   * - base, 980 ps
+     - eco-base-2, signoff-eco-2
+     - +6.88 (sign-off)
+     - +13.29 (sign-off)
+     - 262
+     - fails: 32 spike-mask registers
+   * - raise, 943 ps
+     - eco-raise-2
+     - +5.19 (flow)
+     - +9.97 (flow)
+     - 312
+     - fails (signoff-eco-raise-1)
+
+The rounds are in the run record "Release 1.3: the ECO stage on the routed
+cluster". The top's ECO (the ID read, five cells) has been routed only on
+release 1.2's cluster views (run ecotop-1).

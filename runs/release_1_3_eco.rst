@@ -215,11 +215,225 @@ off. The router needs about 20 GB on the cluster, and both runs were ended
 by the machine's out-of-memory killer during the router's first iteration,
 while the clean build's sign-off runs shared the machine.
 
-Not run yet: the detailed routing of the cluster's repair, the cluster's
-change count, final report, GDS and views, the 943 ps stepping's ECO, the
-top's ECO on the clusters' ECO views, and every check of an ECO database
-(equivalence with the patched RTL's synthesis, which ``make
-cluster-eco-synth core-eco-synth`` wrote, the netlist bench, four-state,
-latency and scan runs, and sign-off). The next step is to put the patch's
-timing into its cells (a decode a slot, or a buffered one, and sized
-gates), so that the hold session needs no setup repair.
+The runs of the second and third rounds follow in the next sections.
+
+Round 2: the patch's timing in its cells
+----------------------------------------
+
+The patch session now builds each lane's leak-15 decode as two NOR2x2
+gates, one for each pair of the leak flops' QN outputs, and gates the sign
+with one AOI21 (the gated sign) or AO21 (its complement) of the two NOR
+outputs and the sign flop's QN, one gate for every four loads, grouped by
+place. A NAND2x2 of the two NORs gives the lane's not-15 for the marks that
+mend the shared nets. The cells are LVT. Each mending gate is named apart
+from its net, since an instance and a net of one name made the parasitics'
+node names ambiguous (about a thousand STA-1652 warnings on ecoroute-4's
+extraction), and the sign's buffers and inverters that are left without a
+load are removed (three in the base cluster).
+
+Run ecoroute-5 (at 8 threads, on a copy of clean16-1's base cluster) added
+236 cells and routed clean in four iterations (823, 117, 96 and 0
+violations). The extracted worst path is now a shifter path through one
+mending OR2 (40 ps), and the decode's paths follow it:
+
+.. code-block:: text
+
+   eco2 extracted  slow setup WNS   -20.07 TNS     -73.48  hold WNS    39.62 TNS      0.00
+   eco2 extracted  fast setup WNS   296.25 TNS       0.00  hold WNS    13.30 TNS      0.00
+
+   ... eco_lane7_slot1_mend0_or/Y (OR2x2, 6 loads)            40.2 ps ... spike_mask[1]  slack -20.1
+   fire_leak[1]/QN 149.7, eco_lane2_leak15_lo_nor/Y 87.7, eco_lane2_slot1_sign_gated_n0_ao/Y 59.0 ... slack -1.3
+
+The hold session's repair then had to work on the routed database. The
+runs that found how are listed below. Every one read the patched database
+and its extraction.
+
+.. list-table:: Hold session runs of round 2
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ecohold-6
+     - patch nets' global routes built again before the repair
+     - the rebuild estimated those nets anew: +0.75 ps, "no setup
+       violations", then EST-0104 in the hold repair
+   * - ecohold-7 to -9
+     - no rebuild, buffering off, window open, placement estimates, window
+       closed
+     - RSZ-0074 on a leak flop's output in each
+   * - ecohold-10
+     - rebuild, then the extraction read again
+     - repair to +12.31 ps on the estimate (6 added, 17 resized); the router
+       stopped at DRT-0222 on three pins
+   * - ecohold-11, -12
+     - every changed net reconnected, nets of moved cells added
+     - DRT-0222 again; the three pins drive nets of one pin, the sign's
+       buffers left without a load, whose source guides remained
+   * - ecohold-13
+     - guides of one-pin nets dropped
+     - the router counted 676,363 violations in its first iteration and
+       crashed, as in ecohold-4
+   * - ecohold-14
+     - the extraction moved to the end of the patch session
+     - the router went from 583 to 0 violations; 236 nets were left without
+       a wire
+   * - ecohold-15
+     - the source's guides, in eco-base-1
+     - GRT-0234 on the net of a removed buffer
+   * - ecohold-16
+     - the source's guides without removed nets
+     - 236 nets without a wire again
+   * - ecohold-17
+     - the patch session's guides
+     - routed, 926 to 0 violations in four iterations
+
+The extraction (``extract_parasitics``) in the hold session was the cause of
+ecohold-4's and ecohold-13's counts: it rewrites the order of the wires in
+the database, and a router in the same session then breaks the connectivity
+of nets that no step touched (ports, scan inputs, input buffers). The patch
+session now extracts after it has written its database, and the hold session
+reads the file. ecohold-4's diagnosis in round 1, that the guides that global
+routing writes differ from those it read, was wrong. Global routing does only
+know the nets of the guides that it reads, so the hold session reads the
+patch session's guides, without the nets that the patch removed (GRT-0234 on
+the source's guides, run ecohold-15); on the source's guides the patch's 236
+nets got no wire (ecohold-14 and -16).
+
+Round 2 and 3 on both steppings
+-------------------------------
+
+Run eco-base-1 is ``make cluster-eco`` on the base cluster of clean16-1 at 8
+threads (commit c502564). Its hold session stopped twice (ecohold-15 and
+-16 above). The hold session (ecohold-17), the final report, the third round,
+the count, the second final report and the GDS were then run by hand with the
+stage's own command lines, with the script as it stood between commits 4fd3ac6
+and 528ad88 (the guide change of 528ad88 in, its fire-flop change not yet), since the patch
+session's part of the script had not changed, and the stage's stamp was written
+from its inputs' hash by a copy of ``flow/common/stage.sh`` that skips the
+command. Run
+eco-raise-1 is ``make cluster-eco-raise`` in one command on the 943 ps
+database, started on commit 4fd3ac6; its hold session read the script after
+the guide change. Its third round was run by hand in the same way.
+
+.. list-table:: Rounds at both steppings of the cluster, slow corner setup and fast corner hold, ps
+   :header-rows: 1
+
+   * - state
+     - base (980 ps), eco-base-1
+     - raise (943 ps), eco-raise-1
+   * - released (clean16-1, sign-off)
+     - +10.20, hold +13.32
+     - +2.49, hold +10.00
+   * - patched and routed, extracted
+     - -20.73, TNS -85.46, hold +13.31
+     - -37.10, TNS -252.21, hold +10.00
+   * - repair on the estimate
+     - +12.13 (6 added, 13 resized)
+     - +10.38 (4 added, 27 resized)
+   * - repair routed, final report
+     - -1.55 (one endpoint)
+     - +0.94
+   * - round 3, setup ECO by Vt (``flow/common/setup_vt.tcl``)
+     - +5.57 (7 cells to LVT)
+     - +6.36 (13 cells to LVT, 33 to RVT for hold)
+   * - instances touched (count, budget 2,256)
+     - 264: 242 added, 3 removed, 19 resized, 1 moved
+     - 269 before round 3: 240 added, 3 removed, 26 resized
+
+The routed repair lost about 14 ps against its estimate on the base, mostly at
+a split buffer (BUFx2, 71.6 ps) that the repair put on a leak flop's output.
+Sign-off (run signoff-eco-1, on eco-base-1 before round 3) read the same
+-1.55 ps on one of 15,802 endpoints. Release 1.2's setup ECO by Vt, which keeps
+the routing, therefore follows the hold session as the ECO's third round.
+
+Sign-off's equivalence in signoff-eco-1
+----------------------------------------
+
+Run signoff-eco-1 also failed its ``rtl`` and ``equiv`` checks: the next state of
+``write_data[47]`` in lanes 1 to 7 differs from the patched RTL. That flop
+takes the fire result (``_1115_``, an AND3 with ``add_fire``) or the queue's
+``head_data[47]``, and ``_1115_`` is one of the shared nets that the patch
+mends with an OR of the kept sign. The mark (sign and leak 15) is also true on
+accumulate cycles after a fire at leak 15, and it then forced the accumulate
+result's bit 47 high. The patch search's own check simulates fire cycles only,
+so it did not see this. The marks now take the lane's ``add_fire`` flop as a
+third input (NOR3 and OR3), which leaves fire cycles as the search checked
+them and makes each mend transparent on every other cycle. Every other check of
+signoff-eco-1 that had finished passed (lock, size, placement, structure, grid,
+design, frozen, crossings, LVS, parasitics, electrical, corners, power,
+routing, exceptions, macros, constraints, clocks, SDC, bench); its later checks
+were not waited for, since the patch had to change.
+
+
+The fire flop in the marks: runs eco-base-2 and eco-raise-2
+-----------------------------------------------------------
+
+Runs eco-base-2 and eco-raise-2 are ``make cluster-eco`` and ``make
+cluster-eco-raise``, each in one command at 8 threads on commit 528ad88
+(the two ran side by side, up to 40 GB of memory together). Both finished
+every step of the stage, the third round included.
+
+.. list-table:: Rounds with the fire-qualified marks, slow corner setup and fast corner hold, ps
+   :header-rows: 1
+
+   * - state
+     - base (980 ps), eco-base-2
+     - raise (943 ps), eco-raise-2
+   * - patch: cells added, removed; router's violations
+     - 236, 3; 786, 121, 107, 2, 1, 1, 0
+     - 236, 3; 786, 121, 107, 2, 1, 1, 0
+   * - hold session's router (repair and patch nets)
+     - 891, 65, 33, 0
+     - 1169, 60, 28, 1, 1, 0
+   * - patched and routed, extracted
+     - -20.24, TNS -79.36, hold +13.29
+     - -38.32, TNS -244.58, hold +10.00
+   * - repair on the estimate
+     - +10.15 (5 added, 11 resized)
+     - +10.06 (4 added, 30 resized)
+   * - repair routed, final report
+     - +0.03
+     - -1.74
+   * - round 3, setup ECO by Vt
+     - +6.88 (8 cells to LVT), hold +13.29
+     - +5.19 (7 cells to LVT), then 33 to RVT for hold: hold +9.97
+   * - instances touched (count, budget 2,256)
+     - 262: 241 added, 3 removed, 18 resized, 1 moved, PASS
+     - 312: 240 added, 3 removed, 69 resized, PASS
+
+Sign-off of eco-base-2 (run signoff-eco-2, ``signoff run
+signoff/nc_cluster_eco.toml`` at 4 jobs) passes slack (36 of 36 items, so
+setup and hold at both corners in both modes), electrical, parasitics,
+corners, LVS, macros, frozen, crossings, grid, design, structure, size,
+placement and coverage. Its equivalence and RTL checks fail again, now on
+32 registers, ``spike_mask[0]`` to ``[3]`` of every lane, while
+``write_data[47]`` now matches:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 226 s
+           fail registers: 32 of 6981 registers' next states differ from the synthesised netlist: g_lane[0].u_lane.u_acc.spike_mask[0], ...
+   PASS  slack        36 of 36 items passed, 426 s
+
+Its verdict was SIGNOFF FAIL with 27 checks passed and equiv, rtl and record
+failed (record only takes a run that signs off). Its figures: setup +6.88 ps
+and hold +13.29 ps, power 82.54 mW on the workload (release 1.2: 82.51, goal
+83.33), the bench's 49,435 cycles and 30.26 updates a cycle unchanged, the
+netlist bench (gatesim, 24 of 24), mutants (2 of 2) and IR drop passing.
+The patched bench thus passes on a netlist that is not equivalent to the
+patched RTL, a gap in the bench's cases that is listed and not yet closed.
+
+So the spike mask takes the mended nets on cycles where ``add_fire`` is low,
+and the accumulate write path takes them where it is high. One mark cannot
+serve both: the mend has to be split by load, the unqualified mark on the
+loads that reach the spike mask and the fire-qualified mark on those that
+reach the write multiplexer. The patch search's check has to simulate every
+cycle type, not fire cycles alone, before that split can be checked ahead of
+sign-off. Neither was done in this round.
+
+The raise stepping's third round leaves the fast corner's hold at +9.97 ps on
+the flow's reading, 0.03 ps under the cluster's 10 ps target, because its hold
+part swapped 33 cells back to RVT and one path lost. Its sign-off and the
+top's ECO on both steppings' views were started but had not finished when
+this record was written; the README lists them as open.

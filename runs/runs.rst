@@ -243,6 +243,26 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - -
      - 1,442 and 42 Vt swaps
+   * - eco-base-2
+     - nc_cluster
+     - 528ad88
+     - leak-15 ECO, third round, GDS
+     - +6.88 (flow); sign-off slack passes
+     - 0
+     - +13.29
+     - -
+     - 0
+     - 262 touched; equivalence fails (32 spike masks)
+   * - eco-raise-2
+     - nc_cluster
+     - 528ad88
+     - leak-15 ECO at 943 ps, third round, GDS
+     - +5.19 (flow)
+     - 0
+     - +9.97 (flow)
+     - -
+     - 0
+     - 312 touched
 
 Records
 -------
@@ -394,3 +414,15 @@ Records
   clean16-1's base cluster and top, its hold session, and the router's own count on the
   reloaded top read against the full check (record "Release 1.3: the ECO
   stage on the routed cluster").
+- ecoroute-5, ecohold-6 to -17, eco-base-1, eco-raise-1, signoff-eco-1: round 2 of
+  release 1.3's cluster ECO (the decode and gates sized into the patch, the hold session's
+  repair on the extraction, the extraction moved out of the hold session), the third round by
+  Vt, and sign-off's equivalence finding on the accumulate path (record "Release 1.3: the ECO
+  stage on the routed cluster", sections "Round 2" to "Sign-off's equivalence in
+  signoff-eco-1").
+- eco-base-2, eco-raise-2, signoff-eco-2: both steppings' cluster ECO with the fire-qualified
+  marks, each in one ``make`` command; base sign-off passes slack and fails equivalence on
+  the spike masks (same record, section "The fire flop in the marks").
+- fourstate-net-base-1, latency-net-base-1, fourstate-net-raise-1, latency-net-raise-1: the
+  four-state run and the latency probe on release 1.2's netlists, and their failures on bad
+  inputs (record "Release 1.3: the project's checks on gate-level netlists").

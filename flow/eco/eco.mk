@@ -41,7 +41,7 @@ eco_find = $(PYTHON) flow/eco/find_patch.py $(2)/6_final.v 0,1,2,3,4,5,6,7 $(3)/
   grep -q '^find_patch: PASS' $(call eco_log,$(1),$(2),$(3))/6_eco_find.log
 eco_run = mkdir -p $(3) $(call eco_log,$(1),$(2),$(3)) && \
   cp $(2)/6_final.odb $(3)/6_eco_source.odb && cp $(call results,$(1))/route.guide $(3)/6_eco_source.guide && \
-  $(if $(filter nc_cluster,$(1)),$(call eco_find,$(1),$(2),$(3)),echo "eco: the top's patch is the ID read") && \
+  $(if $(filter nc_cluster,$(1)),$(call eco_find,$(1),$(2),$(3)),echo eco: the patch at the top is the ID read) && \
   $(call orfs,$(1)) FLOW_VARIANT=$(notdir $(3)) $(6) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl ECO_STEP=patch \
     RUN_LOG_NAME_STEM=6_eco_patch ECO_SDC=$(CURDIR)/$(4) ECO_PATCH=$(3)/6_eco_patch.json ECO_VT=$(ECO_VT) && \
   $(call orfs,$(1)) FLOW_VARIANT=$(notdir $(3)) $(6) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl ECO_STEP=hold \

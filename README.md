@@ -123,14 +123,18 @@ those of `flow/eco/eco.mk`.
   `patience` says (run mutants-core-12). Without the specification's lock
   beside the checkout, sign-off uses the committed copies of its limits in
   `signoff/`.
-- Release 1.3's layout ECO (`flow/eco/`) has not run to the end. Its patch
-  was found and checked on both steppings' cluster netlists (196 cells a
-  cluster, 5 at the top). On the base cluster it routes clean, but misses
-  setup by 164.35 ps, since the leak decode now sits in front of the
-  shifter. The hold session's repair met setup on estimates (+1.24 ps), and
-  routing its changes failed (record "Release 1.3: the ECO stage on the
-  routed cluster"). The 943 ps stepping's ECO, the top's ECO on the
-  clusters' views, every check of an ECO database, the ECO's `make
-  signoff`, release runs and hand-off have not run. The patched RTL's
-  bench, coverage and mutants pass at both levels (record "Release 1.3:
-  function of the leak ECO").
+- Release 1.3 is not released, and 1.2 stays the current release. The
+  cluster ECO runs in one `make` command in both steppings (runs
+  eco-base-2 and eco-raise-2): 236 patch cells and 3 removed buffers, a
+  repair on the extraction, then release 1.2's setup ECO by Vt as the third
+  round. The base reads +6.88 ps setup and +13.29 ps hold on the flow's
+  report and passes sign-off's slack check, with 262 of 56,416 instances
+  touched. The raise reads +5.19 ps and +9.97 ps, 0.03 ps under the
+  cluster's hold target. Sign-off's equivalence fails at both steps of the
+  patch so far: the marks that mend the shared nets must serve the spike
+  mask without a fire qualifier and the accumulate write with one, so each
+  mend has to be split by load (run signoff-eco-2, 32 spike-mask registers
+  differ). The patched bench passes on that netlist, which shows a gap in
+  the bench. The top's ECO on the clusters' ECO views, the top's sign-off,
+  the ECO checks of `make signoff`, release runs and hand-off have not
+  finished (record "Release 1.3: the ECO stage on the routed cluster").
