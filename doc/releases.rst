@@ -629,9 +629,9 @@ any later commit, since the ECO changes none of release 1.2's inputs.
      - 262
      - fails: 32 spike-mask registers
    * - raise, 943 ps
-     - eco-raise-2
-     - +5.19 (flow)
-     - +9.97 (flow)
+     - eco-raise-2, signoff-eco-raise-1
+     - +5.19 (sign-off)
+     - +9.97 (sign-off, target +10)
      - 312
      - fails (signoff-eco-raise-1)
 

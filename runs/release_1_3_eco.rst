@@ -432,8 +432,14 @@ reach the write multiplexer. The patch search's check has to simulate every
 cycle type, not fire cycles alone, before that split can be checked ahead of
 sign-off. Neither was done in this round.
 
-The raise stepping's third round leaves the fast corner's hold at +9.97 ps on
-the flow's reading, 0.03 ps under the cluster's 10 ps target, because its hold
-part swapped 33 cells back to RVT and one path lost. Its sign-off and the
-top's ECO on both steppings' views were started but had not finished when
-this record was written; the README lists them as open.
+The raise stepping's third round leaves the fast corner's hold at +9.97 ps,
+0.03 ps under the cluster's 10 ps target, because its hold part swapped 33
+cells back to RVT and one path lost. Its sign-off (run signoff-eco-raise-1,
+2 jobs) reads the same: setup +5.19 ps, hold +9.97 ps, power 84.83 mW
+(release 1.2: 84.80, goal 85.64), the bench's 49,435 cycles, and SIGNOFF FAIL
+with 27 checks passed and equiv, rtl and record failed, as on the base.
+
+The top's ECO on both steppings' cluster ECO views (``make core-eco``,
+``make core-eco-raise``) first stopped on a quote in its recipe, and its
+second start had reached the patch session's router (51 violations, then 2)
+when this record was written; neither finished.

@@ -129,7 +129,7 @@ those of `flow/eco/eco.mk`.
   repair on the extraction, then release 1.2's setup ECO by Vt as the third
   round. The base reads +6.88 ps setup and +13.29 ps hold on the flow's
   report and passes sign-off's slack check, with 262 of 56,416 instances
-  touched. The raise reads +5.19 ps and +9.97 ps, 0.03 ps under the
+  touched. The raise signs +5.19 ps and +9.97 ps, 0.03 ps under the
   cluster's hold target. Sign-off's equivalence fails at both steps of the
   patch so far: the marks that mend the shared nets must serve the spike
   mask without a fire qualifier and the accumulate write with one, so each
