@@ -36,7 +36,7 @@ ECO_VT := L
 # $(1) level, $(2) source results, $(3) ECO results, $(4) constraints, $(5) SLVT cap in %,
 # $(6) further ORFS variables
 eco_log = $(WORK_HOME)/logs/asap7/$(1)/$(notdir $(3))
-eco_find = $(PYTHON) flow/eco/find_patch.py $(2)/6_final.v 0,1,2,3,4,5,6,7 $(3)/6_eco_patch.json \
+eco_find = FIND_PATCH_JOBS=8 $(PYTHON) flow/eco/find_patch.py $(2)/6_final.v 0,1,2,3,4,5,6,7 $(3)/6_eco_patch.json \
     2>&1 | tee $(call eco_log,$(1),$(2),$(3))/6_eco_find.log && \
   grep -q '^find_patch: PASS' $(call eco_log,$(1),$(2),$(3))/6_eco_find.log
 eco_run = mkdir -p $(3) $(call eco_log,$(1),$(2),$(3)) && \
@@ -109,10 +109,19 @@ core-eco-raise: cluster-eco-raise-views core-raise
 	  $(STAMPS)/nc_cluster.eco_raise_slow $(STAMPS)/nc_cluster.eco_raise_fast \
 	  -- sh -c "$(call eco_run,nc_core,$(CORE_RAISE),$(CORE_ECO_RAISE),constraints/raise/nc_core_func.sdc,$(RAISE_SLVT_PCT),$(RAISE_VT) CLUSTER_ABSTRACT=$(CLUSTER_ECO_RAISE) ECO_BLOCK_LEFS=$(CLUSTER_ECO_RAISE)/nc_cluster.lef)"
 
-# The patch search's own check on a decode that also takes a leak of 14, which must fail
+# The patch search's own check on bad patches, each of which must fail: a decode that also takes a
+# leak of 14, one plain mark on every load of a mended net (sign-off's equivalence check failed the
+# write data so, run signoff-eco-1), and one fire-qualified mark (the spike masks, run signoff-eco-2).
+# Lane 1 has both kinds of mended net.
+ECO_FIND_FAULTS := decode14 plain fire
 .PHONY: eco-find-fault
 eco-find-fault: cluster-final
 	@mkdir -p build/eco
-	@if FIND_PATCH_FAULT=decode14 $(PYTHON) flow/eco/find_patch.py $(CLUSTER)/6_final.v 0 build/eco/find_fault.json \
-	    > build/eco/find_fault.log 2>&1; then echo "eco-find-fault: the leak-14 decode was not caught"; exit 1; fi
-	@echo "eco-find-fault: caught: $$(grep 'errors in the exhaustive' build/eco/find_fault.log)"
+	@for fault in $(ECO_FIND_FAULTS); do \
+	  if FIND_PATCH_FAULT=$$fault FIND_PATCH_JOBS=1 $(PYTHON) flow/eco/find_patch.py $(CLUSTER)/6_final.v 1 \
+	      build/eco/find_fault_$$fault.json > build/eco/find_fault_$$fault.log 2>&1; then \
+	    echo "eco-find-fault: $$fault was not caught"; exit 1; fi; \
+	  grep -q 'errors in the exhaustive check' build/eco/find_fault_$$fault.log || \
+	    { echo "eco-find-fault: $$fault: the search stopped before its check"; exit 1; }; \
+	  echo "eco-find-fault: $$fault caught: $$(grep 'errors in the exhaustive' build/eco/find_fault_$$fault.log)"; \
+	done

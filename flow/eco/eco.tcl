@@ -85,19 +85,6 @@ proc new_net {name} {
   return $net
 }
 
-# Move every load of a net but the given instance to another net
-proc move_loads {from to except} {
-  set moved 0
-  foreach iterm [$from getITerms] {
-    if {[$iterm getInst] eq $except || [$iterm isOutputSignal]} continue
-    $iterm disconnect
-    $iterm connect $to
-    incr moved
-  }
-  if {[llength [$from getBTerms]]} { error "eco: [$from getName] reaches a port" }
-  return $moved
-}
-
 # Place a new cell at the middle of the cells that it connects
 proc place_beside {inst} {
   set xs {}
@@ -448,41 +435,70 @@ if {$step eq "patch"} {
         incr group
       }
     }
-    # Mark a kept sign on fire cycles only
-    # A shared net can also carry the accumulate result, which a mark outside fire cycles would
-    # corrupt: sign-off's equivalence check found write_data[47] of lanes 1 to 7 differing from
-    # the patched RTL with the marks on the sign and decode alone (run signoff-eco-1). The fire
-    # flop gives QN, so the mark is NOR3(sign QN, not 15, fire QN) and its complement an OR3.
-    set fire_n [[[find_object Inst "g_lane\[$lane\].u_lane/u_acc/add_fire\$_SDFF_PN0_"] findITerm QN] getNet]
-    if {$fire_n eq "NULL"} { error "eco: $tag: the fire flop has no output net" }
-    set ops [lmap item [dict get $slot patch] { lindex $item 1 }]
+    # Mark a kept sign, on every cycle where a pin reaches the spike mask and on fire cycles where
+    # it reaches only the write data
+    # Synthesis shares nets between the threshold test and the write mux, and the write mux also
+    # carries the accumulate result: sign-off's equivalence check found write_data[47] of lanes 1
+    # to 7 differing from the patched RTL with one plain mark on every load (run signoff-eco-1),
+    # and the spike masks with one fire-qualified mark (run signoff-eco-2). The patch search gives
+    # each load pin its mark. The sign and fire flops give QN, so a mark is NOR2(sign QN, not 15)
+    # or NOR3(sign QN, not 15, fire QN), and its complement an OR2 or OR3.
+    set fire_n [find_object Net [dict get $slot fire_net]]
+    if {![dict get $slot fire_inverted]} { error "eco: $tag: the fire flop gives Q" }
     set marks {}
-    if {"or" in $ops || "xor" in $ops} {
-      set net [new_net ${tag}_kept]
-      dict set added [[new_cell NOR3x1_ASAP7_75t_$vt ${tag}_kept_nor \
-        [dict create A $sign B $not15 C $fire_n Y $net]] getName] 1
-      dict set marks 1 $net
+    foreach item [dict get $slot patch] {
+      lassign $item name op loads
+      foreach load $loads {
+        set qualifier [lindex $load 2]
+        if {$qualifier ni {plain fire}} { error "eco: $tag: unknown mark $qualifier" }
+        set positive [expr {$op eq "and~" ? 0 : 1}]
+        if {[dict exists $marks $qualifier,$positive]} continue
+        set inputs [dict create A $sign B $not15]
+        if {$qualifier eq "fire"} { dict set inputs C $fire_n }
+        set size [expr {$qualifier eq "fire" ? 3 : 2}]
+        set master [expr {$positive ? "NOR${size}x1_ASAP7_75t_$vt" : "OR${size}x2_ASAP7_75t_$vt"}]
+        set net [new_net ${tag}_kept_${qualifier}[expr {$positive ? "" : "_n"}]]
+        dict set inputs Y $net
+        dict set added [[new_cell $master ${tag}_kept_${qualifier}[expr {$positive ? "_nor" : "_or"}] \
+          $inputs] getName] 1
+        dict set marks $qualifier,$positive $net
+      }
     }
-    if {"and~" in $ops} {
-      set net [new_net ${tag}_kept_n]
-      dict set added [[new_cell OR3x2_ASAP7_75t_$vt ${tag}_kept_or \
-        [dict create A $sign B $not15 C $fire_n Y $net]] getName] 1
-      dict set marks 0 $net
-    }
-    # A mended net keeps its name with a suffix; its gate is named apart from it, since an
-    # instance and a net of one name make the parasitics' node names ambiguous (STA-1652).
+    # A mended net keeps its name with a suffix, one for each mark that its load pins take; its gate
+    # is named apart from it, since an instance and a net of one name make the parasitics' node
+    # names ambiguous (STA-1652).
     set count 0
     foreach item [dict get $slot patch] {
-      lassign $item name op
+      lassign $item name op loads
       set old [find_object Net $name]
-      set net [new_net ${tag}_mend$count]
       set master [dict get [list or OR2x2_ASAP7_75t_$vt and~ AND2x2_ASAP7_75t_$vt xor XOR2x2_ASAP7_75t_$vt] $op]
-      set mark [dict get $marks [expr {$op eq "and~" ? 0 : 1}]]
-      set inst [new_cell $master ${tag}_mend${count}_[dict get {or or and~ and xor xor} $op] \
-        [dict create A $old B $mark Y $net]]
-      dict set added [$inst getName] 1
-      move_loads $old $net $inst
-      incr count
+      set positive [expr {$op eq "and~" ? 0 : 1}]
+      foreach qualifier {plain fire} {
+        set pins {}
+        foreach load $loads {
+          if {[lindex $load 2] eq $qualifier} { lappend pins [lrange $load 0 1] }
+        }
+        if {![llength $pins]} continue
+        set net [new_net ${tag}_mend$count]
+        set inst [new_cell $master ${tag}_mend${count}_[dict get {or or and~ and xor xor} $op] \
+          [dict create A $old B [dict get $marks $qualifier,$positive] Y $net]]
+        dict set added [$inst getName] 1
+        foreach pin $pins {
+          lassign $pin inst_name pin_name
+          set iterm [[find_object Inst $inst_name] findITerm $pin_name]
+          if {$iterm eq "NULL" || [$iterm getNet] ne $old} { error "eco: $tag: $inst_name/$pin_name is not on $name" }
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr count
+      }
+      # Every load of the net takes a mark: a load that the search did not see would keep the old value
+      set left {}
+      foreach iterm [$old getITerms] {
+        set load [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && ![string match ${tag}_mend* $load]} { lappend left $load }
+      }
+      if {[llength $left] || [llength [$old getBTerms]]} { error "eco: $tag: $name keeps loads without a mark: $left" }
     }
   }
   puts "eco: [dict size $added] cells added"
@@ -527,7 +543,7 @@ report_slack extracted
 
 # Repair on the patch session's global routes, with the patch's nets routed again globally
 # Global routing only knows the nets of the guides that it reads, so the patch session's guides are
-# read: on the source's, the router left the patch's 236 nets without a wire (run ecohold-15).
+# read: on the source's, the router left the patch's 236 nets without a wire (runs ecohold-14 and -16).
 # Without global routing loaded, the resizer's callback into it crashes on the first resize (run
 # ecohold-2), and with it loaded the resizer builds each net that it changes from its global route,
 # which the patch session wrote to one pin of a leak flop's 13 (RSZ-0074, runs ecohold-1 and -7 to

@@ -73,6 +73,15 @@ class Netlist:
                 raise SystemExit(f"find_patch: cell {cell} has an output without a function")
             self.gates.append((name, cell, pins, outputs, inputs))
         self.unknown = unknown
+        self.ports = set(re.findall(r"\boutput\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", body))
+        self.loads = collections.defaultdict(list)
+        for name, cell, pins, outputs, inputs in self.gates:
+            for pin in inputs:
+                self.loads[self.net(pins[pin])].append(name)
+        for name, (cell, pins) in self.flops.items():
+            for pin, net in pins.items():
+                if pin not in ("Q", "QN"):
+                    self.loads[self.net(net)].append(name)
         self.driver = {}
         for gate in self.gates:
             for pin, _ in gate[3]:
@@ -109,6 +118,25 @@ class Netlist:
                     if source and source[0] in names and not state.get(source[0]):
                         stack.append((source, False))
         return order
+
+    def escapes(self, names, flops):
+        """registers and ports outside the given flops that the outputs of some gates reach"""
+        by_name = {gate[0]: gate for gate in self.gates}
+        found, seen, stack = set(), set(names), list(names)
+        while stack:
+            gate = by_name[stack.pop()]
+            for pin, _ in gate[3]:
+                net = self.net(gate[2][pin])
+                if net.split("[")[0] in self.ports or net in self.ports:
+                    found.add(net)
+                for load in self.loads[net]:
+                    if load in self.flops:
+                        if load not in flops:
+                            found.add(load)
+                    elif load not in seen:
+                        seen.add(load)
+                        stack.append(load)
+        return found
 
     def cone(self, roots):
         """gates in the backward cone of some nets"""
@@ -189,18 +217,22 @@ class Lane:
                     found.append((name, pin, polarity))
         return found
 
-    def simulate(self, values, words, pins=None, nets=None):
-        pins, nets = pins or {}, nets or {}
+    def simulate(self, values, words, pins=None):
+        """every net of the cone; pins maps a load pin to a value, or to a function of its net's"""
+        pins = pins or {}
         value = dict(values)
         ones, zeros = np.full(words, ALL), np.zeros(words, np.uint64)
         for name, cell, connections, outputs, inputs in self.gates:
             inputs_now = {}
             for pin in inputs:
-                if (name, pin) in pins:
-                    inputs_now[pin] = pins[(name, pin)]
+                override = pins.get((name, pin))
+                if override is not None and not callable(override):
+                    inputs_now[pin] = override
                     continue
                 net = self.netlist.net(connections[pin])
                 inputs_now[pin] = value.get(net, ones if net.startswith(("1'h1", "1'b1")) else zeros)
+                if override is not None:
+                    inputs_now[pin] = override(inputs_now[pin])
             for pin, function in outputs:
                 key = (cell, pin)
                 if key not in self.code:
@@ -208,13 +240,16 @@ class Lane:
                                              cell, "eval")
                 net = self.netlist.net(connections[pin])
                 value[net] = eval(self.code[key], {}, inputs_now)
-                if net in nets:
-                    value[net] = nets[net](value[net])
         return value
 
 
 class Vectors:
-    """Flop values for one slot: potentials, leaks and thresholds, the rest random"""
+    """Flop values for one slot: potentials, leaks, thresholds and the cycle's kind, the rest random
+
+    mode "fire" is a fire cycle (add_fire without add_update), "update" an accumulate cycle, and
+    "other" any of the three kinds that are not a fire cycle: accumulate, both flops set, or
+    neither (a state load), which sign-off's equivalence check also sees.
+    """
 
     def __init__(self, lane, slot, potentials, leaks, thresholds, mode, rng):
         count = len(potentials)
@@ -230,11 +265,19 @@ class Vectors:
         self.set_word("add_word", 16 * slot, potentials & 0xFFFF, 16)
         self.set_word("fire_leak", 0, leaks, 4)
         self.set_word("fire_threshold", 0, thresholds & 0xFFFF, 16)
-        self.set_flop("add_fire", np.full(count, mode == "fire"))
         if mode == "fire":
-            self.set_flop("add_update", np.zeros(count, bool))
+            fire, update = np.ones(count, bool), np.zeros(count, bool)
+        elif mode == "update":
+            fire, update = np.zeros(count, bool), np.ones(count, bool)
+        elif mode == "other":
+            kind = rng.integers(0, 3, count)
+            fire, update = kind == 2, kind >= 1
         else:
-            self.set_flop("add_update", np.ones(count, bool))
+            raise ValueError(mode)
+        self.set_flop("add_fire", fire)
+        self.set_flop("add_update", update)
+        self.fire_cycle = pack(fire & ~update)
+        self.fire = pack(fire)
         self.kept = np.where(leaks == 15, potentials, potentials - (potentials >> leaks))
         self.thresholds = thresholds
         self.leak15 = np.full(self.words, ALL)
@@ -255,23 +298,38 @@ class Vectors:
         net, inverted = self.lane.output(name)
         return ~self.values[net] if inverted else self.values[net]
 
+    def mark(self, qualifier):
+        """the mark of a kept sign: on every cycle, or on cycles with the fire flop set"""
+        mark = self.leak15 & self.sign
+        return mark & self.fire if qualifier == "fire" else mark
+
 
 class Slot:
-    """The patch of one slot"""
+    """The patch of one slot
 
-    def __init__(self, lane, slot, rng):
-        self.lane, self.slot = lane, slot
+    A patch item is a net, an operation and, for each load pin of the net, the mark that the pin
+    takes: "plain" (sign and leak 15) where the pin reaches the spike mask, which takes the
+    threshold test on every cycle, and "fire" (sign, leak 15 and the fire flop) where it reaches
+    only the write data, which takes the leaked potential on fire cycles only. Synthesis shares
+    nets between the two, so a mark on the whole net is wrong on one of them (sign-off's
+    equivalence check: write data with plain marks, run signoff-eco-1; spike mask with fire marks,
+    run signoff-eco-2).
+    """
+
+    def __init__(self, lane, slot, rng, fault=""):
+        self.lane, self.slot, self.fault = lane, slot, fault
         sign_net, inverted = lane.output(f"add_word[{16 * slot + 15}]")
         self.sign_net = sign_net
         self.loads = lane.tree(sign_net, not inverted)
         self.write = [lane.data(f"write_data[{16 * slot + bit}]") for bit in range(16)]
         self.fired = lane.data(f"spike_mask[{slot}]")
         self.fire = self.random_vectors("fire", rng)
-        self.update = self.random_vectors("update", rng)
-        self.update_base = lane.simulate(self.update.values, self.update.words)
+        self.other = self.random_vectors("other", rng)
+        self.other_base = lane.simulate(self.other.values, self.other.words)
         self.gated = []
         self.kept = []
         self.patch = []
+        self.reach = {}
 
     def random_vectors(self, mode, rng, count=4096):
         potentials = rng.integers(-32768, 32768, count)
@@ -285,37 +343,87 @@ class Slot:
                                        rng.integers(-32768, 32768, count))))
         return Vectors(self.lane, self.slot, potentials, leaks, thresholds, mode, rng)
 
-    def pin_values(self, vectors, gated=None):
-        gate = vectors.sign & ~vectors.leak15
-        return {(name, pin): (gate if positive else ~gate) for name, pin, positive in
-                (self.gated if gated is None else gated)}
+    def reaches(self, name):
+        """which of the slot's registers a gate reaches: write data, spike mask or others"""
+        if name in self.reach:
+            return self.reach[name]
+        write, lane = set(self.write), self.lane
+        found, seen, stack = set(), {name}, [name]
+        while stack:
+            gate = lane.by_name[stack.pop()]
+            for pin, _ in gate[3]:
+                net = lane.netlist.net(gate[2][pin])
+                if net in write:
+                    found.add("write")
+                elif net == self.fired:
+                    found.add("spike")
+                elif net in lane.outputs:
+                    found.add("other")
+                for load, _ in lane.loads[net]:
+                    if load not in seen:
+                        seen.add(load)
+                        stack.append(load)
+        self.reach[name] = found
+        return found
 
-    def net_values(self, vectors, patch):
-        mark = vectors.leak15 & vectors.sign
-        return {net: (lambda value, op=PATCH_OPS[op]: op(value, mark)) for net, op in patch}
+    def qualifier(self, name):
+        """the mark that a load pin takes, from what it reaches"""
+        if self.fault == "plain":
+            return "plain"
+        if self.fault == "fire":
+            return "fire"
+        return "fire" if self.reaches(name) == {"write"} else "plain"
+
+    def expand(self, patch):
+        """(net, op) items with the mark of each load pin"""
+        items = []
+        for net, op in patch:
+            loads = [[name, pin, self.qualifier(name)] for name, pin in self.lane.loads[net]]
+            items.append([net, op, loads])
+        return items
+
+    def pin_values(self, vectors, gated, patch):
+        gate = vectors.sign & ~vectors.leak15
+        values = {(name, pin): (gate if positive else ~gate) for name, pin, positive in gated}
+        for net, op, loads in patch:
+            for name, pin, qualifier in loads:
+                values[(name, pin)] = (lambda value, op=PATCH_OPS[op], mark=vectors.mark(qualifier): op(value, mark))
+        return values
 
     def run(self, vectors, patch, gated=None):
-        return self.lane.simulate(vectors.values, vectors.words, self.pin_values(vectors, gated),
-                                  self.net_values(vectors, patch))
+        return self.lane.simulate(vectors.values, vectors.words,
+                                  self.pin_values(vectors, self.gated if gated is None else gated, patch))
 
-    def errors(self, vectors, patch, gated=None):
-        result = self.run(vectors, patch, gated)
-        written = np.zeros(vectors.words * 64, np.int64)
+    def expected(self, vectors, base):
+        """every register input of the lane as the patched RTL has it: release 1.2's, but for the
+        slot's write data on fire cycles and its spike mask on every cycle, which take the kept
+        potential"""
+        expected = dict((net, base[net]) for net in self.lane.outputs)
         for bit, net in enumerate(self.write):
-            written |= unpack(result[net]).astype(np.int64) << bit
-        fired = unpack(result[self.fired])
-        return (int(np.count_nonzero(signed16(written) != vectors.kept)),
-                int(np.count_nonzero(fired != (vectors.kept >= vectors.thresholds))))
+            kept = pack(((vectors.kept >> bit) & 1).astype(bool))
+            expected[net] = (kept & vectors.fire_cycle) | (base[net] & ~vectors.fire_cycle)
+        expected[self.fired] = pack(vectors.kept >= vectors.thresholds)
+        return expected
 
-    def update_unchanged(self, patch, gated=None, fired_too=True):
-        result = self.run(self.update, patch, gated)
+    def errors(self, vectors, patch, gated=None, base=None):
+        """vectors wrong in the slot's write data, its spike mask and the lane's other registers"""
+        result = self.run(vectors, patch, gated)
+        if base is None:
+            base = self.lane.simulate(vectors.values, vectors.words)
+        expected = self.expected(vectors, base)
+        wrong = {"write": np.zeros(vectors.words, np.uint64), "spike": np.zeros(vectors.words, np.uint64),
+                 "other": np.zeros(vectors.words, np.uint64)}
+        write = set(self.write)
         for net in self.lane.outputs:
-            if net != self.fired and not np.array_equal(result[net], self.update_base[net]):
-                return False
-        if fired_too:
-            fired = unpack(result[self.fired])
-            return bool(np.array_equal(fired, self.update.kept >= self.update.thresholds))
-        return True
+            kind = "write" if net in write else ("spike" if net == self.fired else "other")
+            wrong[kind] |= result[net] ^ expected[net]
+        return tuple(int(np.count_nonzero(unpack(wrong[kind]))) for kind in ("write", "spike", "other"))
+
+    def other_unchanged(self, patch, gated=None, fired_too=True):
+        """on cycles other than fire cycles, every register but the spike mask as in release 1.2,
+        and the spike mask as the patched RTL has it"""
+        write, spike, other = self.errors(self.other, patch, gated, self.other_base)
+        return write == 0 and other == 0 and (spike == 0 or not fired_too)
 
     def back_cone(self, roots):
         return [gate[0] and self.lane.netlist.net(gate[2][gate[3][0][0]])
@@ -324,31 +432,32 @@ class Slot:
     def solve(self, log):
         # Keep the sign bit on the accumulate path, gate it everywhere else
         for load in self.loads:
-            if self.update_unchanged([], [load], fired_too=False):
+            if self.other_unchanged([], [load], fired_too=False):
                 self.gated.append(load)
             else:
                 self.kept.append(load)
         left = self.errors(self.fire, [])
         log(f"slot {self.slot}: {len(self.loads)} loads of the sign bit, {len(self.kept)} kept on the "
             f"accumulate path, {len(self.gated)} gated; errors left {left}")
-        if left == (0, 0):
+        if left == (0, 0, 0) and self.other_unchanged([]):
             return
 
         # Find the write data's sign bit
         best = None
         for net in self.back_cone(self.write):
             for op in PATCH_OPS:
-                written, fired = self.errors(self.fire, [(net, op)])
-                if written:
+                trial = self.expand([(net, op)])
+                written, fired, other = self.errors(self.fire, trial)
+                if written or other:
                     continue
                 rank = (fired, op == "xor")
-                if (best is None or rank < best[0]) and self.update_unchanged([(net, op)], fired_too=False):
+                if (best is None or rank < best[0]) and self.other_unchanged(trial, fired_too=False):
                     best = (rank, net, op)
         if best is None:
             raise SystemExit(f"find_patch: slot {self.slot}: no single net mends the write data")
         self.patch = [(best[1], best[2])]
         log(f"slot {self.slot}: write data mended at {best[1]} ({best[2]}), spike mask errors left {best[0][0]}")
-        if not best[0][0]:
+        if not best[0][0] and self.other_unchanged(self.expand(self.patch)):
             return
 
         # Mend the threshold test, by one net or by two
@@ -357,12 +466,14 @@ class Slot:
             if net == best[1]:
                 continue
             for op in PATCH_OPS:
-                singles.append((self.errors(self.fire, self.patch + [(net, op)])[1], op == "xor", net, op))
+                written, fired, other = self.errors(self.fire, self.expand(self.patch + [(net, op)]))
+                if not written and not other:
+                    singles.append((fired, op == "xor", net, op))
         singles.sort()
         for fired, _, net, op in singles:
             if fired:
                 break
-            if self.update_unchanged(self.patch + [(net, op)]):
+            if self.other_unchanged(self.expand(self.patch + [(net, op)])):
                 self.patch.append((net, op))
                 log(f"slot {self.slot}: spike mask mended at {net} ({op})")
                 return
@@ -371,7 +482,7 @@ class Slot:
             if first[2] == second[2]:
                 continue
             trial = self.patch + [(first[2], first[3]), (second[2], second[3])]
-            if self.errors(self.fire, trial)[1] == 0 and self.update_unchanged(trial):
+            if self.errors(self.fire, self.expand(trial)) == (0, 0, 0) and self.other_unchanged(self.expand(trial)):
                 pairs.append((first[1] + second[1], trial[1:]))
         if not pairs:
             raise SystemExit(f"find_patch: slot {self.slot}: no net or pair of nets mends the spike mask")
@@ -380,24 +491,38 @@ class Slot:
         log(f"slot {self.slot}: spike mask mended at {pairs[0][1]}")
 
     def check(self, log, decode=15):
-        """every potential at every leak, thresholds at u, u + 1 and random"""
-        errors = 0
+        """every register input of the lane against the patched RTL: on fire cycles every potential
+        at every leak, on the other three kinds of cycle every potential at leaks 15, 14, 0 and one
+        at random; thresholds at u, u + 1 and at random"""
+        errors = [0, 0, 0]
         rng = np.random.default_rng(100 + self.slot)
-        for part in range(4):
+        patch = self.expand(self.patch)
+        runs = [("fire", part) for part in range(4)] + [("other", part) for part in range(2)]
+        for mode, part in runs:
             index = np.arange(1 << 18) + part * (1 << 18)
             potentials = signed16(index & 0xFFFF)
-            leaks = (index >> 16) & 0xF
+            if mode == "fire":
+                leaks = (index >> 16) & 0xF
+            else:
+                leaks = np.array([15, 14, 0, 0])[(index >> 16) & 3]
+                leaks[(index >> 16) & 3 == 3] = rng.integers(0, 16, int(np.count_nonzero((index >> 16) & 3 == 3)))
             kept = np.where(leaks == 15, potentials, potentials - (potentials >> leaks))
             for choice in range(3):
                 thresholds = kept if choice == 0 else (np.minimum(kept + 1, 32767) if choice == 1
                                                        else rng.integers(-32768, 32768, len(index)))
-                vectors = Vectors(self.lane, self.slot, potentials, leaks, thresholds, "fire", rng)
+                vectors = Vectors(self.lane, self.slot, potentials, leaks, thresholds, mode, rng)
                 if decode != 15:
                     vectors.leak15 = vectors.flop_value("fire_leak[1]") & vectors.flop_value("fire_leak[2]") & \
                         vectors.flop_value("fire_leak[3]")
-                errors += sum(self.errors(vectors, self.patch))
-        log(f"slot {self.slot}: every potential at every leak, 3 thresholds each: {errors} errors")
-        return errors
+                for kind, count in enumerate(self.errors(vectors, patch)):
+                    errors[kind] += count
+        log(f"slot {self.slot}: every register input of the lane, fire cycles at every potential and leak, "
+            f"other cycles at every potential and 4 leaks, 3 thresholds each: {sum(errors)} errors "
+            f"(write data {errors[0]}, spike mask {errors[1]}, other registers {errors[2]})")
+        return sum(errors)
+
+    def solution(self):
+        return self.expand(self.patch)
 
 
 NETLIST = None
@@ -417,14 +542,28 @@ def solve_lane(lane_index):
     for slot_index in range(4):
         slot = Slot(lane, slot_index, np.random.default_rng(7))
         slot.solve(log)
+        # A fault check runs the solution with a wrong decode or with one mark for every load
+        if fault in ("plain", "fire"):
+            slot.fault = fault
         errors += slot.check(log, 14 if fault == "decode14" else 15)
+        # The check sees the lane's accumulator registers only, so no changed pin may reach another
+        changed = {name for name, _, _ in slot.gated} | {load[0] for _, _, loads in slot.solution() for load in loads}
+        inside = lane.flops
+        if fault == "escape":
+            inside = {name: flop for name, flop in lane.flops.items() if "spike_mask" not in name}
+        outside = NETLIST.escapes(changed, inside)
+        if outside:
+            log(f"slot {slot_index}: changed pins reach {len(outside)} registers or ports outside the "
+                f"accumulator: {sorted(outside)[:5]}")
+            errors += len(outside)
         leak_nets = [lane.output(f"fire_leak[{bit}]") for bit in range(4)]
         slots.append({
             "lane": lane_index, "slot": slot_index, "sign_net": slot.sign_net,
             "sign_inverted": lane.output(f"add_word[{16 * slot_index + 15}]")[1],
             "leak_nets": [net for net, _ in leak_nets], "leak_inverted": [inv for _, inv in leak_nets],
+            "fire_net": lane.output("add_fire")[0], "fire_inverted": lane.output("add_fire")[1],
             "gated": [list(load) for load in slot.gated], "kept": [list(load) for load in slot.kept],
-            "patch": [list(item) for item in slot.patch]})
+            "patch": slot.solution()})
     return lines, slots, errors
 
 
