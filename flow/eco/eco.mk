@@ -23,7 +23,9 @@ core-eco-synth: eco-source
 # Bounds of an ECO, as a share of the source's instances without fill and taps
 ECO_BUDGET_nc_cluster := 4
 ECO_BUDGET_nc_core    := 6
-ECO_HOLD_MARGIN_nc_cluster := 10
+# The cluster's hold target is +10 ps at the fast corner. The hold session repairs to 1 ps more,
+# since the third round's Vt swaps took the raise cluster from +10.00 to +9.97 ps (run eco-raise-2).
+ECO_HOLD_MARGIN_nc_cluster := 11
 ECO_HOLD_MARGIN_nc_core    := 3
 # Setup margin of the repair, in ps: release 1.2's cluster had +10.20 ps at sign-off
 ECO_SETUP_MARGIN := 10
