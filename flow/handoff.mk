@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-base handoff-raise handoff-views
+.PHONY: handoff handoff-base handoff-raise handoff-eco handoff-eco-raise handoff-views
 
 HANDOFF      := build/handoff
 HANDOFF_WORK := build/handoff/work
@@ -16,6 +16,15 @@ handoff-base: cluster-abstract core-final
 handoff-raise: cluster-raise-views core-raise
 	$(MAKE) --no-print-directory handoff-views REVISION=raise CLUSTER_VARIANT=$(RAISE_ROUND) \
 	  CORE_VARIANT=$(RAISE_ROUND) SDC_FOLDER=constraints/raise HANDOFF_FLOW_VARS="$(RAISE_VT)"
+
+# Release 1.3: the leak-15 ECO of each stepping, with the clusters' ECO views
+handoff-eco: cluster-eco-views core-eco
+	$(MAKE) --no-print-directory handoff-views REVISION=eco CLUSTER_VARIANT=eco CORE_VARIANT=eco \
+	  SDC_FOLDER=constraints
+
+handoff-eco-raise: cluster-eco-raise-views core-eco-raise
+	$(MAKE) --no-print-directory handoff-views REVISION=eco_raise CLUSTER_VARIANT=eco_raise \
+	  CORE_VARIANT=eco_raise SDC_FOLDER=constraints/raise HANDOFF_FLOW_VARS="$(RAISE_VT)"
 
 # One revision's views, from the flow variants and constraints folder that its target names.
 # It builds nothing, so the revision's own target has to bring its databases up to date first.
