@@ -53,8 +53,16 @@ potential is fired in every slot at every leak. Each leak is fired once for
 each threshold at u and at u + 1 of every potential (32768 left out), with
 the state loaded again before each fire. The spike masks show that a neuron
 at the threshold fires and one below it does not, and a state readback of
-lanes 0 to 4 of cluster 0 shows every written value. The ID register is read
-last.
+lanes 0 to 4 of cluster 0 shows every written value.
+
+After the last fire at a leak of 15, while every lane's leak register still
+holds 15, words 44 to 47 of every lane are loaded with -1, -2, -301 and
+-32768 in every slot, and five events add 301 to each of their neurons in
+steps. The sums from -1, -2 and -301 each reach zero, and the one from
+-32768 stays negative. A load of non-negative potentials then follows a
+readback of a word whose slot 2 is negative, and both words are read back.
+This finds a leak-15 term that reaches the write data outside fire cycles.
+The ID register is read last.
 
 The readback section of ``loads`` sends a state readback to one lane of every
 cluster and an event from two cycles before to four cycles after it, for
@@ -88,7 +96,12 @@ the copy, so ``make eco-source`` must run first:
 
 The fault ``tests/faults/leak_keep_decode.patch`` decodes a leak of 15 from
 ``fire_leak[3:1]`` alone, so a leak of 14 keeps the potential too. The fire
-run must fail on it.
+run must fail on it. The faults ``tests/faults/leak_keep_mark_plain.patch``
+and ``tests/faults/leak_keep_mark_accumulate.patch`` set the sign of slot 2
+in the write register when the leak register holds 15 and the read word's
+slot 2 is negative, the first on accumulates and state loads, the second on
+accumulates alone. The loads run fails on the first, and only the writes
+after the leak checks' fires fail on the second.
 
 Notes
 -----

@@ -45,3 +45,13 @@ lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
 [[fault]]
 patch = "tests/faults/leak_keep_decode.patch"
 fails = "bench"
+
+# the sign of slot 2 marked with a leak of 15 on accumulates and state loads, caught by the state loads after the loads run's fire at leak 15
+[[fault]]
+patch = "tests/faults/leak_keep_mark_plain.patch"
+fails = "bench"
+
+# the same mark on accumulates alone, caught by the writes after leak 15 at the end of the fire run
+[[fault]]
+patch = "tests/faults/leak_keep_mark_accumulate.patch"
+fails = "bench"
