@@ -422,7 +422,8 @@ and hold +13.29 ps, power 82.54 mW on the workload (release 1.2: 82.51, goal
 83.33), the bench's 49,435 cycles and 30.26 updates a cycle unchanged, the
 netlist bench (gatesim, 24 of 24), mutants (2 of 2) and IR drop passing.
 The patched bench thus passes on a netlist that is not equivalent to the
-patched RTL, a gap in the bench's cases that is listed and not yet closed.
+patched RTL. As the section "Marks by load" below finds, that difference
+cannot reach a port.
 
 So the spike mask takes the mended nets on cycles where ``add_fire`` is low,
 and the accumulate write path takes them where it is high. One mark cannot
@@ -443,3 +444,112 @@ The top's ECO on both steppings' cluster ECO views (``make core-eco``,
 ``make core-eco-raise``) first stopped on a quote in its recipe, and its
 second start had reached the patch session's router (51 violations, then 2)
 when this record was written; neither finished.
+
+
+Marks by load: runs eco-base-3 and eco-raise-3
+----------------------------------------------
+
+Every mended net of the patch feeds load pins that reach the spike mask and
+load pins that reach only the write data (read off the patch of eco-base-2
+by a forward trace of each load). ``spike_mask`` takes the threshold test
+on every cycle, so its loads need the plain mark (sign and leak 15), and the
+write register takes the leaked word on fire cycles only, so its loads need
+the fire-qualified mark. The patch search now gives each load pin its own
+mark, and eco.tcl builds one mend gate for each mark that a net's pins take.
+Of the 67 mended nets, 39 take both marks, which brings the mends from 67 to
+106 gates and the patch from 236 to 307 cells.
+
+The search's check now compares every register input of the lane's
+accumulator with the patched RTL's: release 1.2's value, except that the
+slot's write data takes the kept potential on fire cycles and its spike mask
+on every cycle. Fire cycles are checked at every potential and leak, and the
+other three kinds of cycle (accumulate, state load, and both flops set) at
+every potential and leaks 15, 14, 0 and one at random, each at three
+thresholds. A trace also fails the search if a changed pin reaches a
+register or port outside the accumulator. ``make eco-find-fault`` runs the
+check on lane 1 with bad patches, each of which must fail (run
+findfault-2):
+
+.. list-table:: The search's check on bad patches (lane 1)
+   :header-rows: 1
+
+   * - fault
+     - errors
+   * - decode of leak 14 too
+     - 802,742
+   * - a plain mark on every load (as in signoff-eco-1)
+     - 34,626, all in slot 2's write data
+   * - a fire-qualified mark on every load (as in signoff-eco-2)
+     - 278,937, all in the spike masks of the four slots
+   * - the spike mask flops taken out of the accumulator's set
+     - 4: each slot's changed pins reach its spike mask flop (run findfault-3, ``FIND_PATCH_FAULT=escape`` by hand)
+
+The plain-mark fault fails slot 2 alone, which matches sign-off's finding of
+``write_data[47]`` in signoff-eco-1.
+
+Runs eco-base-3 and eco-raise-3 are ``make cluster-eco`` and ``make
+cluster-eco-raise`` at 8 threads, side by side, on commit cb8734f, which also
+has the hold session repair the cluster to +11 ps instead of +10 ps, since
+the third round had taken the raise from +10.00 to +9.97 ps. Each took 63
+minutes. The search found the same patch on both netlists (the two patch
+files are equal).
+
+.. list-table:: Rounds with marks by load, slow corner setup and fast corner hold, ps (flow)
+   :header-rows: 1
+
+   * - state
+     - base (980 ps), eco-base-3
+     - raise (943 ps), eco-raise-3
+   * - patch: cells added, removed; router's violations
+     - 307, 3; 985, 164, 105, 1, 0
+     - 307, 3; 985, 164, 105, 1, 0
+   * - patched and routed, extracted
+     - -19.35, TNS -77.98, hold +13.17
+     - -37.32, TNS -221.56, hold +10.00
+   * - repair on the extraction (estimate)
+     - +12.16 (6 added, 12 resized), no hold repair
+     - +10.34, hold +11.03 (18 added, 27 resized)
+   * - hold session's router
+     - 1083, 55, 19, 0
+     - 1353, 60, 35, 0
+   * - repair routed, final report
+     - -1.35, hold +13.02
+     - +3.70, hold +11.03
+   * - round 3, setup ECO by Vt
+     - +7.57 (7 cells to LVT), hold +13.02
+     - +5.84 (5 cells to LVT), then 32 to RVT for hold: hold +10.04
+   * - instances touched (count, budget 2,256)
+     - 334: 313 added, 3 removed, 18 resized, 1 moved, PASS
+     - 391: 325 added, 3 removed, 63 resized, PASS
+   * - timing repair buffers (limit 7,000)
+     - 6,929
+     - 6,941
+
+The hold part of round 3 again cost the raise about 1 ps at its worst
+endpoint while it swapped cells to RVT on others. The repair's extra 1 ps
+keeps it above the target.
+
+The earlier bench finding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In signoff-eco-2 the netlist differs from the patched RTL only in the spike
+mask on cycles that are not fire cycles. The spike mask is read only on the
+cycle after a fire (``spike_valid``), so no port shows the difference, and
+no bench can find it. Only the register-matched equivalence check can. The
+netlist bench of signoff-eco-1 (plain marks) had not been waited for, so it
+is not known whether it passed. In RTL terms that error is a fault, recorded
+as ``tests/faults/leak_keep_mark_plain.patch``: the sign of slot 2 in the
+write register is set when the leak register holds 15 and the read word's
+slot 2 is negative, on accumulates and state loads. With the cases as they
+were, the ``loads`` run caught it (sign-off's faults check, run
+markfault-1), since its readback section loads state after a fire at a leak
+of 15. The same fault on accumulates alone
+(``tests/faults/leak_keep_mark_accumulate.patch``) was caught by no run
+(markfault-3). The leak checks therefore end with accumulates and state
+loads while every lane's leak register still holds 15, and the fire run
+catches both faults (markfault-2, faults 3 of 3). The fire run grew from
+22,270 to 23,729 cycles and from 606 to 798 records. The patched bench passes
+at both levels with the workload's figures unchanged (49,435 cycles, 30.26
+updates a cycle), as do coverage (cluster 322 of 322 lines and 146 of 146
+branches, core 888 of 892 and 379 of 382) and mutants (cluster 28 of 30 and
+18 of 20, core 26 of 30 and 19 of 20), runs eco-func-15 to -18.

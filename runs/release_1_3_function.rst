@@ -132,6 +132,40 @@ Runs
      - ``bash tests/fourstate/run.sh build/eco/source``
      - fourstate PASS
      - ID read 0x4e430101
+   * - markfault-1
+     - ``signoff run -j 2 signoff/nc_core_eco_function.toml --only faults``
+       with the patch of commit 39c3cee and ``leak_keep_mark_plain`` listed
+     - faults 2 of 2
+     - ``loads`` catches the mark: word 90 reads ``002c80210016000b``
+       for ``002c00210016000b``
+   * - markfault-3
+     - the same with ``leak_keep_mark_accumulate`` listed too
+     - faults FAIL
+     - "no item of bench went from pass to fail" for the accumulate fault
+   * - markfault-2
+     - ``signoff run -j 2 signoff/nc_core_eco_function.toml --only faults``
+       on the patch of commit 3094b7c
+     - faults 3 of 3, 166 s
+     - ``fire_leak_keep`` catches the accumulate fault: word 44 reads
+       ``812d8000012b012c`` for ``812d0000012b012c`` (op 5837)
+   * - eco-func-15
+     - ``signoff run -j 2 signoff/nc_cluster_eco_function.toml --only
+       lock,design,bench`` on commit 3094b7c
+     - SIGNOFF PARTIAL, design and bench pass
+     - bench 15 of 15, 49,435 cycles, 30.26, fire run 23,729 cycles and 798
+       records (22,270 and 606 before)
+   * - eco-func-16
+     - the same on ``signoff/nc_core_eco_function.toml``
+     - SIGNOFF PARTIAL, design and bench pass
+     - bench 16 of 16, 49,435 cycles, 30.26
+   * - eco-func-17
+     - ``--only coverage,mutants`` on ``signoff/nc_cluster_eco_function.toml``
+     - SIGNOFF PARTIAL, both pass
+     - lines 322 of 322, branches 146 of 146, mutants 28 of 30 and 18 of 20
+   * - eco-func-18
+     - the same on ``signoff/nc_core_eco_function.toml``
+     - SIGNOFF PARTIAL, both pass
+     - lines 888 of 892, branches 379 of 382, mutants 26 of 30 and 19 of 20
 
 The files under ``build/eco/probe/`` of eco-func-4 to -6 are not committed.
 Each is ``designs/nc_cluster.json`` with one run,

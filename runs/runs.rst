@@ -263,6 +263,26 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 312 touched
+   * - eco-base-3
+     - nc_cluster
+     - cb8734f
+     - leak-15 ECO with marks by load, third round, GDS
+     - +7.57 (flow and sign-off)
+     - 0
+     - +13.02
+     - -
+     - 0
+     - 334 touched; equivalence passes (signoff-eco-3)
+   * - eco-raise-3
+     - nc_cluster
+     - cb8734f
+     - leak-15 ECO at 943 ps with marks by load, third round, GDS
+     - +5.84 (flow)
+     - 0
+     - +10.04 (flow)
+     - -
+     - 0
+     - 391 touched
 
 Records
 -------
@@ -423,6 +443,11 @@ Records
 - eco-base-2, eco-raise-2, signoff-eco-2: both steppings' cluster ECO with the fire-qualified
   marks, each in one ``make`` command; base sign-off passes slack and fails equivalence on
   the spike masks (same record, section "The fire flop in the marks").
+- findfault-2, findfault-3, eco-base-3, eco-raise-3, signoff-eco-3, markfault-1 to -3,
+  eco-func-15 to -18: marks by load, the patch search's check on every kind of cycle and its
+  faults, both steppings' cluster ECO, and the bench's new writes after a fire at a leak of 15
+  (record "Release 1.3: the ECO stage on the routed cluster", section "Marks by load", and
+  record "Release 1.3: function of the leak ECO").
 - fourstate-net-base-1, latency-net-base-1, fourstate-net-raise-1, latency-net-raise-1: the
   four-state run and the latency probe on release 1.2's netlists, and their failures on bad
   inputs (record "Release 1.3: the project's checks on gate-level netlists").

@@ -16,6 +16,23 @@ nc_cluster,setup_slack_ns,0.010197
 nc_cluster,synth_cells,51520
 nc_cluster,timed_endpoints,31772
 nc_cluster,wire_length_um,356350
+nc_cluster_eco,bench_cycles,49435
+nc_cluster_eco,bench_load_cycles,13988
+nc_cluster_eco,bench_updates_per_cycle,30.26
+nc_cluster_eco,bench_window_end_ns,48038.6
+nc_cluster_eco,bench_window_start_ns,14149.2
+nc_cluster_eco,cell_area_um2,7404.85
+nc_cluster_eco,core_area_um2,27226.6
+nc_cluster_eco,die_area_um2,27604.7
+nc_cluster_eco,excepted_endpoints,0
+nc_cluster_eco,exceptions,2
+nc_cluster_eco,hold_slack_ns,0.013019
+nc_cluster_eco,period_ns,0.98
+nc_cluster_eco,power_mw,82.5471
+nc_cluster_eco,setup_slack_ns,0.007571
+nc_cluster_eco,synth_cells,52129
+nc_cluster_eco,timed_endpoints,31772
+nc_cluster_eco,wire_length_um,358413
 nc_cluster_raise,bench_cycles,49435
 nc_cluster_raise,bench_load_cycles,13988
 nc_cluster_raise,bench_updates_per_cycle,30.26
