@@ -101,13 +101,13 @@ cluster-eco-raise-views: cluster-eco-raise
 # nc_core ECO on each stepping, with the clusters' ECO views
 core-eco: cluster-eco-views core-final
 	$(STAGE) "nc_core eco" $(STAMPS)/nc_core.eco $(CORE_ECO)/6_final.gds \
-	  $(CORE)/6_final.odb $(CORE)/route.guide constraints/nc_core_func.sdc $(ECO_SCRIPTS) \
+	  $(CORE)/6_final.odb $(CORE)/route.guide constraints/nc_core_func.sdc $(ECO_SCRIPTS) flow/eco/id_patch.tcl \
 	  $(STAMPS)/nc_cluster.eco_slow $(STAMPS)/nc_cluster.eco_fast \
 	  -- sh -c "$(call eco_run,nc_core,$(CORE),$(CORE_ECO),constraints/nc_core_func.sdc,0,CLUSTER_ABSTRACT=$(CLUSTER_ECO) ECO_BLOCK_LEFS=$(CLUSTER_ECO)/nc_cluster.lef)"
 
 core-eco-raise: cluster-eco-raise-views core-raise
 	$(STAGE) "nc_core eco_raise" $(STAMPS)/nc_core.eco_raise $(CORE_ECO_RAISE)/6_final.gds \
-	  $(CORE_RAISE)/6_final.odb $(CORE)/route.guide constraints/raise/nc_core_func.sdc $(ECO_SCRIPTS) \
+	  $(CORE_RAISE)/6_final.odb $(CORE)/route.guide constraints/raise/nc_core_func.sdc $(ECO_SCRIPTS) flow/eco/id_patch.tcl \
 	  $(STAMPS)/nc_cluster.eco_raise_slow $(STAMPS)/nc_cluster.eco_raise_fast \
 	  -- sh -c "$(call eco_run,nc_core,$(CORE_RAISE),$(CORE_ECO_RAISE),constraints/raise/nc_core_func.sdc,$(RAISE_SLVT_PCT),$(RAISE_VT) CLUSTER_ABSTRACT=$(CLUSTER_ECO_RAISE) ECO_BLOCK_LEFS=$(CLUSTER_ECO_RAISE)/nc_cluster.lef)"
 

@@ -298,42 +298,8 @@ proc extract_patched {} {
   write_spef $::env(RESULTS_DIR)/6_eco_patched.spef
 }
 
-# Read 0x4E43_0101 from the ID register
-# Bit 0 of the read register takes a 1 when every address bit and the write flag are low, which
-# is the ID's read. Their flops give QN, so an AND of the fifteen outputs decodes it.
-proc patch_id {} {
-  global block
-  set added {}
-  set flop [find_object Inst "u_regport/read_hold\[0\]\$_DFF_P_"]
-  set data [[$flop findITerm D] getNet]
-  set inputs {}
-  foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
-    lappend inputs [[[find_object Inst "u_regport/access_addr\[$bit\]\$_DFF_P_"] findITerm QN] getNet]
-  }
-  lappend inputs [[[find_object Inst "u_regport/access_we\$_DFF_P_"] findITerm QN] getNet]
-  if {"NULL" in $inputs || $data eq "NULL"} { error "eco: a flop of the register port has no net" }
-  set parts {}
-  foreach group {0 1 2} {
-    set net [new_net eco_id_read$group]
-    set pins [dict create Y $net]
-    foreach pin {A B C D E} index [lrange {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} [expr {5 * $group}] [expr {5 * $group + 4}]] {
-      dict set pins $pin [lindex $inputs $index]
-    }
-    dict set added [[new_cell AND5x1_ASAP7_75t_R eco_id_read${group}_and $pins] getName] 1
-    lappend parts $net
-  }
-  set read_id [new_net eco_id_read]
-  dict set added [[new_cell AND3x1_ASAP7_75t_R eco_id_read_and \
-    [dict create A [lindex $parts 0] B [lindex $parts 1] C [lindex $parts 2] Y $read_id]] getName] 1
-  set mended [new_net eco_id_bit0]
-  set inst [new_cell OR2x2_ASAP7_75t_R eco_id_bit0_or [dict create A $data B $read_id Y $mended]]
-  dict set added [$inst getName] 1
-  [$flop findITerm D] disconnect
-  [$flop findITerm D] connect $mended
-  return $added
-}
-
 if {$step eq "patch" && $::env(DESIGN_NAME) eq "nc_core"} {
+  source [file dirname [info script]]/id_patch.tcl
   remove_fillers
   lassign [snapshot] before_cells before_connections
   open_routing $::env(RESULTS_DIR)/6_eco_source.guide
