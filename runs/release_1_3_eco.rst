@@ -553,3 +553,55 @@ at both levels with the workload's figures unchanged (49,435 cycles, 30.26
 updates a cycle), as do coverage (cluster 322 of 322 lines and 146 of 146
 branches, core 888 of 892 and 379 of 382) and mutants (cluster 28 of 30 and
 18 of 20, core 26 of 30 and 19 of 20), runs eco-func-15 to -18.
+
+Sign-off of the cluster ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ecosignoff-1 is ``make -j 3`` on the verdict files of the 19 ECO steps of
+``make signoff`` (``flow/signoff.mk``), on the build of clean16-1 with the
+cluster ECOs of eco-base-3 and eco-raise-3, started at commit 39c3cee. Its
+``nc_cluster_eco`` step (run signoff-eco-3) proved the ECO netlist
+equivalent to the patched RTL's synthesis and to the patched RTL, and failed
+only because the pending rows for those two checks had nothing left under
+them. With the rows removed, ``signoff run --record`` gave SIGNOFF PASS on
+the same database (run signoff-eco-4) and wrote its figures to
+runs/signoff.csv. The raise's step (signoff-eco-raise-2) gave SIGNOFF OPEN
+with only the record open, and its run with ``--record``
+(signoff-eco-raise-3) gave SIGNOFF PASS.
+
+.. list-table:: Sign-off of the cluster ECO, ps and mW
+   :header-rows: 1
+
+   * - figure
+     - base, release 1.2 (clean16-1)
+     - base ECO (signoff-eco-4)
+     - raise, release 1.2 (clean16-1)
+     - raise ECO (signoff-eco-raise-3)
+   * - setup, slow corner
+     - +10.20
+     - +7.57
+     - +2.49
+     - +5.70
+   * - hold, fast corner (target +10)
+     - +13.32
+     - +13.02
+     - +10.00
+     - +10.04
+   * - power on the workload (goal: 1.2's + 1%)
+     - 82.51
+     - 82.55 (goal 83.33)
+     - 84.80
+     - 84.83 (goal 85.64)
+   * - bench: cycles, updates a cycle
+     - 49,435, 30.26
+     - 49,435, 30.26
+     - 49,435, 30.26
+     - 49,435, 30.26
+   * - instances touched (budget 2,256)
+     -
+     - 334
+     - 1,027 (its own round)
+     - 391
+
+Both runs read the bench's cases of the patch at commit 39c3cee, before the
+writes after leak 15 were added.

@@ -33,6 +33,23 @@ nc_cluster_eco,setup_slack_ns,0.007571
 nc_cluster_eco,synth_cells,52129
 nc_cluster_eco,timed_endpoints,31772
 nc_cluster_eco,wire_length_um,358413
+nc_cluster_eco_raise,bench_cycles,49435
+nc_cluster_eco_raise,bench_load_cycles,13988
+nc_cluster_eco_raise,bench_updates_per_cycle,30.26
+nc_cluster_eco_raise,bench_window_end_ns,48038.6
+nc_cluster_eco_raise,bench_window_start_ns,14149.2
+nc_cluster_eco_raise,cell_area_um2,7405.66
+nc_cluster_eco_raise,core_area_um2,27226.6
+nc_cluster_eco_raise,die_area_um2,27604.7
+nc_cluster_eco_raise,excepted_endpoints,0
+nc_cluster_eco_raise,exceptions,2
+nc_cluster_eco_raise,hold_slack_ns,0.010043
+nc_cluster_eco_raise,period_ns,0.943
+nc_cluster_eco_raise,power_mw,84.833
+nc_cluster_eco_raise,setup_slack_ns,0.005697
+nc_cluster_eco_raise,synth_cells,52129
+nc_cluster_eco_raise,timed_endpoints,31772
+nc_cluster_eco_raise,wire_length_um,358389
 nc_cluster_raise,bench_cycles,49435
 nc_cluster_raise,bench_load_cycles,13988
 nc_cluster_raise,bench_updates_per_cycle,30.26
