@@ -576,6 +576,51 @@ the top's floorplan and checked against both revisions' routed databases by
 ``make handoff`` (runs handoff-base-6 and handoff-raise-6). Release 1.1's
 pin plan is the file at its release commit.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is not released yet, and release 1.2 above is the one to
+integrate. Its change is made by ECO on release 1.2's routed databases in
+both revisions, so the outlines, ports, pin plan, clocks, modes and scan
+chains stay as in release 1.2. Two things change for the chip:
+
+- A fire at a leak of 15 keeps the potential (``u = v``) in both revisions,
+  where release 1.2 gives v + 1 for a negative potential (document
+  "Interface of nc_core", section "Fire"). Leaks 0 to 14 are unchanged.
+- The ID register reads 0x4E43_0101 instead of 0x4E43_0100.
+
+``make handoff-eco`` and ``make handoff-eco-raise`` write the ECO's views
+of each revision to ``build/handoff/eco/`` and ``build/handoff/eco_raise/``
+in the same form as release 1.2's. They were written from the ECO databases
+of runs ecotop-2 and ecotop-raise-2 (runs handoff-eco-1 and
+handoff-eco-raise-1), and both pin plans equal ``doc/pin_plan.csv``.
+
+.. list-table:: Release 1.3's ECO against release 1.2, ps and mW
+   :header-rows: 1
+
+   * - figure
+     - 980 ps
+     - 943 ps
+   * - cluster setup, hold (sign-off)
+     - +7.57, +13.02 (1.2: +10.20, +13.32)
+     - +5.70, +10.04 (1.2: +2.49, +10.00)
+   * - top setup, hold (sign-off)
+     - +31.74, +6.46 (1.2: +31.73, +6.61)
+     - +12.90, +6.46 (1.2: +8.73, +6.61)
+   * - flat setup, hold
+     - +7.57, +6.46 (1.2: +10.20, +6.61)
+     - +5.84, +6.46 (1.2: +8.73, +6.61)
+   * - cluster power on the workload
+     - 82.55 (1.2: 82.51)
+     - 84.83 (1.2: 84.80)
+   * - core power on the workload
+     - 349.56 (1.2: 349.42)
+     - 359.35 (1.2: 359.20)
+
+The cluster figures are from runs signoff-eco-4 and signoff-eco-raise-3,
+the flat ones from the ``flat_eco`` and ``flat_eco_raise`` steps of run
+ecosignoff-2, and the top's from runs signoff-core-eco-2 and signoff-core-eco-raise-2.
+
 Open items
 ----------
 

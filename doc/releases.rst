@@ -608,33 +608,58 @@ Release 1.3 (not released)
 Release 1.3 changes one rule after netlist freeze: a layer's leak of 15 keeps
 the potential (``u = v``), and ID reads 0x4E43_0101. It is made by ECO on
 release 1.2's routed databases in both steppings, with its RTL, model, cases
-and bench as the patch ``eco/release_1_3.patch``. Release 1.2 stays the
-current release until the ECO signs off. The frozen databases are rebuilt
-from commit dd91eb9 by ``make signoff``, which also rebuilds release 1.2 from
-any later commit, since the ECO changes none of release 1.2's inputs.
+and bench as the patch ``eco/release_1_3.patch``. The frozen databases are
+rebuilt from commit dd91eb9 by ``make signoff``, which also rebuilds release
+1.2 from any later commit, since the ECO changes none of release 1.2's
+inputs.
 
-.. list-table:: Cluster ECO at its latest run, slow corner setup and fast corner hold, ps
+The cluster takes a hand patch of 307 cells: a decode of leak 15 for each
+lane, the sign gated at its loads outside the accumulate path, and 106 mends
+of nets that synthesis shared between the threshold test and the write
+multiplexer, each marked for the registers that its loads reach. A repair on
+the extraction and release 1.2's setup ECO by Vt follow. The top takes six
+cells that read the new ID.
+
+.. list-table:: ECO at both steppings, slow corner setup and fast corner hold, ps
    :header-rows: 1
 
-   * - stepping
-     - run
+   * - level and stepping
+     - runs
      - setup
      - hold
-     - touched (budget 2,256)
-     - equivalence
-   * - base, 980 ps
-     - eco-base-2, signoff-eco-2
-     - +6.88 (sign-off)
-     - +13.29 (sign-off)
-     - 262
-     - fails: 32 spike-mask registers
-   * - raise, 943 ps
-     - eco-raise-2, signoff-eco-raise-1
-     - +5.19 (sign-off)
-     - +9.97 (sign-off, target +10)
-     - 312
-     - fails (signoff-eco-raise-1)
+     - touched (budget)
+     - power, mW (1.2)
+     - sign-off
+   * - nc_cluster, 980 ps
+     - eco-base-3, signoff-eco-4
+     - +7.57 (1.2: +10.20)
+     - +13.02
+     - 334 (2,256)
+     - 82.55 (82.51)
+     - PASS
+   * - nc_cluster, 943 ps
+     - eco-raise-3, signoff-eco-raise-3
+     - +5.70 (1.2: +2.49)
+     - +10.04
+     - 391 (2,256)
+     - 84.83 (84.80)
+     - PASS
+   * - nc_core, 980 ps
+     - ecotop-2, signoff-core-eco-2
+     - +31.74 (1.2: +31.73)
+     - +6.46 (1.2: +6.61)
+     - 6 (1,101)
+     - 349.56 (349.42)
+     - PASS
+   * - nc_core, 943 ps
+     - ecotop-raise-2, signoff-core-eco-raise-2
+     - +12.90 (1.2: +8.73)
+     - +6.46 (1.2: +6.61)
+     - 7 (1,101)
+     - 359.35 (359.20)
+     - PASS
 
 The rounds are in the run record "Release 1.3: the ECO stage on the routed
-cluster". The top's ECO (the ID read, five cells) has been routed only on
-release 1.2's cluster views (run ecotop-1).
+cluster". Release 1.2 stays the current release until one ``make signoff``
+from a clean clone builds both steppings and their ECOs and passes every
+step.

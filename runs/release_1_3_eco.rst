@@ -605,3 +605,144 @@ with only the record open, and its run with ``--record``
 
 Both runs read the bench's cases of the patch at commit 39c3cee, before the
 writes after leak 15 were added.
+
+The top's ECO on the clusters' ECO views
+----------------------------------------
+
+The ``eco_core`` and ``eco_raise_core`` steps of ecosignoff-1 ran ``make
+core-eco`` and ``make core-eco-raise`` on the views of eco-base-3 and
+eco-raise-3 (47 minutes each, side by side). The top's sign-off of the base
+(run signoff-core-eco-1) passed every check that finished (slack, power, IR,
+routing, LVS, bench, netlist bench, coverage, mutants and the rest) except
+``equiv`` and ``rtl``:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 488 s
+           fail registers: 1 of 4197 registers' next states differ from the synthesised netlist: u_regport.read_hold[0]
+
+The ID patch ORed a decode of address 0 and a read into ``read_hold[0]``'s
+input on every cycle, but the register loads either a register read
+(``register_read``, in the access's decode state) or the table's read data,
+and its clock gate opens for both. In the decode state at address 0 the
+patched RTL loads 1, elsewhere the table's bit, so the mark must be
+qualified by the decode state. Synthesis encoded the access states one-hot,
+and ``state[2]`` is the only state flop in the cone of ``read_hold[0]``'s
+input, so a NOR2 of the decode's NAND3 and ``state[2]``'s QN now gives the
+mark (six cells, ``flow/eco/id_patch.tcl``). The raise's sign-off
+(signoff-core-eco-raise-1) failed the same two checks and was stopped.
+
+Moving the top's patch out of ``flow/eco/eco.tcl`` changed an input of the
+cluster's ECO stages, whose part of the script did not change, so their
+stamps were written from their inputs' hash by a copy of
+``flow/common/stage.sh`` that skips the command, as for eco-base-1. The
+clusters' views were then written again by the stage (equal inputs) and the
+top's ECO ran again in both steppings (runs ecotop-2 and ecotop-raise-2 on
+commit 5aae529, 58 minutes each side by side).
+
+.. list-table:: The top's ECO, slow corner setup and fast corner hold, ps (flow, both corners loaded)
+   :header-rows: 1
+
+   * - state
+     - base (980 ps), ecotop-2
+     - raise (943 ps), ecotop-raise-2
+   * - release 1.2 (sign-off)
+     - +31.73, hold +6.61
+     - +8.73, hold +6.61
+   * - patch: cells added; router's violations
+     - 6; 27, then 2 for 63 iterations
+     - 6; 27, then 2 for 63 iterations
+   * - patched and routed, extracted
+     - +31.74, hold +6.46
+     - +8.75, hold +6.46
+   * - repair (margin 10 ps setup, 3 ps hold)
+     - none
+     - +12.92 (1 resized), no hold repair
+   * - round 3, setup ECO by Vt
+     - no swap
+     - no swap
+   * - instances touched (count, budget 1,101)
+     - 6: 6 added, PASS
+     - 7: 6 added, 1 resized, PASS
+   * - repair buffers
+     - 4,202
+     - 4,202
+
+The router's two violations are Metal Spacing between the base's wires of
+``queue_read_data`` and the session's own blockages in front of the event
+queue memory's unused pins, which the session removes after routing, as in
+ecotop-1. They cost 63 useless iterations (about 15 minutes) in each
+session. Every fast-corner hold path of the top lost 0.1 to 0.2 ps
+against release 1.2 in flat timing (``u_ingress/word0[57]`` to
+``event_fire`` from +6.61 to +6.53 ps, and a scan path of the ingress
+backlog from +6.63 to +6.46 ps, the ``flat_eco`` steps of runs ecosignoff-1 and -2), on paths
+that the ECO did not touch. The two extractions of the top differ in the
+total capacitance of 2,105 nets, 311 of them clock nets (the largest
+0.17 fF, on ``delaynet_50_clk``), where the ECO rerouted 23. The leaf clock
+nets of the two worst hold paths are equal. The router's first iterations
+rip up and reroute the neighbours of the violations that they find, which
+would explain the spread, but that was not checked net by net.
+
+Sign-off, release runs and hand-off of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off ran by hand with ``--record`` in both steppings (runs
+signoff-core-eco-2 and signoff-core-eco-raise-2, ``signoff run -j 4
+--record``, side by side), in place of the ``nc_core_eco`` and
+``nc_core_eco_raise`` steps of ``make signoff``, which had read the first
+ID patch. Both gave SIGNOFF PASS with 31 checks passed, equivalence and the
+RTL check included, and the fault of the leak decode caught. They read the
+cases of the patch at commit 3094b7c, with the writes after leak 15, which
+``make eco-source`` had copied in after the cluster's sign-off runs.
+
+.. list-table:: Sign-off of the top's ECO, ps and mW
+   :header-rows: 1
+
+   * - figure
+     - base, release 1.2
+     - base ECO
+     - raise, release 1.2
+     - raise ECO
+   * - setup, slow corner
+     - +31.73
+     - +31.74
+     - +8.73
+     - +12.90
+   * - hold, fast corner
+     - +6.61
+     - +6.46
+     - +6.61
+     - +6.46
+   * - power of the core on the workload (goal: 1.2's + 1%)
+     - 349.42
+     - 349.56 (goal 352.91)
+     - 359.20
+     - 359.35
+   * - bench: cycles, updates a cycle
+     - 49,435, 30.26
+     - 49,435, 30.26
+     - 49,435, 30.26
+     - 49,435, 30.26
+
+Run ecosignoff-2 is ``make -j 2`` on the verdict files of the top's ECO
+steps after ecotop-2 and ecotop-raise-2. Every step passed: the top's ECO
+stages (up to date), flat timing in both modes at both corners (980 ps:
++7.57 ps setup in ``u_cluster2``'s fire path, +6.46 ps hold; 943 ps: +5.84
+ps and +6.46 ps, no unconstrained endpoint), the scan shift through every
+chain, the four-state run, the latency probe and the targets (SLVT, aspect,
+channels, clock, pins) on both steppings' ECO netlists.
+
+``signoff run --release`` gave SIGNOFF PASS with release true for the
+cluster ECO in both steppings (runs cluster-eco-release-1 and
+cluster-eco-raise-release-1, 30 checks each, with the new cases).
+RELEASE_TOP
+
+``make handoff-eco`` and ``make handoff-eco-raise`` wrote both revisions'
+views from the ECO databases (runs handoff-eco-1 and handoff-eco-raise-1),
+each corner's timing view in a session of its own. Both pin plans pass
+their check and equal ``doc/pin_plan.csv``.
+
+Left open: no single ``make signoff`` from a clean clone has built release
+1.3. The ECO steps ran in two make commands on the build of clean16-1, with
+the stamps of the cluster's ECO stages written by hand once (above), and
+the top's sign-off by hand.

@@ -283,6 +283,26 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 391 touched
+   * - ecotop-2
+     - nc_core
+     - 5aae529
+     - leak-15 ECO of the top (ID read), GDS
+     - +31.74 (flow); sign-off +31.74
+     - 0
+     - +6.46 (flow); sign-off +6.46
+     - -
+     - 0
+     - 6 touched
+   * - ecotop-raise-2
+     - nc_core
+     - 5aae529
+     - leak-15 ECO of the top at 943 ps, GDS
+     - +12.90 (flow); sign-off +12.90
+     - 0
+     - +6.46 (flow); sign-off +6.46
+     - -
+     - 0
+     - 7 touched
 
 Records
 -------
@@ -448,6 +468,13 @@ Records
   faults, both steppings' cluster ECO, and the bench's new writes after a fire at a leak of 15
   (record "Release 1.3: the ECO stage on the routed cluster", section "Marks by load", and
   record "Release 1.3: function of the leak ECO").
+- ecosignoff-1, ecosignoff-2, signoff-eco-3, signoff-eco-4, signoff-eco-raise-2, signoff-eco-raise-3,
+  cluster-eco-release-1, cluster-eco-raise-release-1, signoff-core-eco-1, signoff-core-eco-raise-1,
+  ecotop-2, ecotop-raise-2, signoff-core-eco-2, signoff-core-eco-raise-2, handoff-eco-1,
+  handoff-eco-raise-1: the ECO steps of ``make signoff``, sign-off and release runs of the cluster
+  ECO, the top's ID patch qualified by the decode state, and the top's sign-off and hand-off
+  (record "Release 1.3: the ECO stage on the routed cluster", sections "Sign-off of the cluster
+  ECO" and "The top's ECO on the clusters' ECO views").
 - fourstate-net-base-1, latency-net-base-1, fourstate-net-raise-1, latency-net-raise-1: the
   four-state run and the latency probe on release 1.2's netlists, and their failures on bad
   inputs (record "Release 1.3: the project's checks on gate-level netlists").

@@ -85,6 +85,42 @@ nc_core,setup_slack_ns,0.031714
 nc_core,synth_cells,13626
 nc_core,timed_endpoints,18268
 nc_core,wire_length_um,163306
+nc_core_eco,bench_cycles,49435
+nc_core_eco,bench_load_cycles,13988
+nc_core_eco,bench_updates_per_cycle,30.26
+nc_core_eco,bench_window_end_ns,48038.6
+nc_core_eco,bench_window_start_ns,14149.2
+nc_core_eco,cell_area_um2,2876.3
+nc_core_eco,core_area_um2,135489
+nc_core_eco,die_area_um2,136785
+nc_core_eco,excepted_endpoints,1220
+nc_core_eco,exceptions,18
+nc_core_eco,hold_slack_ns,0.006457
+nc_core_eco,max_delays_ns,10.98
+nc_core_eco,period_ns,0.98
+nc_core_eco,power_mw,349.56
+nc_core_eco,setup_slack_ns,0.031738
+nc_core_eco,synth_cells,13634
+nc_core_eco,timed_endpoints,18268
+nc_core_eco,wire_length_um,163497
+nc_core_eco_raise,bench_cycles,49435
+nc_core_eco_raise,bench_load_cycles,13988
+nc_core_eco_raise,bench_updates_per_cycle,30.26
+nc_core_eco_raise,bench_window_end_ns,48038.6
+nc_core_eco_raise,bench_window_start_ns,14149.2
+nc_core_eco_raise,cell_area_um2,2876.3
+nc_core_eco_raise,core_area_um2,135489
+nc_core_eco_raise,die_area_um2,136785
+nc_core_eco_raise,excepted_endpoints,1220
+nc_core_eco_raise,exceptions,18
+nc_core_eco_raise,hold_slack_ns,0.006457
+nc_core_eco_raise,max_delays_ns,10.943
+nc_core_eco_raise,period_ns,0.943
+nc_core_eco_raise,power_mw,359.348
+nc_core_eco_raise,setup_slack_ns,0.012904
+nc_core_eco_raise,synth_cells,13634
+nc_core_eco_raise,timed_endpoints,18268
+nc_core_eco_raise,wire_length_um,163498
 nc_core_raise,bench_cycles,49435
 nc_core_raise,bench_load_cycles,13988
 nc_core_raise,bench_updates_per_cycle,30.26

@@ -23,9 +23,11 @@ document "Releases" gives every release and how to rebuild it.
 
 Release 1.3 is in progress. It keeps the potential at a leak of 15 and reads
 0x4E43_0101 from the ID register, as an ECO on both released steppings
-(`eco/release_1_3.patch`, `flow/eco/`). Its function is checked on the
-patched RTL, but its layout ECO has not yet run to the end, so release 1.2
-stays the current release (see the open items).
+(`eco/release_1_3.patch`, `flow/eco/`). The cluster ECO signs off in both
+steppings (runs signoff-eco-4 and signoff-eco-raise-3), and so does the top's (runs
+signoff-core-eco-2 and signoff-core-eco-raise-2). Release 1.2 stays the current release until one `make signoff`
+from a clean clone builds both steppings with their ECOs (see the open items
+and the document "Releases").
 
 ## Targets and results
 
@@ -84,8 +86,8 @@ of nc_core". `make signoff` builds every level from a clean checkout and runs
 (`flow/signoff.mk`): flat timing, scan shift, four-state, latency, targets
 and bump feed points. A stage reruns only when the hash of its inputs
 changes, so `build/` may be a link to a cache folder. At 8 threads the build
-takes about three hours. Release 1.3's targets are `make eco-source` and
-those of `flow/eco/eco.mk`.
+takes about three hours. Release 1.3's targets are `make eco-source`,
+those of `flow/eco/eco.mk`, `make handoff-eco` and `make handoff-eco-raise`.
 
 ## Open items
 
@@ -124,17 +126,15 @@ those of `flow/eco/eco.mk`.
   beside the checkout, sign-off uses the committed copies of its limits in
   `signoff/`.
 - Release 1.3 is not released, and 1.2 stays the current release. The
-  cluster ECO runs in one `make` command in both steppings (runs
-  eco-base-2 and eco-raise-2): 236 patch cells and 3 removed buffers, a
-  repair on the extraction, then release 1.2's setup ECO by Vt as the third
-  round. The base reads +6.88 ps setup and +13.29 ps hold on the flow's
-  report and passes sign-off's slack check, with 262 of 56,416 instances
-  touched. The raise signs +5.19 ps and +9.97 ps, 0.03 ps under the
-  cluster's hold target. Sign-off's equivalence fails at both steps of the
-  patch so far: the marks that mend the shared nets must serve the spike
-  mask without a fire qualifier and the accumulate write with one, so each
-  mend has to be split by load (run signoff-eco-2, 32 spike-mask registers
-  differ). The patched bench passes on that netlist, which shows a gap in
-  the bench. The top's ECO on the clusters' ECO views, the top's sign-off,
-  the ECO checks of `make signoff`, release runs and hand-off have not
-  finished (record "Release 1.3: the ECO stage on the routed cluster").
+  cluster ECO adds 307 patch cells and a repair, then release 1.2's setup
+  ECO by Vt, and touches 334 of 56,416 instances at 980 ps and 391 at
+  943 ps. It signs off at both steppings: +7.57 ps setup and +13.02 ps hold
+  at 980 ps, 2.63 ps less setup than release 1.2, and +5.70 ps and
+  +10.04 ps at 943 ps, with power within 0.05% of release 1.2's (runs
+  eco-base-3, eco-raise-3, signoff-eco-4, signoff-eco-raise-3). The top takes six cells for the ID
+  read and signs off at +31.74 ps and +6.46 ps at 980 ps and +12.90 ps and
+  +6.46 ps at 943 ps (runs ecotop-2, ecotop-raise-2, signoff-core-eco-2,
+  signoff-core-eco-raise-2). Its fast-corner hold lost 0.15 ps against
+  release 1.2 on paths that the ECO did not touch. No `make signoff` from a clean clone has built the ECOs, and no release
+  run or hand-off of 1.3 has run in full (record "Release 1.3: the ECO
+  stage on the routed cluster").
