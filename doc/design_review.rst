@@ -413,12 +413,15 @@ whether it has run.
        the shifter alone does not carry the change in these netlists, since
        synthesis merged it with the threshold test and the write
        multiplexer. The patch gates the sign bit at every load but the
-       accumulate path's and mends one to three shared nets a slot: 196
-       cells a cluster and 5 at the top.
-     - ``flow/eco/find_patch.py``, which checks every potential at every
-       leak and fails on a leak-14 decode (runs findpatch-base-1,
-       findpatch-raise-1, findpatch-fault-1). The count of instances
-       touched and equivalence of the ECO netlists have not run yet.
+       accumulate path's and mends one to three shared nets a slot, each
+       load pin with a mark for the registers that it reaches: 307 cells a
+       cluster and 6 at the top.
+     - ``flow/eco/find_patch.py``, which checks every register input of a
+       lane against the patched RTL on every kind of cycle and fails on a
+       leak-14 decode and on either single mark (runs findfault-2, -3).
+       334 and 391 instances touched; sign-off's equivalence passes at both
+       levels in both steppings (signoff-eco-4, signoff-eco-raise-3,
+       signoff-core-eco-2, signoff-core-eco-raise-2).
    * - R27
      - The patch's loads sit on the accumulator loop behind the cluster's
        +2.49 ps at 943 ps, and raise rounds run again could only swap Vt,
@@ -427,10 +430,9 @@ whether it has run.
      - The same ECO script runs on the 980 ps base and on the 943 ps raise
        database, and the raise rounds stay as signed off.
      - The fire paths read +10.20 ps at 980 ps and +9.23 ps at 943 ps
-       before the change (runs firepaths-base-1, firepaths-raise-1). On the
-       base the routed patch reads -164.35 ps, and the repair's estimate
-       +1.24 ps (runs ecoroute-4, ecohold-4). The 943 ps ECO and its
-       sign-off have not run yet.
+       before the change (runs firepaths-base-1, firepaths-raise-1) and
+       +7.57 ps and +5.70 ps after the ECO, whose sign-off passes at both
+       steppings (signoff-eco-4, signoff-eco-raise-3).
    * - R28
      - Blockages before the base's detailed routing, or dropping the top's
        routing ECO stage, edit the base's scripts and route the whole top
@@ -440,7 +442,9 @@ whether it has run.
        every macro pin that no wire reaches, found by query, before its own
        route (none in a cluster, where every macro pin has a wire).
      - The base's databases are rebuilt from release 1.2's commit (run
-       clean16-1). The routing check on the ECO databases has not run yet.
+       clean16-1). Sign-off's routing and DRC checks pass on every ECO
+       database (signoff-eco-4, signoff-eco-raise-3, signoff-core-eco-2,
+       signoff-core-eco-raise-2).
    * - R29
      - Legalization may move clock gates, balancing buffers and scan flops,
        and hold repaired only on changed paths misses links that sit just
@@ -450,8 +454,9 @@ whether it has run.
        legalized. Hold is repaired to +10 ps in a cluster on the extracted
        parasitics of the patched routing, over every path, and the repair's
        cells are routed and the rows filled again.
-     - ``flow/eco/eco.tcl``. Its hold step and the [frozen] table's
-       clock-tree check have not run yet.
+     - ``flow/eco/eco.tcl``, repairing to +11 ps. Sign-off reads +13.02 ps
+       and +10.04 ps, and the [frozen] table's clock-tree check passes
+       (signoff-eco-4, signoff-eco-raise-3).
    * - R30
      - A decode written ``&fire_leak[3:1]`` also changes leak 14, yet a case
        of leaks 15 and 0 and the leak-3 workload pass.
@@ -459,5 +464,5 @@ whether it has run.
      - The new case fires at leaks 0, 1, 14 and 15 with potentials -32768,
        -1, 0, 16384 and 32767 and thresholds at u and u + 1.
      - ``leak_keep`` fails on release 1.2's RTL and on the leak-14 decode
-       and passes on the patched RTL (runs eco-func-4 to -6). The ECO
-       netlists' bench has not run yet.
+       and passes on the patched RTL (runs eco-func-4 to -6), and the bench
+       passes on every ECO netlist (gatesim in the four sign-off runs).
