@@ -735,7 +735,9 @@ channels, clock, pins) on both steppings' ECO netlists.
 ``signoff run --release`` gave SIGNOFF PASS with release true for the
 cluster ECO in both steppings (runs cluster-eco-release-1 and
 cluster-eco-raise-release-1, 30 checks each, with the new cases).
-RELEASE_TOP
+It gave SIGNOFF PASS with release true for the top's ECO in both steppings
+too (runs core-eco-release-1 and core-eco-raise-release-1, 32 checks each,
+the record included).
 
 ``make handoff-eco`` and ``make handoff-eco-raise`` wrote both revisions'
 views from the ECO databases (runs handoff-eco-1 and handoff-eco-raise-1),

@@ -469,7 +469,7 @@ Records
   (record "Release 1.3: the ECO stage on the routed cluster", section "Marks by load", and
   record "Release 1.3: function of the leak ECO").
 - ecosignoff-1, ecosignoff-2, signoff-eco-3, signoff-eco-4, signoff-eco-raise-2, signoff-eco-raise-3,
-  cluster-eco-release-1, cluster-eco-raise-release-1, signoff-core-eco-1, signoff-core-eco-raise-1,
+  cluster-eco-release-1, cluster-eco-raise-release-1, core-eco-release-1, core-eco-raise-release-1, signoff-core-eco-1, signoff-core-eco-raise-1,
   ecotop-2, ecotop-raise-2, signoff-core-eco-2, signoff-core-eco-raise-2, handoff-eco-1,
   handoff-eco-raise-1: the ECO steps of ``make signoff``, sign-off and release runs of the cluster
   ECO, the top's ID patch qualified by the decode state, and the top's sign-off and hand-off
