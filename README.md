@@ -131,10 +131,16 @@ those of `flow/eco/eco.mk`, `make handoff-eco` and `make handoff-eco-raise`.
   943 ps. It signs off at both steppings: +7.57 ps setup and +13.02 ps hold
   at 980 ps, 2.63 ps less setup than release 1.2, and +5.70 ps and
   +10.04 ps at 943 ps, with power within 0.05% of release 1.2's (runs
-  eco-base-3, eco-raise-3, signoff-eco-4, signoff-eco-raise-3). The top takes six cells for the ID
-  read and signs off at +31.74 ps and +6.46 ps at 980 ps and +12.90 ps and
-  +6.46 ps at 943 ps (runs ecotop-2, ecotop-raise-2, signoff-core-eco-2,
-  signoff-core-eco-raise-2). Its fast-corner hold lost 0.15 ps against
-  release 1.2 on paths that the ECO did not touch. No `make signoff` from a clean clone has built the ECOs, and no release
-  run or hand-off of 1.3 has run in full (record "Release 1.3: the ECO
-  stage on the routed cluster").
+  eco-base-3, eco-raise-3, signoff-eco-4, signoff-eco-raise-3). The top
+  takes six cells for the ID read and signs off at +31.74 ps and +6.46 ps
+  at 980 ps and +12.90 ps and +6.46 ps at 943 ps (runs ecotop-2,
+  ecotop-raise-2, signoff-core-eco-2, signoff-core-eco-raise-2). Its
+  fast-corner hold lost 0.15 ps against release 1.2 on paths that the ECO
+  did not touch. `signoff run --release` passes with release true at both
+  levels in both steppings (runs cluster-eco-release-1,
+  cluster-eco-raise-release-1, core-eco-release-1, core-eco-raise-release-1).
+  The ECO steps of `make signoff` pass on the build of clean16-1 (runs
+  ecosignoff-1 and -2), and `make handoff-eco` and `make handoff-eco-raise`
+  write both revisions' views with the pin plan checked. No `make signoff`
+  from a clean clone has built the ECOs yet, so 1.3 is not released (record
+  "Release 1.3: the ECO stage on the routed cluster").
