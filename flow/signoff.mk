@@ -158,8 +158,11 @@ $(SIGNOFF_OUT)/steps/targets_eco.verdict: $(SIGNOFF_OUT)/steps/eco_core.verdict
 	$(call signoff_step,targets_eco,bash scripts/check_targets.sh --only $(ECO_TARGETS) --out build/targets_eco \
 	  --cluster $(CLUSTER_ECO)/6_final.odb --core $(CORE_ECO)/6_final.odb)
 
-# Release 1.3's ECO on the 943 ps revision, after that revision's own build
-$(SIGNOFF_OUT)/steps/eco_raise_cluster.verdict: $(SIGNOFF_OUT)/steps/cluster_raise_build.verdict
+# Release 1.3's ECO on the 943 ps revision, after that revision's own build. It also waits for the
+# base's cluster ECO: each routes the whole cluster in about 20 GB, and the top's detailed route
+# (9.4 GB) runs beside them, which with both cluster routes would exceed the machine's 48 GB.
+$(SIGNOFF_OUT)/steps/eco_raise_cluster.verdict: $(SIGNOFF_OUT)/steps/cluster_raise_build.verdict \
+    $(SIGNOFF_OUT)/steps/eco_cluster.verdict
 	$(call signoff_step,eco_raise_cluster,$(SIGNOFF_MAKE) --no-print-directory cluster-eco-raise cluster-eco-raise-views)
 
 $(SIGNOFF_OUT)/steps/eco_raise_core.verdict: $(SIGNOFF_OUT)/steps/raise_build.verdict \
