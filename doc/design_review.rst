@@ -442,7 +442,9 @@ whether it has run.
        every macro pin that no wire reaches, found by query, before its own
        route (none in a cluster, where every macro pin has a wire).
      - The base's databases are rebuilt from release 1.2's commit (run
-       clean16-1). Sign-off's routing and DRC checks pass on every ECO
+       clean16-1), and again with the ECO by one ``make signoff`` (run
+       clean17-1), equal to clean16-1's apart from header dates,
+       source paths and the order of two constraint lines. Sign-off's routing and DRC checks pass on every ECO
        database (signoff-eco-4, signoff-eco-raise-3, signoff-core-eco-2,
        signoff-core-eco-raise-2).
    * - R29

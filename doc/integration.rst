@@ -11,30 +11,30 @@ enter from above through M9.
 
 The block is delivered in two revisions with the same floorplan, pins and
 clock structure. The base runs at 980 ps (1.02 GHz), and a revision at 943 ps
-(1.06 GHz) is made from it by ECO. These notes describe release 1.2, which
-gates the clocks of the registers that seldom load and keeps the ports, pin
-order, clocks and modes of release 1.1. Both levels have passed sign-off in
-both revisions, with release true (runs cluster-release-4,
-cluster-raise-release-4, core-release-1 and core-raise-release-1 on the
-build of run clean15-1).
+(1.06 GHz) is made from it by ECO. These notes describe release 1.3. It is
+release 1.2's routed block in both revisions with one functional change made
+by ECO, a fire at a leak of 15 that keeps the potential and a new ID (see
+Changes in release 1.3). The ports, pin order, outlines, clocks, modes and
+scan chains are those of release 1.2. Both levels have passed sign-off in
+both revisions, with release true (runs cluster-eco-release-1,
+cluster-eco-raise-release-1, core-eco-release-1 and core-eco-raise-release-1).
 
-Most figures below come from run clean15-1 and the release runs on its
-build. Some were read on earlier builds of release 1.2 whose databases
-clean15-1 repeats, and those name their run. The cluster of clean15-1 equals
-the cluster of run signoff13-1 (sign-off runs cluster-signoff-13 and
-cluster-raise-signoff-13). The top's routed database equals that of run
-build14-1 (sign-off runs rec14-3 and rec14-4) up to the routing ECO, which
-clean15-1 then ran to remove two violations beside the event queue memory.
+The figures below come from run clean17-1, one ``make signoff`` from a clean
+checkout that built release 1.2 and its ECO in both revisions. A figure
+named by a step (``nc_core_eco``, ``flat_eco`` and so on) is that step's.
+The steps ending in ``_raise`` are the 943 ps revision's.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the base revision's views to ``build/handoff/base/``
-from the final databases of both levels, and ``make handoff-raise`` writes the
-943 ps revision's to ``build/handoff/raise/`` from the rounds' databases.
-Both were written from the build of run clean15-1 and its rounds (runs
-handoff-base-6 and handoff-raise-6), and both pin plans equal
-``doc/pin_plan.csv``.
+``make handoff-eco`` writes the base revision's views to
+``build/handoff/eco/`` from the ECO's final databases of both levels, and
+``make handoff-eco-raise`` writes the 943 ps revision's to
+``build/handoff/eco_raise/``. Both were written from the build of run
+clean17-1 (runs handoff-eco-2 and handoff-eco-raise-2), and both pin plans
+equal ``doc/pin_plan.csv``. ``make handoff`` and ``make handoff-raise``
+still write release 1.2's views to ``build/handoff/base/`` and
+``build/handoff/raise/``.
 ``SHA256SUMS`` in each folder lists its files.
 
 .. list-table::
@@ -135,57 +135,63 @@ Clocks and resets
 
 ``clk`` enters at the middle of the band and its tree is built inside the
 block. Each cluster's clock pin is delayed by tree buffers in series until
-the cluster's registers meet the mean arrival of the top's registers (15
-buffers for the four pins in run build14-1). Register leaves that come more
-than half a buffer before their clock's mean are delayed the same way,
-because the top's port registers must stand within 49 ps of that mean. Each
-memory clock pin is driven by a buffer of its own, hung where it is clocked
-no later than the registers of its leaf. ``reg_clk`` is balanced on its own.
+the cluster's registers meet the mean arrival of the top's registers.
+Register leaves that come more than half a buffer before their clock's mean
+are delayed the same way, because the top's port registers must stand
+within 5% of the period of that mean. Each memory clock pin is driven by a
+buffer of its own, hung where it is clocked no later than the registers of
+its leaf. ``reg_clk`` is balanced on its own. The ECO's lists of touched
+instances name no clock-tree cell at either level, so both trees are release
+1.2's.
 
-.. list-table:: Clock arrival at the slow corner, routed
+.. list-table:: Clock arrival, routed, base revision
    :header-rows: 1
-   :widths: 44 30 26
+   :widths: 40 20 20 20
 
    * - figure
-     - value
-     - run
-   * - port skew at the top (the specification's limit 49 ps)
-     - 44.4 ps
-     - clean15-1
-   * - insertion delay at the top
+     - slow
+     - typical
+     - fast
+   * - mean arrival at the top's ``clk`` registers (``nc_core_eco``)
      - 525.5 ps
-     - rec14-3
-   * - the top's gated registers
-     - 129.6 to 554.8 ps, mean 517.6 ps
-     - count15-1
-   * - the top's other registers
-     - 131.7 to 574.0 ps, mean 486.4 ps
-     - count15-1
-   * - the four cluster clock pins
-     - 252.0 to 282.4 ps
-     - count15-1
-   * - the top's three memories
-     - 536.7 to 543.0 ps
-     - count15-1
-   * - cluster insertion delay after its pin
-     - 308.0 ps
-     - cluster-signoff-13
-   * - cluster skew (the specification's limit 43 ps)
-     - 40.2 ps
-     - cluster-signoff-13
-   * - cluster registers: trunk, lane gates, group gates
-     - 287.9 to 312.4, 299.9 to 328.1, 289.0 to 320.6 ps
-     - count14-1
+     - 390.5 ps
+     - 314.4 ps
+   * - port skew at the top (the specification's limit 49 ps, 47.15 ps at
+       943 ps; ``nc_core_eco``, ``nc_core_eco_raise``)
+     - 44.5 ps, 44.7 ps at 943 ps
+     - 42.2 ps
+     - 41.4 ps
+   * - mean arrival at the ``reg_clk`` registers (``nc_core_eco``)
+     - 131.6 ps
+     - 97.4 ps
+     - 77.9 ps
+   * - the top's 4,070 flops (``targets_eco``)
+     - 522.0 to 610.5 ps, mean 560.6 ps
+     -
+     -
+   * - the top's three memories (``targets_eco``)
+     - 569.3 to 575.9 ps
+     -
+     -
+   * - the four cluster clock pins (``targets_eco``)
+     - 267.3 to 299.4 ps
+     -
+     -
+   * - cluster insertion after its pin (``nc_cluster_eco``)
+     - 308.1 ps
+     - 231.7 ps
+     - 188.7 ps
+   * - cluster skew, the specification's limit 43 ps (``nc_cluster_eco``)
+     - 40.3 ps
+     -
+     -
 
-The earliest pins in the top's two register groups, near 130 ps, were not
-traced. The ``reg_clk`` registers stood at 136.4 to 140.0 ps at the tree
-step of run build14-1, and their routed arrival was not recorded. Clock slew at the typical corner is 31.2 ps at the top (run rec14-3)
-and 34.9 ps in the cluster (run cluster-signoff-13), against the
-specification's 60 ps. The arrivals at the typical and fast corners were not
-recorded for release 1.2. The timing models carry the delays of every
-corner. You must treat ``clk`` and ``reg_clk`` as asynchronous. Every
-crossing between them is a two-flop synchronizer or held data inside the
-block, which the block's own constraints bound.
+Clock slew at the typical corner is 31.2 ps at the top and 34.9 ps in the
+cluster in both revisions, against the specification's 60 ps. The timing
+models carry the delays of every corner. You must treat ``clk`` and
+``reg_clk`` as asynchronous. Every crossing between them is a two-flop
+synchronizer or held data inside the block, which the block's own
+constraints bound.
 
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer of their own domain. ``test_mode`` bypasses the
@@ -224,8 +230,8 @@ The block has one supply, VDD (0.7 V at the typical corner), and ground,
 VSS. Both are M9 straps 1.6 um wide, 5.4 um apart on each rail, which run
 from south to north over the die and are the block's supply pins in its
 LEF. Their
-positions in release 1.2's database are not listed in any run record, so
-take them from the hand-off LEF. Below them the block's own grid runs on M8
+positions are not listed in any run record, so take them from the hand-off
+LEF. Below them the block's own grid runs on M8
 (1.2 um wide, 5.4 um pitch), M7 (5.44 um), M6 and M5 (5.4 um) and the M1
 and M2 rails, and M7 crosses each cluster's M6 supply pins. Over each of the
 strip's memories, M5 straps 0.216 um wide at a pitch of 1.08 um pick up the
@@ -257,10 +263,10 @@ as ``scripts/bump_sources.tcl`` models them:
        most 2 um apart
 
 The script stops if a pad crosses no strap of its rail, so each rail's M9
-pitch must stay below the pad size less the strap width. The feed points of
-release 1.2 are in ``signoff/nc_core_bumps.toml``, and run clean15-1 found
-them equal to those written from its floorplan. A different bump map changes
-the top's figure, and you must run the drop again with it.
+pitch must stay below the pad size less the strap width. The feed points are
+in ``signoff/nc_core_bumps.toml``, and run clean17-1 found them equal to
+those written from its floorplan (step ``bump_sources``). A different bump
+map changes the top's figure, and you must run the drop again with it.
 
 .. list-table:: Static drop at the typical corner on the workload
    :header-rows: 1
@@ -268,30 +274,28 @@ the top's figure, and you must run the drop again with it.
 
    * - level
      - the specification's limit
-     - measured
-     - run
+     - 980 ps, VSS and VDD
+     - 943 ps, VSS and VDD
    * - nc_cluster
      - 1.0%
-     - 0.30% at 980 ps, 0.31% at 943 ps
-     - cluster-signoff-13, cluster-raise-signoff-13
+     - 0.30% (2.07 mV) and 0.27%
+     - 0.31% (2.15 mV) and 0.28%
    * - nc_core's own grid, with the clusters at their sign-off power
      - 2.0%
-     - 1.78% on VSS and 1.31% on VDD at 980 ps
-     - rec14-3
+     - 1.78% (12.5 mV) and 1.31%
+     - 1.85% (12.9 mV) and 1.35%
 
-The drop at the top at 943 ps is not in any run record of release 1.2, and
-neither are the drops in mV. Sign-off draws each cluster at its M6 supply
-pins with the power figure of the cluster's own sign-off run, read from that
-run's report. The top must therefore be signed off after the cluster's run
-has ended, as ``make signoff`` does. The cluster's run gives 82.51 mW at
-980 ps and 84.80 mW at 943 ps (run clean15-1, and runs rec14-1 and rec14-2
-on the same cluster).
+The figures are from steps ``nc_cluster_eco``, ``nc_cluster_eco_raise``,
+``nc_core_eco`` and ``nc_core_eco_raise``. Sign-off draws each cluster at
+its M6 supply pins with the power figure of the cluster's own sign-off run,
+read from that run's report. The top must therefore be signed off after the
+cluster's run has ended, as ``make signoff`` does.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are sign-off's, on the bench's sustained workload (75%
-weight sparsity, 30.26 updates a cycle) at 980 ps, typical corner, with the
+weight sparsity, 30.26 updates a cycle) at the typical corner, with the
 activity of a simulation without cell delays. The kit's memories are
 placeholders whose Liberty gives some power of its own, and sign-off adds the
 specification's estimate for each memory on top of it. Both parts go into the
@@ -322,10 +326,7 @@ power and into the drop.
      - 1
      - 0.7
 
-Each memory's own Liberty figure was not recorded for release 1.2. Only the
-memories' total at each level was.
-
-.. list-table:: Power by level at 980 ps, mW
+.. list-table:: Power by level, mW
    :header-rows: 1
    :widths: 28 12 12 28 20
 
@@ -333,29 +334,29 @@ memories' total at each level was.
      - total
      - memories
      - other cells
-     - run
+     - 943 ps
    * - nc_cluster, one copy
-     - 82.51
+     - 82.55
      - 70.21
-     - 12.31 (clock network 4.32, flops 4.27, logic 2.99, repair buffers
-       0.73)
-     - clean15-1, count14-1
+     - 12.34 (clock network 4.43, flops 4.27, logic 3.64)
+     - 84.83
    * - nc_core's own cells, without the clusters
      - 19.37
      - 16.21
-     - clock network 2.02, flops 0.84, logic 0.17, repair buffers 0.13
-     - count15-1
+     - 3.16 (clock network 2.08, flops 0.84, logic 0.24)
+     - 20.02
    * - nc_core with its four clusters
-     - 349.42
+     - 349.56
      -
      -
-     - rec14-3
+     - 359.35
 
-At 943 ps the cluster takes 84.80 mW (run clean15-1) and the core 359.20 mW
-(run rec14-4). The release runs' record check passes against the recorded
-figures of the core. The breakdown by group and unit is in the run record
-"Release 1.2: counts on the built cluster", sections "Power by group" and
-"The top's count".
+The levels' figures are those of steps ``nc_cluster_eco``, ``nc_core_eco``
+and their ``_raise`` twins. The top's own figures are the top's total less
+four clusters, and its memories the macro power less four clusters. Release
+1.2 took 82.51 mW a cluster and 349.42 mW for the core at 980 ps, and
+84.80 mW and 359.20 mW at 943 ps, so the ECO adds 0.04% at each level in
+both revisions.
 
 Timing at the ports
 -------------------
@@ -394,78 +395,93 @@ to hold each mesh input for most of the core's insertion delay, as the timing
 models show. Balance the router's facing registers against the core's
 insertion delay, which the models carry, rather than against the ``clk`` pin.
 
-.. list-table:: Worst slack of the base at 980 ps, ps
+.. list-table:: Worst slack, ps
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 14 14 14 14 14
 
    * - level
-     - setup, slow corner
-     - hold, slow / fast corner
-     - run
+     - 980 ps setup, slow
+     - 980 ps hold, slow / fast
+     - 943 ps setup, slow
+     - 943 ps hold, slow / fast
+     - steps
    * - nc_cluster alone
-     - +10.20
-     - not recorded / +13.32
-     - clean15-1
+     - +7.57
+     - +39.62 / +13.02
+     - +5.70
+     - +27.52 / +10.04
+     - ``nc_cluster_eco``, ``_raise``
    * - nc_core, clusters by their models
-     - +31.73
-     - not recorded / +6.61
-     - clean15-1
+     - +31.74
+     - +16.02 / +6.46
+     - +12.90
+     - +16.02 / +6.46
+     - ``nc_core_eco``, ``_raise``
    * - flat, functional mode
-     - +10.20
-     - +19.51 / +6.61
-     - clean15-1 (``flat_timing``)
+     - +7.57
+     - +19.43 / +6.46
+     - +5.84
+     - +19.56 / +6.46
+     - ``flat_eco``, ``_raise``
    * - flat, shift mode
-     - not recorded
-     - +19.51 / +6.61
-     - clean15-1 (``flat_timing``)
+     - +4,318.95
+     - +19.43 / +6.46
+     - +4,319.14
+     - +19.56 / +6.46
+     - ``flat_eco``, ``_raise``
 
-Hold at the typical corner, and the slow-corner hold of each level alone at
-980 ps, were not recorded for release 1.2. Flat timing reads both netlists
-and each copy's parasitics, and leaves no endpoint unconstrained in either
-mode. Its worst setup path lies inside ``u_cluster0``, at the cluster's own
-figure, and its worst hold at the fast corner equals the top's own +6.61 ps.
+Flat timing reads both netlists and each copy's parasitics, and leaves no
+endpoint unconstrained in either mode. Its worst setup path lies inside a
+cluster, from a lane's leak register to its spike mask (``fire_leak[1]`` to
+``spike_mask[0]`` in ``u_cluster2``, lane 7, at 980 ps), through the ECO's
+decode of a leak of 15. Its worst hold at the fast corner is the top's own
++6.46 ps, on a scan link inside the ingress
+(``u_ingress/g_backlog[1].events[105]`` to ``g_backlog[0].events[96]``).
+The cluster's own worst setup at 943 ps (+5.70 ps) is from ``rst_n`` to a
+lane's clock gate, a path that flat timing times from the top's reset
+synchronizer instead. The worst setup to a scan output is +49.33 ps at
+980 ps and +27.13 ps at 943 ps, both at ``scan_out[14]`` (steps
+``nc_core_eco`` and ``nc_core_eco_raise``).
 
-The setup slack at the scan outputs of the released top is not given in any
-run record. On the first build of release 1.2, whose top was then rebuilt
-with its own tree steps, the worst was ``scan_out[10]`` at +125.12 ps at
-980 ps and +103.14 ps at 943 ps (runs port13-base and port13-raise).
+The 943 ps revision is release 1.2's round of Vt swaps at each level with
+the ECO on top of it. The ECO's changes, counted by sign-off against each
+revision's frozen database, are these:
 
-The 943 ps revision is made by one round of Vt swaps at each level on the
-routed base. In run clean15-1 the rounds gave these figures:
-
-.. list-table:: 943 ps revision, slow corner, ps
+.. list-table:: Instances the ECO changes
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 28 18 18 18 18
 
-   * - level
-     - setup, base at 943 ps
-     - setup, after the round
-     - round
-   * - nc_cluster
-     - -26.80
-     - +2.49
-     - 1,027 cells resized (1,083 to SLVT, 56 back for hold), 1.82% of
-       56,416 instances, none added, removed or moved; hold +26.07 (slow)
-       and +10.00 (fast)
-   * - nc_core, cluster views
-     - -5.27
-     - +8.73
-     - 35 cells resized by Vt swaps, 0.19% of 18,366 instances, none added,
-       removed or moved; hold +14.82 (slow) and +6.61 (fast), each corner
-       judged in a session of its own
-   * - flat, functional mode
-     - not run
-     - +8.73
-     - hold +19.51 (slow) and +6.61 (fast); shift mode +4,322.90 setup and
-       +19.51 / +6.61 hold
+   * - level and revision
+     - added
+     - removed
+     - resized
+     - moved
+   * - nc_cluster, 980 ps
+     - 313
+     - 3
+     - 18
+     - 1
+   * - nc_cluster, 943 ps
+     - 325
+     - 3
+     - 63
+     - 0
+   * - nc_core, 980 ps
+     - 6
+     - 0
+     - 0
+     - 0
+   * - nc_core, 943 ps
+     - 6
+     - 0
+     - 1
+     - 0
 
-The cluster's +2.49 ps is judged one corner a session. With both corners
-loaded in one session it reads +9.23 ps. Neither round adds, removes or
-moves a cell or changes a wire, so the 943 ps revision has the base's
-placement, routing, pins and clock tree. Only the threshold voltage of 1,027
-cells in the cluster (in each of its four copies) and of 35 cells at the top
-differs. Its sign-off runs are listed in the run record "Sign-off runs",
-section "Release 1.2: clean build and release runs".
+The cluster's bound is 2,256 instances (4% of 56,416) and the top's 1,101
+(6% of its own 18,366). The 943 ps revision keeps release 1.2's threshold
+swaps (1,027 cells a cluster, 35 at the top), and its SLVT share is 1.86%
+in the cluster and 0.20% at the top (step ``targets_eco_raise``). The base
+uses no SLVT cell.
 
 Scan and test
 -------------
@@ -492,7 +508,7 @@ selects the reset bypasses.
    * - 0 to 15 at the top (``scan_in[k]``, ``scan_out[k]``), each a top
        segment ahead of cluster ``k / 4``, chain ``k mod 4``
      - ``clk``
-     - 136 to 138
+     - the rest
      - 1,743 or 1,744
      - 1,879 to 1,881
    * - 16, the top's own (``scan_in[16]``, ``scan_out[16]``)
@@ -502,18 +518,19 @@ selects the reset bypasses.
      - 1,880
    * - 17, the top's own (``scan_in[17]``, ``scan_out[17]``)
      - ``reg_clk``
-     - not recorded
+     - 125
      -
-     - not recorded
+     - 125
 
-The chain lengths are those of run clean15-1 (steps ``scan_cluster`` and
-``scan_core``), and the segments and chain 16 those of the scan balance in
-run build14-1. The length of chain 17 was not recorded for release 1.2.
+The cluster's chains are those of step ``scan_cluster`` of run clean17-1,
+on release 1.2's cluster. The ECO adds no flop, and step ``scan_eco`` counts
+6,973 scan flops in the ECO's cluster and 4,193 in the top, 32,085 in all.
+The top's chains are those of steps ``scan_eco`` and ``scan_eco_raise``.
 
 Each top segment is cut from the flops nearest its cluster's pins, and the
 segments' fractional share is spread over each cluster's four chains. How
 far each segment reaches from the ``scan_in`` pin that feeds it was not
-measured for release 1.2. ``test_mode`` is buffered from its pin to the
+measured. ``test_mode`` is buffered from its pin to the
 clusters and both reset synchronizers by the flow's repair. The SDFH scan
 flop of ASAP7 has only an inverted output, so every stage inverts, and a
 chain's output is true or inverted with the parity of its length.
@@ -524,9 +541,9 @@ is the layout's and not a stitch by location. The stitch ends each chain on
 the flop nearest its ``scan_out`` pin that drives no port and exactly one
 functional pin besides the scan path (run record "Scan chain ends and the
 top's hold tables"). A shift simulation from the all-zero and the all-one
-state passed through every chain of both levels and of the 943 ps
-revision's top (run clean15-1, steps ``scan_cluster``, ``scan_core`` and
-``scan_raise``).
+state passed through every chain of the cluster and of both revisions' ECO
+tops (run clean17-1, steps ``scan_cluster``, ``scan_eco`` and
+``scan_eco_raise``).
 
 Estimates
 ---------
@@ -540,93 +557,56 @@ their timing models, and each cluster enters the top's power and drop as the
 total of its own sign-off run, drawn at its supply pins.
 
 
-Changes from release 1.1
-------------------------
+Changes in release 1.3
+----------------------
 
-Release 1.2 gates the clock of the registers that seldom load, in the
-clusters and at the top, to save power. The outlines change, and you must
-place the block again:
+Release 1.3 is made by ECO on release 1.2's routed databases in both
+revisions, so the outlines, ports, pin plan, clocks, modes and scan chains
+stay as in release 1.2, and a chip placed with release 1.2 takes release
+1.3 in the same place. Two things change for the chip's software and
+verification:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - figure
-     - release 1.1
+   * - behaviour
      - release 1.2
-   * - ``nc_cluster`` die
-     - 92.286 x 315.36 um
-     - 87.534 x 315.36 um
-   * - ``nc_core`` die
-     - 400.032 x 358.992 um
-     - 381.024 x 358.992 um
-   * - cluster pitch, channels
-     - 102.288 um, 10.002 um
-     - 97.536 um, 10.002 um
-   * - south-edge band, pin centres
-     - x = 174.396 to 225.276 um, ``clk`` at 199.932 um
-     - x = 164.892 to 215.772 um, ``clk`` at 190.428 um, in the same order
-       and pitch
-   * - ports, pin order, layers, clocks and modes
-     - as listed above
+     - release 1.3
+   * - fire at a layer's leak of 15
+     - ``u = v - (v >>> 15)``, which is ``v + 1`` for a negative potential
+     - ``u = v``, the potential is kept
+   * - fire at leaks 0 to 14
+     - as in the interface specification
      - unchanged
+   * - ID register
+     - 0x4E43_0100
+     - 0x4E43_0101
 
-The pin plan (``doc/pin_plan.csv``) is the one of release 1.2, written from
-the top's floorplan and checked against both revisions' routed databases by
-``make handoff`` (runs handoff-base-6 and handoff-raise-6). Release 1.1's
-pin plan is the file at its release commit.
+The interface specification (Interface of nc_core, sections Fire and
+Register port) gives both rules. Software can tell the steppings apart by the
+ID. The threshold test reads ``u`` as before. The bench's workload (leak 3)
+gives the same figures as in release 1.2, 49,435 cycles and 30.26 updates
+a cycle.
 
-Changes in release 1.3
-----------------------
+For timing, the cluster's worst setup falls from +10.20 ps to +7.57 ps at
+980 ps and rises from +2.49 ps to +5.70 ps at 943 ps, and the top's hold
+at the fast corner falls from +6.61 ps to +6.46 ps in both revisions. Power
+rises by 0.04%. The timing models of both levels are written again from the
+ECO's databases, so you must take the views of ``make handoff-eco`` and
+``make handoff-eco-raise`` and not mix them with release 1.2's.
 
-Release 1.3 is not released yet, and release 1.2 above is the one to
-integrate. Its change is made by ECO on release 1.2's routed databases in
-both revisions, so the outlines, ports, pin plan, clocks, modes and scan
-chains stay as in release 1.2. Two things change for the chip:
-
-- A fire at a leak of 15 keeps the potential (``u = v``) in both revisions,
-  where release 1.2 gives v + 1 for a negative potential (document
-  "Interface of nc_core", section "Fire"). Leaks 0 to 14 are unchanged.
-- The ID register reads 0x4E43_0101 instead of 0x4E43_0100.
-
-``make handoff-eco`` and ``make handoff-eco-raise`` write the ECO's views
-of each revision to ``build/handoff/eco/`` and ``build/handoff/eco_raise/``
-in the same form as release 1.2's. They were written from the ECO databases
-of runs ecotop-2 and ecotop-raise-2 (runs handoff-eco-1 and
-handoff-eco-raise-1), and both pin plans equal ``doc/pin_plan.csv``.
-
-.. list-table:: Release 1.3's ECO against release 1.2, ps and mW
-   :header-rows: 1
-
-   * - figure
-     - 980 ps
-     - 943 ps
-   * - cluster setup, hold (sign-off)
-     - +7.57, +13.02 (1.2: +10.20, +13.32)
-     - +5.70, +10.04 (1.2: +2.49, +10.00)
-   * - top setup, hold (sign-off)
-     - +31.74, +6.46 (1.2: +31.73, +6.61)
-     - +12.90, +6.46 (1.2: +8.73, +6.61)
-   * - flat setup, hold
-     - +7.57, +6.46 (1.2: +10.20, +6.61)
-     - +5.84, +6.46 (1.2: +8.73, +6.61)
-   * - cluster power on the workload
-     - 82.55 (1.2: 82.51)
-     - 84.83 (1.2: 84.80)
-   * - core power on the workload
-     - 349.56 (1.2: 349.42)
-     - 359.35 (1.2: 359.20)
-
-The cluster figures are from runs signoff-eco-4 and signoff-eco-raise-3,
-the flat ones from the ``flat_eco`` and ``flat_eco_raise`` steps of run
-ecosignoff-2, and the top's from runs signoff-core-eco-2 and signoff-core-eco-raise-2.
+Release 1.2 changed the outlines from release 1.1 (cluster 87.534 um wide
+instead of 92.286 um, block 381.024 um instead of 400.032 um, band from
+x = 164.892 um). The document "Releases" lists every release.
 
 Open items
 ----------
 
-No sign-off item is open in release 1.2, but two margins are small. The
-top's hold at the fast corner is +6.61 ps in both revisions, on a path
-inside the top (``u_ingress/word0[57]`` to ``u_ingress/event_fire``), and
-the port skew at the top is 44.4 ps against the specification's 49 ps (run
-clean15-1). Both are judged with the clusters' own timing views, and flat
-timing across the whole core passes with the same +6.61 ps.
+No sign-off item is open, but three margins are small. The top's hold at
+the fast corner is +6.46 ps in both revisions, on a scan link inside the
+ingress. The port skew at the top is 44.5 ps against the specification's
+49 ps at 980 ps, and 44.7 ps against 47.15 ps at 943 ps. The cluster's
+setup at 943 ps is +5.70 ps. All are judged with the clusters' own timing
+views, and flat timing across the whole core passes with the same +6.46 ps
+of hold.

@@ -3,7 +3,9 @@ Releases
 
 nc_core is released as a commit from which ``make signoff`` builds both
 levels in both bins, the base at 980 ps and the 943 ps revision made from it
-by one ECO round of Vt swaps a level, and runs their sign-off. A level is
+by one ECO round of Vt swaps a level, and runs their sign-off. From release
+1.3 on, the same command also makes each release's late change by ECO on
+both bins' routed databases and signs it off. A level is
 signed off only when the ``signoff`` command gives SIGNOFF PASS, and a
 release run is ``signoff run --release`` on the same build.
 
@@ -15,6 +17,19 @@ release run is ``signoff run --release`` on the same build.
      - commit
      - what changed
      - runs
+   * - 1.3
+     - 0101ed8
+     - a fire at a leak of 15 keeps the potential, and ID reads 0x4E43_0101,
+       by ECO on release 1.2's routed databases in both bins: a hand patch
+       of 307 cells a cluster and six at the top, a hold repair on the
+       extraction and a setup round by Vt; both levels signed off and
+       released in both bins
+     - eco-func-1 to -18, findpatch-base-1, eco-base-3, eco-raise-3,
+       ecotop-2, ecotop-raise-2, signoff-eco-4, signoff-eco-raise-3,
+       signoff-core-eco-2, signoff-core-eco-raise-2,
+       cluster-eco-release-1, cluster-eco-raise-release-1,
+       core-eco-release-1, core-eco-raise-release-1, clean17-1,
+       handoff-eco-2, handoff-eco-raise-2
    * - 1.2
      - 686901e
      - register clock gates in the clusters (104) and at the top (52), the
@@ -86,6 +101,212 @@ Every release commit holds the same folders:
      - the run table, a record of each run that decided something, and
        layout pictures
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 0101ed8, and its records and documents are completed
+in the commits that follow it. It changes one rule after netlist freeze: a
+layer's leak of 15 keeps the potential (``u = v``), and ID reads
+0x4E43_0101. The change is made by ECO on release 1.2's routed databases in
+both bins. Its RTL, model, cases and bench are the patch
+``eco/release_1_3.patch``, which make applies to a copy, and the ECO itself
+is ``flow/eco/``. Release 1.2's RTL, scripts and stages are unchanged, so
+``make signoff`` at this commit builds release 1.2 first and then its ECO.
+
+The cluster takes a hand patch of 307 cells: a decode of leak 15 for each
+lane, the sign gated at its loads outside the accumulate path, and 106 mends
+of nets that synthesis shared between the threshold test and the write
+multiplexer, each marked for the registers that its loads reach. A hold
+repair on the extraction and release 1.2's setup ECO by Vt follow. The top
+takes six cells that read the new ID. The search for the patch and the
+rounds are in the run records "Release 1.3: reading the netlist for the
+leak-15 change" and "Release 1.3: the ECO stage on the routed cluster".
+
+Verdicts of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run clean17-1 is one ``make signoff`` from a clean clone of commit 0101ed8
+at 8 threads with an empty build folder. It built release 1.2 in both bins
+and the ECO on each, and every one of its 37 steps passed (record "Release
+1.3: the clean build and the release").
+
+.. list-table:: Verdicts of release 1.3
+   :header-rows: 1
+   :widths: 14 12 44 30
+
+   * - level
+     - bin
+     - runs
+     - verdict
+   * - nc_cluster
+     - 980 ps
+     - clean17-1 (``nc_cluster_eco``), cluster-eco-release-1
+       (``--release``)
+     - SIGNOFF PASS; SIGNOFF PASS, release true
+   * - nc_cluster
+     - 943 ps
+     - clean17-1 (``nc_cluster_eco_raise``), cluster-eco-raise-release-1
+     - SIGNOFF PASS; SIGNOFF PASS, release true
+   * - nc_core
+     - 980 ps
+     - clean17-1 (``nc_core_eco``), core-eco-release-1
+     - SIGNOFF PASS; SIGNOFF PASS, release true
+   * - nc_core
+     - 943 ps
+     - clean17-1 (``nc_core_eco_raise``), core-eco-raise-release-1
+     - SIGNOFF PASS; SIGNOFF PASS, release true
+   * - flat
+     - both
+     - clean17-1 (``flat_eco``, ``flat_eco_raise``)
+     - pass in both modes at both corners
+   * - own checks
+     - both
+     - clean17-1 (``scan_eco``, ``fourstate_eco``, ``latency_eco``,
+       ``targets_eco`` and their 943 ps twins)
+     - pass
+
+The release runs read the build of run clean16-1 and its ECO stages
+(eco-base-3, eco-raise-3, ecotop-2, ecotop-raise-2), from a clone whose
+design, flow and sign-off inputs equal those of commit 0101ed8.
+Run clean17-1's databases and netlists equal those of that build byte for
+byte. Its SPEF and GDS differ only in the dates of their headers, its
+constraint files only in the order of two derate lines, and Yosys's files
+only in source paths, so the release runs judged release 1.3's databases.
+
+.. list-table:: ECO at both bins, slow corner setup and fast corner hold, ps
+   :header-rows: 1
+
+   * - level and bin
+     - setup, release 1.2 to 1.3
+     - hold, release 1.2 to 1.3
+     - touched (budget)
+     - power, mW (1.2)
+   * - nc_cluster, 980 ps
+     - +10.20 to +7.57
+     - +13.32 to +13.02
+     - 334 (2,256)
+     - 82.55 (82.51)
+   * - nc_cluster, 943 ps
+     - +2.49 to +5.70
+     - +10.00 to +10.04
+     - 391 (2,256)
+     - 84.83 (84.80)
+   * - nc_core, 980 ps
+     - +31.73 to +31.74
+     - +6.61 to +6.46
+     - 6 (1,101)
+     - 349.56 (349.42)
+   * - nc_core, 943 ps
+     - +8.73 to +12.90
+     - +6.61 to +6.46
+     - 7 (1,101)
+     - 359.35 (359.20)
+   * - flat, 980 ps
+     - +10.20 to +7.57
+     - +6.61 to +6.46
+     -
+     -
+   * - flat, 943 ps
+     - +8.73 to +5.84
+     - +6.61 to +6.46
+     -
+     -
+
+Every figure is from run clean17-1, whose release 1.2 steps repeat every
+figure of run clean16-1. The fire paths, from a lane's leak register
+to its spike mask and write data, had +10.20 ps at 980 ps and +9.23 ps at
+943 ps before the ECO, and +7.57 ps and +5.84 ps after it (flat timing).
+The cluster at 943 ps gains setup because the ECO's repair round works on
+every path below its margin, release 1.2's worst ones included.
+
+Rounds of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level takes three rounds in each bin, judged by the flow with both
+corners loaded. The counts are the ECO stage's, against the released
+database.
+
+.. list-table:: Rounds of the cluster ECO, slow corner setup and fast corner hold, ps
+   :header-rows: 1
+
+   * - round
+     - 980 ps (WNS, TNS, hold)
+     - 943 ps (WNS, TNS, hold)
+   * - before, release 1.2 (sign-off)
+     - +10.20, 0, +13.32
+     - +2.49, 0, +10.00
+   * - 1, the patch: 307 added, 3 removed, routed and extracted
+     - -19.35, -77.98, +13.17
+     - -37.32, -221.56, +10.00
+   * - 2, repair on the extraction, routed
+     - -1.35, hold +13.02 (6 added, 12 resized)
+     - +3.70, hold +11.03 (18 added, 27 resized)
+   * - 3, setup ECO by Vt
+     - +7.57, 0, +13.02 (7 cells to LVT)
+     - +5.84, 0, +10.04 (5 to LVT, 32 to RVT for hold)
+   * - after (sign-off)
+     - +7.57, 0, +13.02
+     - +5.70, 0, +10.04
+   * - instances touched
+     - 334: 313 added, 3 removed, 18 resized, 1 moved
+     - 391: 325 added, 3 removed, 63 resized
+   * - timing repair buffers (limit 7,000)
+     - 6,929
+     - 6,941
+
+.. list-table:: Rounds of the top's ECO, slow corner setup and fast corner hold, ps
+   :header-rows: 1
+
+   * - round
+     - 980 ps
+     - 943 ps
+   * - before, release 1.2 (sign-off)
+     - +31.73, 0, +6.61
+     - +8.73, 0, +6.61
+   * - 1, the patch: 6 added, routed and extracted
+     - +31.74, 0, +6.46
+     - +8.75, 0, +6.46
+   * - 2, repair
+     - none
+     - +12.92 (1 resized)
+   * - 3, setup ECO by Vt
+     - no swap
+     - no swap
+   * - after (sign-off)
+     - +31.74, 0, +6.46
+     - +12.90, 0, +6.46
+   * - instances touched
+     - 6: 6 added
+     - 7: 6 added, 1 resized
+
+Rebuilding release 1.3 and release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a fresh clone of commit 0101ed8 or later, ``make signoff`` builds both
+releases in both bins and runs all 37 steps, as run clean17-1 did (5 h 19 min
+at 8 threads). Release 1.2's databases are its first stages'
+results, and the ECO stages take copies of them. In clean17-1 they equal
+release 1.2's build of run clean16-1, and the frozen databases of every ECO
+configuration equal them too.
+
+Release 1.2 also stays buildable from its own commit: in a fresh clone,
+``git checkout 686901e`` and then ``make signoff`` build release 1.2 alone
+in both bins and run its sign-off (see Rebuilding release 1.2).
+
+Notes on release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+- The top's fast-corner hold lost 0.15 ps against release 1.2 on paths
+  that the ECO did not touch. The two extractions differ on 2,105 nets, and
+  the router's rip-up of the violations' neighbours is the likely cause,
+  which was not checked net by net.
+- The top's patch and hold sessions each spend about 15 minutes on 63
+  router iterations at two violations against the session's own blockages
+  in front of the event queue memory's unused pins, which the session then
+  removes.
+- The cluster's worst setup at 980 ps is 2.63 ps below release 1.2's, on a
+  fire path through the patch's decode.
+
 Release 1.2
 -----------
 
@@ -105,6 +326,13 @@ trial of its cluster is the record "Release 1.2: cluster trial", and the
 build and release are the records "Release 1.2: the top's clock tree",
 "Release 1.2: the top's routing ECO" and "Release 1.2: the clean build and
 the release".
+
+.. figure:: ../runs/nc_core_1_2_clean16.png
+   :alt: Routed nc_core of release 1.2
+
+   Routed nc_core of release 1.2 (run clean16-1), with its four clusters as
+   hardened blocks and the strip's cells colored by unit. Release 1.3's
+   top adds six cells to it.
 
 Verdicts of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -601,65 +829,3 @@ merges copies of a register written in the RTL (run core-trial-1). From then
 on an RTL change needs a reason from a report, a review or a failing test,
 recorded in ``runs/``. Release 1.2 changes the RTL for power, with the run
 record "Release 1.2: clock gating estimate" as its reason.
-
-Release 1.3 (not released)
---------------------------
-
-Release 1.3 changes one rule after netlist freeze: a layer's leak of 15 keeps
-the potential (``u = v``), and ID reads 0x4E43_0101. It is made by ECO on
-release 1.2's routed databases in both steppings, with its RTL, model, cases
-and bench as the patch ``eco/release_1_3.patch``. The frozen databases are
-rebuilt from commit dd91eb9 by ``make signoff``, which also rebuilds release
-1.2 from any later commit, since the ECO changes none of release 1.2's
-inputs.
-
-The cluster takes a hand patch of 307 cells: a decode of leak 15 for each
-lane, the sign gated at its loads outside the accumulate path, and 106 mends
-of nets that synthesis shared between the threshold test and the write
-multiplexer, each marked for the registers that its loads reach. A repair on
-the extraction and release 1.2's setup ECO by Vt follow. The top takes six
-cells that read the new ID.
-
-.. list-table:: ECO at both steppings, slow corner setup and fast corner hold, ps
-   :header-rows: 1
-
-   * - level and stepping
-     - runs
-     - setup
-     - hold
-     - touched (budget)
-     - power, mW (1.2)
-     - sign-off
-   * - nc_cluster, 980 ps
-     - eco-base-3, signoff-eco-4
-     - +7.57 (1.2: +10.20)
-     - +13.02
-     - 334 (2,256)
-     - 82.55 (82.51)
-     - PASS
-   * - nc_cluster, 943 ps
-     - eco-raise-3, signoff-eco-raise-3
-     - +5.70 (1.2: +2.49)
-     - +10.04
-     - 391 (2,256)
-     - 84.83 (84.80)
-     - PASS
-   * - nc_core, 980 ps
-     - ecotop-2, signoff-core-eco-2
-     - +31.74 (1.2: +31.73)
-     - +6.46 (1.2: +6.61)
-     - 6 (1,101)
-     - 349.56 (349.42)
-     - PASS
-   * - nc_core, 943 ps
-     - ecotop-raise-2, signoff-core-eco-raise-2
-     - +12.90 (1.2: +8.73)
-     - +6.46 (1.2: +6.61)
-     - 7 (1,101)
-     - 359.35 (359.20)
-     - PASS
-
-The rounds are in the run record "Release 1.3: the ECO stage on the routed
-cluster". Release 1.2 stays the current release until one ``make signoff``
-from a clean clone builds both steppings and their ECOs and passes every
-step.

@@ -303,6 +303,16 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 7 touched
+   * - clean17-1
+     - both
+     - 0101ed8
+     - one ``make signoff`` from a clean clone: release 1.2 in both bins and the leak-15 ECO on each, GDS and every step
+     - cluster +7.57 / +5.70, top +31.74 / +12.90 (sign-off, 980 / 943 ps)
+     - 0
+     - cluster +13.02 / +10.04, top +6.46
+     - -
+     - 0
+     - 37 steps pass; databases equal to clean16-1's and the ECO's
 
 Records
 -------
@@ -478,3 +488,7 @@ Records
 - fourstate-net-base-1, latency-net-base-1, fourstate-net-raise-1, latency-net-raise-1: the
   four-state run and the latency probe on release 1.2's netlists, and their failures on bad
   inputs (record "Release 1.3: the project's checks on gate-level netlists").
+- clean17-1, handoff-eco-2, handoff-eco-raise-2: one ``make signoff`` from a clean clone of
+  commit 0101ed8 that builds release 1.2 in both bins and release 1.3's ECO on each and passes
+  all 37 steps, compared with clean16-1's build and the release runs, and the hand-off of both
+  revisions' ECO views from its build (record "Release 1.3: the clean build and the release").
