@@ -176,6 +176,8 @@ An event is 28 bits:
    * - ``[7:0]``
      - payload, signed INT8
 
+The core ignores every ingress bit that these tables do not list.
+
 Mesh egress
 -----------
 
@@ -347,16 +349,17 @@ own weight bank, and for each nonzero pair sets potential n to
 
 Events take effect in the order in which they arrive on channel 0. Updates of
 one neuron from successive events are added in that order, and the result is
-the same as if each event finished before the next started.
+the same as if each event finished before the next started. The events of
+one flit take effect in order, event 0 first.
 
 Fire
 ~~~~
 
-A fire command for layer L waits until every earlier event and every earlier
-channel 1 command has finished in every lane. Then, in every lane, for each
-word w from the layer's state base to its last word (``last - base`` modulo
-128, plus 1 words, so base = last gives one word and last = base - 1 gives
-128), and for each slot s:
+A fire command for layer L waits until every event and every channel 1 command
+that the broadcast issued before it has finished in every lane. Then, in every
+lane, for each word w from the layer's state base to its last word
+(``last - base`` modulo 128, plus 1 words, so base = last gives one word and
+last = base - 1 gives 128), and for each slot s:
 
 - the leaked potential u is formed from v and the layer's leak
 - if ``u >= threshold`` (signed), the neuron fires: its mask bit is set and
@@ -384,7 +387,8 @@ A fire for a layer whose integration entry is not valid is dropped and sets
 bit 0 of the error register.
 
 One spike record goes out for each cluster and word with at least one spike.
-Records of one cluster leave in word order. Records of different clusters may
+Records of one cluster leave in the order of their fires, and within a fire
+in window order from the base word. Records of different clusters may
 interleave in any order.
 
 Loads and readback
@@ -397,19 +401,23 @@ different lanes or clusters is free. Channel 1
 commands take effect in their arrival order, and in order with every channel
 0 command that the core has started before them. The two channels are served
 round robin at the broadcast, so neither starves the other. A fire waits for
-all earlier commands to finish, and no command of either channel starts while
-a selected fire waits. The order of a load against events that arrive at
-about the same time on the other channel is free. You must not load a
-layer's weights or state while events or a fire of that layer are in flight.
+every command issued before it to finish, and no command of either channel
+starts while a selected fire waits. A channel 1 command is ordered against
+channel 0 when its credit returns. An event or fire sent after that credit
+follows it, and one sent before it may take effect first, however early the
+channel 1 command arrived. You must not load a word that an event or fire in
+flight may read or write, whatever its layer.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane retires one pair a cycle, so one nonzero weight a cycle. Back to
 back, an event whose row has P pairs keeps a lane busy for P cycles plus at
-most one, and an event finishes when its slowest lane has finished. A channel 0 flit accepted at ingress reaches the first
-decoded weight in every lane of all four clusters within 12 ``clk`` cycles,
-when nothing else is in flight.
+most one, and an event finishes when its slowest lane has finished. For rows
+of fewer than four pairs, a lane's four-entry command FIFO and its credit loop
+limit it to four events every 10 + P cycles. A channel 0 flit accepted at
+ingress reaches the first decoded weight in every lane of all four clusters
+within 12 ``clk`` cycles, when nothing else is in flight.
 
 Where requests meet
 -------------------
@@ -493,15 +501,16 @@ into ``clk`` and back, so it takes about 6 ``reg_clk`` cycles.
    * - 0x0400 to 0x04FC
      - TABLE
      - RW
-     - descriptor table entry ``(addr - 0x400) / 4`` in ``[27:0]``
+     - descriptor table entry ``(addr - 0x400) / 4`` in ``[27:0]``.
+       ``[31:28]`` are ignored and read as 0.
 
-A read of any other address returns 0, and a write there is acknowledged and
-has no effect. ``reg_addr[1:0]`` is ignored, and ``reg_rdata`` is 0 in the
-acknowledge of a write. A counter that is cleared in the cycle of an
-increment keeps that increment, and an error bit set in the cycle of its
-clearing write stays set. An invalid layer takes precedence over an input
-past the count. A fire for an invalid layer sets ERROR bit 0 and is not
-counted in DROPPED.
+Bits that the table does not list read as 0. A read of any other address
+returns 0, and a write there is acknowledged and has no effect.
+``reg_addr[1:0]`` is ignored, and ``reg_rdata`` is 0 in the acknowledge of a
+write. A counter that is cleared in the cycle of an increment keeps that
+increment, and an error bit set in the cycle of its clearing write stays set.
+An invalid layer takes precedence over an input past the count. A fire for an
+invalid layer sets ERROR bit 0 and is not counted in DROPPED.
 
 An access to any register other than TABLE is carried out at a fixed ``clk``
 edge, counted from the ``reg_clk`` edge that passes the request to ``clk``.
@@ -522,13 +531,15 @@ acknowledge is still on its way back.
    * - fourth
      - a read takes the register's value, and a write takes effect
 
-A read returns the value that the register holds just before the fourth
-edge, and ``reg_rdata`` keeps it however the register changes before
-``reg_ack``. A count or error flag that changes at a later edge shows only in
-the next read. When the lower 16 bits of EVENTS or SPIKES wrapped at the third
-edge, a read of that counter takes its value at the fifth, once the carry has
-reached the upper half. In silicon the synchronizer can add one ``clk`` cycle
-when the edges of the two clocks fall close together.
+A read returns the value that the register holds just before the fourth edge,
+and ``reg_rdata`` keeps it however the register changes before ``reg_ack``. A
+count or error flag that changes at a later edge shows only in the next read.
+STATUS covers every flit sampled on ``mesh_in_valid`` at least three ``clk``
+edges before the edge at which the read takes effect. When the lower 16 bits
+of EVENTS or SPIKES wrapped at the third edge, a read of that counter takes
+its value at the fifth, once the carry has reached the upper half. In silicon
+the synchronizer can add one ``clk`` cycle when the edges of the two clocks
+fall close together.
 
 Resets
 ------
@@ -540,13 +551,17 @@ synchronizer in its own domain. ``rst_n`` is also synchronized into
 
 While ``rst_n`` is low, and until the core returns its first credits:
 
-- ``mesh_in_valid`` is ignored, and no credit is returned
-- ``mesh_out_valid`` stays 0 and ``mesh_out_credit`` is ignored
+- no credit is returned, and ``mesh_out_valid`` stays 0
 - a register access is held and not acknowledged
 
+``mesh_in_valid`` and ``mesh_out_credit`` are ignored while ``rst_n`` is low
+and until two cycles before the core returns its first credits.
+
 An access that the ``clk`` side finished before ``rst_n`` fell can still be
-acknowledged up to two ``reg_clk`` cycles after the fall, because the
-``reg_clk`` side learns of the reset only through its synchronizer.
+acknowledged up to two ``reg_clk`` cycles and one ``clk`` cycle after the
+fall, and one ``reg_clk`` cycle more in silicon when the synchronizer resolves
+late, because the ``reg_clk`` side learns of the reset only through its
+synchronizer.
 
 rst_n must also reset the router's ports that face this core, so that both
 sides of each credit counter start together. 16 ``clk`` cycles after
@@ -574,7 +589,9 @@ side's request low.
 
 ``reg_rst_n`` alone leaves the ``clk`` domain and the mesh ports running. The
 registers, counters and error flags live in the ``clk`` domain and keep their
-values across it.
+values across it. ``reg_clk`` may stop, or stay still from power-up with
+``reg_rst_n`` low, while no access is pending, and the mesh ports run without
+it.
 
 The reset is asserted asynchronously but reaches the registers through the
 synchronizer, so the mesh outputs can still change in the first two ``clk``
