@@ -8,8 +8,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan controls
-# Shift mode holds scan shift and test mode on.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift mode holds test mode on and leaves scan_en free with its input budget below. OpenSTA passes
+# no rising edge through a clock gate whose SE is a constant 1, so a scan_en held at 1 would leave
+# every register behind a clock gate untimed. Free, it times the shift and capture paths alike.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set data_inputs [all_inputs -no_clocks]

@@ -14,8 +14,10 @@ set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # Scan controls
-# Shift mode holds scan shift and test mode on.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift mode holds test mode on and leaves scan_en free with its input budget below. OpenSTA passes
+# no rising edge through a clock gate whose SE is a constant 1, so a scan_en held at 1 would leave
+# every register behind a clock gate untimed. Free, it times the shift and capture paths alike.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 # The router and the register host drive through a BUFx4, and each output sees 5 fF (an input pin

@@ -220,7 +220,7 @@ if {[llength $failures]} { finish }
 # Constraints
 # The port budgets measure the tree's latency as the SDC is read, so the SDC comes after the
 # parasitics and, with a built tree, after clock_tree_built is set.
-# The flow sets SCAN_CONTROLS_FREE for hold repair only. Each mode here holds scan_en and test_mode.
+# The flow sets SCAN_CONTROLS_FREE for hold repair only. Each mode here reads sign-off's constraints.
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
@@ -228,14 +228,6 @@ if {$clocks eq "propagated"} {
 step "reading $::env(FLAT_SDC)" {} { read_sdc $::env(FLAT_SDC) }
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
-}
-
-# Lane clock gates in shift mode
-# OpenSTA disables an ICG's rising CLK to GCLK arc once SE is a constant 1, which would leave every
-# lane register untimed in shift mode. scan_en is therefore released from its case analysis here
-# and given the SDC's input budget, which times the gates' SE pins as ordinary data.
-if {$::env(FLAT_MODE) eq "shift"} {
-  step "releasing scan_en from its case analysis" {} { unset_case_analysis [get_ports scan_en] }
 }
 
 # On-chip variation
