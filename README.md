@@ -96,6 +96,15 @@ the views of "Integration of nc_core".
   the builder put the top's clock gates and its other registers and
   memories on two trees that share only the clock port (record "Release
   1.2: the top's repair buffers"). The fix waits for the next new base.
+- The base's flow constraints (`constraints/nc_core_func.sdc`, the branch
+  under `SCAN_CONTROLS_FREE`) give every `scan_out` port ten cycles for
+  setup and nine for hold. Each chain's last flop also drives `scan_out` in
+  functional mode, where sign-off and flat timing give it 40% of one period,
+  so the base's placement, repair and ECO stages never repair those paths
+  against their real budget. The delivered base passes because its chain
+  ends are short (+49.33 ps at `scan_out[14]`). The 943 ps revision's
+  constraints keep one cycle. The base is frozen, and `make` rebuilds it as
+  released, so the two lines go when the base is next laid out.
 - Release 1.2's top keeps its routing ECO, which stops the router after one
   iteration. The router's count of about 477 spacing violations on a
   reloaded top is the clock nets' non-default rules, which the full check
