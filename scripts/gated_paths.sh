@@ -39,6 +39,8 @@ done
 for memory in fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28; do
   liberty="$liberty $platform/lib/NLDM/$memory.lib"
 done
+# A top reads its clusters' fast view, given in GATED_BLOCK_LIBERTY
+liberty="$liberty ${GATED_BLOCK_LIBERTY:-}"
 
 # Run the count and the sample path
 echo "gated paths of $top under $sdc"

@@ -1,7 +1,7 @@
 # Registers behind clock gates
 
 # Usage: sta -exit scripts/gated_paths.tcl, with GATED_LIBERTY the Liberty files of one corner,
-# GATED_NETLIST, GATED_TOP, GATED_SPEF, GATED_SDC and GATED_SAMPLE, the name of one gated register
+# GATED_NETLIST, GATED_TOP, GATED_SPEF, GATED_SDC and GATED_SAMPLE, a pattern that names one gated register,
 # whose hold path is printed. It counts the registers that a clock gate drives and those of them
 # whose scan input or data input has no hold check under the constraints given.
 suppress_msg 1212
@@ -18,6 +18,17 @@ read_sdc $::env(GATED_SDC)
 set_propagated_clock [all_clocks]
 puts "gated paths: $::env(GATED_TOP) under $::env(GATED_SDC)"
 
+# Input pins of a cell by their library names
+proc cell_pins {cell names} {
+  set found {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[lsearch -exact $names [get_property $pin lib_pin_name]] >= 0} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # Walk each gate's clock through buffers, inverters and further gates to the register clock pins
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set registers {}
@@ -26,11 +37,16 @@ foreach gate $gates {
   while {[llength $front]} {
     set next {}
     foreach pin $front {
-      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      # The tree's dummy loads leave their outputs without a net
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         set master [get_property $cell ref_name]
         if {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
-          dict set registers [get_full_name $cell] 1
+          dict set registers [get_full_name $cell] $cell
         } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
           lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
         }
@@ -43,10 +59,9 @@ puts "gated paths: [llength $gates] clock gates drive [dict size $registers] reg
 
 # Count the gated registers whose inputs have no hold check
 set unchecked 0
-foreach register [dict keys $registers] {
-  foreach name {SI D} {
-    set pins [get_pins -quiet $register/$name]
-    if {[llength $pins] && [get_property $pins slack_min] eq "INF"} {
+dict for {name cell} $registers {
+  foreach pin [cell_pins $cell {SI D}] {
+    if {[get_property $pin slack_min] eq "INF"} {
       incr unchecked
       break
     }
@@ -55,6 +70,11 @@ foreach register [dict keys $registers] {
 puts "gated paths: $unchecked gated registers have an input without a hold check"
 
 # Print the hold path to the sample register's scan input
-puts "gated paths: hold path to $::env(GATED_SAMPLE)/SI"
-report_checks -path_delay min -to [get_pins $::env(GATED_SAMPLE)/SI] -format full_clock_expanded \
+set sample [lindex [get_cells -hierarchical $::env(GATED_SAMPLE)] 0]
+if {$sample eq ""} {
+  puts "gated paths: no register matches $::env(GATED_SAMPLE)"
+  exit 1
+}
+puts "gated paths: hold path to the scan input of [get_full_name $sample]"
+report_checks -path_delay min -to [cell_pins $sample SI] -format full_clock_expanded \
   -fields {slew cap input_pins} -digits 2
