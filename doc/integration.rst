@@ -131,7 +131,7 @@ Clocks and resets
      - the register port's own side, asynchronous to ``clk``
    * - both, shift
      - 10 ns
-     - scan shift, with ``scan_en`` and ``test_mode`` at 1
+     - scan shift and capture, with ``test_mode`` at 1
 
 ``clk`` enters at the middle of the band and its tree is built inside the
 block. Each cluster's clock pin is delayed by tree buffers in series until
@@ -490,6 +490,13 @@ Every flop is a scan flop, and the chains are stitched by location. In shift
 mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1, and in
 functional mode you must hold both at 0. ``test_mode`` is static and only
 selects the reset bypasses.
+
+``nc_core_shift.sdc`` holds ``test_mode`` at 1 and leaves ``scan_en`` free
+with the input budget of the other ``clk`` ports. Every clock gate takes
+``scan_en`` on its test enable, and OpenSTA passes no rising edge through a
+gate whose test enable is a constant 1. Held at 1, ``scan_en`` would leave
+every register behind a clock gate without a check in shift mode. Do not add
+that case analysis when you time the block's shift mode.
 
 .. list-table:: Chains
    :header-rows: 1

@@ -306,6 +306,11 @@ Notes on release 1.3
   removes.
 - The cluster's worst setup at 980 ps is 2.63 ps below release 1.2's, on a
   fire path through the patch's decode.
+- The verdicts above were reached with shift constraints that held
+  ``scan_en`` at 1, which left every register behind a clock gate untimed in
+  shift mode. Since commit 1aac0b0 the shift constraints leave it free
+  (record "Shift-mode timing of the registers behind clock gates"). Release
+  1.3's four ECO configurations have not been signed off with them yet.
 
 Release 1.2
 -----------
@@ -579,6 +584,10 @@ Notes on release 1.2
 - The gated groups save 6.36 mW at the top against 7.35 mW estimated (run
   group15-1). The flops save as estimated, and each group's own subtree
   keeps part of the leaf power.
+- With the shift constraints of commit 1aac0b0, which leave ``scan_en``
+  free, nc_cluster and nc_cluster_raise pass sign-off with every figure of
+  the verdicts above (run shiftrerun-1). nc_core and nc_core_raise have not
+  been signed off with them yet.
 
 Release 1.1
 -----------

@@ -313,6 +313,26 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - 0
      - 37 steps pass; databases equal to clean16-1's and the ECO's
+   * - clean18-1
+     - both
+     - 1aac0b0
+     - ``make signoff`` from a clean clone with the shift constraints that leave ``scan_en`` free; stopped after release 1.2's top build (the base's cluster ECO route was killed for memory)
+     - cluster +10.20 / +2.49 (sign-off, 980 / 943 ps)
+     - 0
+     - cluster +13.32 / +10.00, in both modes
+     - -
+     - 0
+     - both clusters fail only ``record`` (``timed_endpoints`` 38,857, recorded 31,772)
+   * - shiftrerun-1
+     - nc_cluster
+     - 1aac0b0
+     - sign-off of nc_cluster and nc_cluster_raise on clean18-1's build after record-1 and record-2
+     - +10.20 / +2.49 (980 / 943 ps)
+     - 0
+     - +13.32 / +10.00, in both modes
+     - -
+     - 0
+     - SIGNOFF PASS at both; 38,857 timed endpoints
 
 Records
 -------
@@ -492,3 +512,7 @@ Records
   commit 0101ed8 that builds release 1.2 in both bins and release 1.3's ECO on each and passes
   all 37 steps, compared with clean16-1's build and the release runs, and the hand-off of both
   revisions' ECO views from its build (record "Release 1.3: the clean build and the release").
+- clean18-1, clean18-2, record-1 to record-2, shiftrerun-1, gated-1 to gated-3: the shift
+  constraints that leave ``scan_en`` free, the probe of the registers behind clock gates, the
+  clean build that took them and the record renewals (record "Shift-mode timing of the
+  registers behind clock gates").

@@ -14,7 +14,7 @@ nc_cluster,period_ns,0.98
 nc_cluster,power_mw,82.5133
 nc_cluster,setup_slack_ns,0.010197
 nc_cluster,synth_cells,51520
-nc_cluster,timed_endpoints,31772
+nc_cluster,timed_endpoints,38857
 nc_cluster,wire_length_um,356350
 nc_cluster_eco,bench_cycles,49435
 nc_cluster_eco,bench_load_cycles,13988
@@ -65,7 +65,7 @@ nc_cluster_raise,period_ns,0.943
 nc_cluster_raise,power_mw,84.7966
 nc_cluster_raise,setup_slack_ns,0.002486
 nc_cluster_raise,synth_cells,51520
-nc_cluster_raise,timed_endpoints,31772
+nc_cluster_raise,timed_endpoints,38857
 nc_cluster_raise,wire_length_um,356350
 nc_core,bench_cycles,49435
 nc_core,bench_load_cycles,13988

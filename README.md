@@ -18,10 +18,11 @@ databases in both steppings, at 980 ps (1.02 GHz) and at 943 ps (1.06 GHz):
 a hand patch of 307 cells in each cluster and six at the top, with the RTL,
 model, cases and bench as the patch `eco/release_1_3.patch`. Release 1.2
 (commit 686901e) stays as it was, and `make signoff` builds it first. Both
-levels sign off in both steppings, and `signoff run --release` gave SIGNOFF
-PASS with release true at each (runs cluster-eco-release-1,
-cluster-eco-raise-release-1, core-eco-release-1, core-eco-raise-release-1).
-The document "Releases" gives every release and how to rebuild it.
+levels signed off in both steppings, and `signoff run --release` gave
+SIGNOFF PASS with release true at each (runs cluster-eco-release-1,
+cluster-eco-raise-release-1, core-eco-release-1, core-eco-raise-release-1),
+under shift constraints that have since changed (see Open items). The
+document "Releases" gives every release and how to rebuild it.
 
 ## Targets and results
 
@@ -84,6 +85,17 @@ the views of "Integration of nc_core".
 
 `signoff/pending` is empty.
 
+- The shift constraints leave `scan_en` free since commit 1aac0b0. Held at
+  1, as before, it left every register behind a clock gate (6,625 of 6,973
+  in a cluster) without a shift-mode check in sign-off and in the hand-off's
+  `nc_core_shift.sdc` (record "Shift-mode timing of the registers behind
+  clock gates"). With the new constraints, nc_cluster and nc_cluster_raise
+  pass sign-off (run shiftrerun-1). nc_core and nc_core_raise, and release
+  1.3's four ECO configurations, have not been signed off with them yet,
+  and no hand-off view has been written with them. Their rows in
+  `runs/signoff.csv` still hold the old `timed_endpoints`, which rose from
+  31,772 to 38,857 at the cluster, so each needs `signoff run --only
+  constrained --record` before its next sign-off.
 - Cluster setup at 980 ps is +7.57 ps, 2.63 ps less than release 1.2's
   +10.20 ps, because the patch's decode and gated sign sit in front of the
   fire arithmetic's shifter. The top's hold at the fast corner is +6.46 ps,
