@@ -512,7 +512,7 @@ Records
   commit 0101ed8 that builds release 1.2 in both bins and release 1.3's ECO on each and passes
   all 37 steps, compared with clean16-1's build and the release runs, and the hand-off of both
   revisions' ECO views from its build (record "Release 1.3: the clean build and the release").
-- clean18-1, clean18-2, record-1 to record-2, shiftrerun-1, gated-1 to gated-3: the shift
+- clean18-1, clean18-2, record-1 to record-2, shiftrerun-1, gated-1 to gated-4: the shift
   constraints that leave ``scan_en`` free, the probe of the registers behind clock gates, the
   clean build that took them and the record renewals (record "Shift-mode timing of the
   registers behind clock gates").

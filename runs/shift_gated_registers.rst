@@ -25,7 +25,7 @@ The probe
 fast corner under the constraints given, walks each ICG's output through
 buffers, inverters and further gates to the registers, counts those whose
 scan or data input has no hold check, and prints the hold path to one of
-them (runs gated-1 to gated-3). On a netlist of one ``ICGx1``, one
+them (runs gated-1 to gated-4). On a netlist of one ``ICGx1``, one
 ``BUFx2`` and one ``SDFHx1`` with a 10 ns clock and SE as an input, it
 reports the flop without a hold check and "No paths found" with SE held at
 1 by case analysis, and a hold path with SE free (gated-1).
@@ -54,8 +54,14 @@ SPEF and gave the same counts):
      - 0
      - +13.32 ps
 
-The top's own gated registers were not probed, because its routed database
-was not finished in this session.
+On the routed top of clean18-1, with the flow's extraction and the cluster's
+fast view (gated-4), 52 gates drive 3,662 of the top's own registers. With
+``scan_en`` held, all 3,662 have an input without a hold check, and the scan
+input of ``u_broadcast/g_waiting[0].entry[0]`` gives "No paths found". With
+``scan_en`` free, that path reads +18.56 ps, and 43 registers keep an
+unchecked input: the D inputs of ``u_regport/access_addr``, ``access_wdata``
+and ``access_we``, whose hold from the held access fields the constraints cut
+by a written exception.
 
 The register above sits behind its lane's gate, and its path is the worst
 shift-mode hold of sign-off's cluster run at the fast corner
@@ -147,4 +153,4 @@ was written.
 Release 1.3's four ECO configurations were not built again, and they and
 the two tops have not been signed off with the new shift constraints. Their
 rows in ``runs/signoff.csv`` still hold the old ``timed_endpoints``. No
-hand-off view was written again, and the probe did not run on the top.
+hand-off view was written again.
