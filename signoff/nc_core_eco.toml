@@ -81,6 +81,12 @@ from = ["u_reg_reset.stage2_n"]
 modes = ["func"]
 reason = "the register domain's reset, taken into clk through the register port's two-flop synchronizer so that the clk side of the handshake returns to idle"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds rst_n and reg_rst_n still through every shift and capture"
+
 # modes
 [[mode]]
 name = "func"
