@@ -18,6 +18,10 @@ Changes in release 1.3). The ports, pin order, outlines, clocks, modes and
 scan chains are those of release 1.2. Both levels have passed sign-off in
 both revisions, with release true (runs cluster-eco-release-1,
 cluster-eco-raise-release-1, core-eco-release-1 and core-eco-raise-release-1).
+Those runs held ``scan_en`` at 1 in shift mode. With the shift constraints
+that leave it free (see Scan and test), the cluster of the base revision
+has passed with release true again (run shiftrelease-1). The other three
+have not been signed off with them yet.
 
 The figures below come from run clean17-1, one ``make signoff`` from a clean
 checkout that built release 1.2 and its ECO in both revisions. A figure
@@ -32,7 +36,10 @@ Hand-off views
 ``make handoff-eco-raise`` writes the 943 ps revision's to
 ``build/handoff/eco_raise/``. Both were written from the build of run
 clean17-1 (runs handoff-eco-2 and handoff-eco-raise-2), and both pin plans
-equal ``doc/pin_plan.csv``. ``make handoff`` and ``make handoff-raise``
+equal ``doc/pin_plan.csv``. ``make handoff-eco`` wrote the base revision's
+views again from the build of run shiftbuild-1 (run handoff-shift-1), with
+the shift constraints that leave ``scan_en`` free, and its pin plan equals
+``doc/pin_plan.csv``. ``make handoff-eco-raise`` has not been run with them. ``make handoff`` and ``make handoff-raise``
 still write release 1.2's views to ``build/handoff/base/`` and
 ``build/handoff/raise/``.
 ``SHA256SUMS`` in each folder lists its files.
@@ -424,14 +431,16 @@ insertion delay, which the models carry, rather than against the ``clk`` pin.
      - +19.56 / +6.46
      - ``flat_eco``, ``_raise``
    * - flat, shift mode
-     - +4,318.95
+     - +4,308.75
      - +19.43 / +6.46
      - +4,319.14
      - +19.56 / +6.46
      - ``flat_eco``, ``_raise``
 
 Flat timing reads both netlists and each copy's parasitics, and leaves no
-endpoint unconstrained in either mode. Its worst setup path lies inside a
+endpoint unconstrained in either mode. The 980 ps shift-mode figures are
+from step ``flat_eco`` of run shiftbuild-1, with the shift constraints that
+leave ``scan_en`` free. The 943 ps ones are still clean17-1's. Its worst setup path lies inside a
 cluster, from a lane's leak register to its spike mask (``fire_leak[1]`` to
 ``spike_mask[0]`` in ``u_cluster2``, lane 7, at 980 ps), through the ECO's
 decode of a leak of 15. Its worst hold at the fast corner is the top's own
@@ -489,7 +498,9 @@ Scan and test
 Every flop is a scan flop, and the chains are stitched by location. In shift
 mode both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1, and in
 functional mode you must hold both at 0. ``test_mode`` is static and only
-selects the reset bypasses.
+selects the reset bypasses. With it at 1, ``rst_n`` and ``reg_rst_n`` reach
+the registers without their synchronizers, so hold both still through every
+shift and capture.
 
 ``nc_core_shift.sdc`` holds ``test_mode`` at 1 and leaves ``scan_en`` free
 with the input budget of the other ``clk`` ports. Every clock gate takes

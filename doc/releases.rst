@@ -308,9 +308,13 @@ Notes on release 1.3
   fire path through the patch's decode.
 - The verdicts above were reached with shift constraints that held
   ``scan_en`` at 1, which left every register behind a clock gate untimed in
-  shift mode. Since commit 1aac0b0 the shift constraints leave it free
-  (record "Shift-mode timing of the registers behind clock gates"). Release
-  1.3's four ECO configurations have not been signed off with them yet.
+  shift mode. Since commit 1aac0b0 the shift constraints leave it free, and
+  since commit 075b42a the tops' configurations list the resets' shift-mode
+  crossings (record "Shift-mode timing of the registers behind clock
+  gates"). Under them, nc_cluster_eco passes
+  ``signoff run --release`` with release true (run shiftrelease-1), while
+  nc_cluster_eco_raise, nc_core_eco and nc_core_eco_raise have not been
+  signed off yet.
 
 Release 1.2
 -----------
@@ -585,9 +589,10 @@ Notes on release 1.2
   group15-1). The flops save as estimated, and each group's own subtree
   keeps part of the leaf power.
 - With the shift constraints of commit 1aac0b0, which leave ``scan_en``
-  free, nc_cluster and nc_cluster_raise pass sign-off with every figure of
-  the verdicts above (run shiftrerun-1). nc_core and nc_core_raise have not
-  been signed off with them yet.
+  free, and the tops' shift-mode crossing entry of commit 075b42a, all four
+  configurations pass sign-off with every figure of the verdicts above:
+  nc_cluster and nc_cluster_raise in run shiftrerun-1, nc_core and
+  nc_core_raise in run shiftsignoff-2.
 
 Release 1.1
 -----------

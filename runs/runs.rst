@@ -333,6 +333,56 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - -
      - 0
      - SIGNOFF PASS at both; 38,857 timed endpoints
+   * - shiftbuild-1
+     - both
+     - 0a991f9
+     - on clean18-1's build: release 1.2's top from its routing ECO to GDS, the 943 ps top, the base's ECO at both levels, the own checks and three hand-offs; the 943 ps cluster's ECO killed for memory
+     - top +31.73 / +8.73 (sign-off, 980 / 943 ps); flat +10.20 / +8.73
+     - 0
+     - top +6.61 at both; flat +6.61 in both modes
+     - -
+     - 0
+     - ECO touched 334 cluster and 6 top instances, as in clean17-1
+   * - shiftbuild-2
+     - both
+     - 0a991f9
+     - the 943 ps cluster's ECO from its start, its views, then the 943 ps top's ECO
+     - +5.7 (sign-off's timing reports)
+     - 0
+     - +10.0
+     - -
+     - 0
+     - ECO touched 391 cluster instances, as in clean17-1; the top's ECO still running when recorded
+   * - shiftsignoff-1
+     - nc_core
+     - 0a991f9
+     - sign-off of nc_core and nc_core_raise after record-3 and record-4
+     - +31.73 / +8.73 (980 / 943 ps)
+     - 0
+     - +6.61 at both, in both modes
+     - -
+     - 0
+     - SIGNOFF FAIL at both on ``crossings`` alone (446 shift-mode crossings from the resets); 22,517 timed endpoints
+   * - shiftsignoff-2
+     - nc_core
+     - 075b42a
+     - sign-off of nc_core and nc_core_raise again, with the shift-mode crossing entry
+     - +31.73 / +8.73 (980 / 943 ps)
+     - 0
+     - +6.61 at both, in both modes
+     - -
+     - 0
+     - SIGNOFF PASS at both; 22,517 timed endpoints
+   * - shiftrelease-1
+     - both
+     - 075b42a
+     - ``signoff run --release`` of release 1.3's four configurations
+     - nc_cluster_eco +7.57
+     - 0
+     - nc_cluster_eco +13.02, in both modes
+     - -
+     - 0
+     - nc_cluster_eco SIGNOFF PASS, release true; the other three still running or not started when recorded
 
 Records
 -------
@@ -516,3 +566,8 @@ Records
   constraints that leave ``scan_en`` free, the probe of the registers behind clock gates, the
   clean build that took them and the record renewals (record "Shift-mode timing of the
   registers behind clock gates").
+- shiftbuild-1, shiftbuild-2, record-3 to record-7, shiftsignoff-1, shiftsignoff-2, xcheck-1,
+  shiftrelease-1, handoff-shift-1: the rest of the build on the new shift constraints, the
+  record renewals of the tops and ECO configurations, the tops' shift-mode crossings and their
+  entry, the sign-off and release runs, and the hand-off views (same record, section
+  "Sign-off").

@@ -96,17 +96,58 @@ power, cells, wire length) stayed within 2% of ``runs/signoff.csv``. The
 ``record`` check, which holds each figure within that bound, failed on it, and
 every other check passed. The two rows were renewed with ``signoff run --only
 constrained --record`` (runs record-1 and record-2), and the full sign-off was
-run again.
+run again. Both cluster configurations then passed (run shiftrerun-1).
 
-Both cluster configurations then passed sign-off (run shiftrerun-1). nc_core
-and nc_core_raise were not signed off again (see below).
+Five of the other six rows were renewed the same way before their sign-off
+runs (record-3 to record-7). The top's count rose by 4,249, from 18,268 to 22,517,
+in both steppings, and the ECO clusters' count reads 38,857, as the base's
+does. nc_core_eco_raise's row was not renewed, because its database was not
+built in time.
+
+The tops' first runs (shiftsignoff-1) failed ``crossings`` alone, on 446
+crossings of shift mode without an entry:
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 10 items passed, 248 s
+           fail unlisted/shift: 446 crossings with no [[crossing]] entry:
+           reg_rst_n (asynchronous) to u_regport.u_rdata_gate.u_icg.ENA (reg_clk), ...
+           note: scan_en is taken as 0, so paths along the scan chains are not searched
+
+The crossings check holds each mode's case analysis. With ``scan_en`` held
+at 1, every scan flop's multiplexer selected its scan input, so shift mode
+had no functional path to search. With ``scan_en`` free the check takes it as
+0 and searches the capture paths of test mode, where ``test_mode`` bypasses
+both reset synchronizers. ``rst_n`` then reaches 407 registers of ``clk``
+and ``reg_rst_n`` 38 of ``reg_clk`` and one of ``clk`` directly. The tester
+holds both resets still through shift and capture, so commit 075b42a lists
+them for shift mode alone with scheme ``other`` in all four top
+configurations, and the functional mode keeps its reset entries. With the
+entry, ``signoff run --only crossings`` passed 11 of 11 items at both tops
+(xcheck-1), and the tops' full runs were repeated (shiftsignoff-2). The
+cluster takes ``rst_n`` already synchronized by the top and passed
+``crossings`` in every run.
+
+The top's worst shift-mode hold at the fast corner is a capture path between
+two gated registers of the ingress, from ``u_ingress/word0[57]`` behind
+``u_word0_gate`` to ``u_ingress/event_fire`` behind ``u_event_gate``, at
++6.61 ps, the same path and slack as the functional mode's. In the ECO
+cluster the worst shift-mode hold is the base's path into lane 3's gated
+``add_word[1]``, at +13.02 ps (``timing/shift/FF/hold.rpt`` of run
+shiftrelease-1, ``nc_cluster_eco``).
+
+Release 1.3's configurations are signed off with ``--release``
+(shiftrelease-1), on ECO databases that ``make`` built again here
+(shiftbuild-1 and shiftbuild-2). The ECO touched 334 instances of the base
+cluster, 391 of the 943 ps cluster and six of the base's top, as in
+clean17-1.
 
 Worst slack in each mode (ps, setup at SS, hold at FF and SS, from each
 run's figures):
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 11 11 12 11 11 11 11
+   :widths: 20 9 9 11 9 9 10 23
 
    * - configuration
      - func setup, SS
@@ -115,7 +156,7 @@ run's figures):
      - shift hold, FF
      - shift hold, SS
      - timed endpoints
-     - verdict
+     - verdict (run)
    * - nc_cluster, 980 ps
      - +10.20
      - +13.32
@@ -123,7 +164,7 @@ run's figures):
      - +13.32
      - +39.62
      - 38,857
-     - SIGNOFF PASS
+     - SIGNOFF PASS (shiftrerun-1)
    * - nc_cluster_raise, 943 ps
      - +2.49
      - +10.00
@@ -131,26 +172,69 @@ run's figures):
      - +10.00
      - +26.07
      - 38,857
-     - SIGNOFF PASS
+     - SIGNOFF PASS (shiftrerun-1)
+   * - nc_core, 980 ps
+     - +31.73
+     - +6.61
+     - +4,427.43
+     - +6.61
+     - +14.82
+     - 22,517
+     - SIGNOFF PASS (shiftsignoff-2)
+   * - nc_core_raise, 943 ps
+     - +8.73
+     - +6.61
+     - +4,427.26
+     - +6.61
+     - +14.82
+     - 22,517
+     - SIGNOFF PASS (shiftsignoff-2)
+   * - nc_cluster_eco, 980 ps
+     - +7.57
+     - +13.02
+     - +8,280.37
+     - +13.02
+     - +39.62
+     - 38,857
+     - SIGNOFF PASS, release true (shiftrelease-1)
 
 What ran and what did not
 -------------------------
 
 Run clean18-1 is ``make signoff`` from a clean clone of commit 1aac0b0 with
-an empty build folder at 8 threads, started at 08:36. The record renewals
-ran from 12:14 to 12:24 and the two sign-off reruns from 12:25, beside the
-build. A watch outside the build paused the flow's own OpenROAD sessions
-whenever less than 4 GB was free. It paused the base's cluster ECO route at
-12:27 and resumed it at 12:29 with 19 GB free, and within the minute the
-route (20.4 GB) and a sign-off routing check (8 to 9 GB) ran the memory out:
-the kernel's out-of-memory killer stopped the route, and step
-``eco_cluster`` failed. The ECO steps that had started were then stopped,
-so ``make signoff`` ended once the top's build was done. Release 1.2's
-remaining steps of the top were queued behind it as one ``make`` of their
-verdict targets (run clean18-2), which had not finished when this record
-was written.
+an empty build folder at 8 threads. It lost the base's cluster ECO route to
+the out-of-memory killer once the two cluster sign-off reruns had started
+beside it, and ended after the top's routing.
 
-Release 1.3's four ECO configurations were not built again, and they and
-the two tops have not been signed off with the new shift constraints. Their
-rows in ``runs/signoff.csv`` still hold the old ``timed_endpoints``. No
-hand-off view was written again.
+Run shiftbuild-1 continued on that build folder from a clone of commit
+0a991f9, in four queues of the ``make signoff`` step targets at 8 threads
+with swap added to the machine: the top's routing ECO and GDS, the 943 ps
+top, both clusters' ECO, the top's ECO, the project's own checks and the
+hand-off of each revision. At 15:57 the out-of-memory killer stopped the
+943 ps cluster's ECO again, while both tops' sign-off checked routing beside
+two cluster ECOs. That ECO was built again from its start (shiftbuild-2).
+
+The own checks passed on every database built: flat timing in both modes at
+both corners (base +10.20 / +6.61 ps and 943 ps +8.73 / +6.61 ps, setup at
+SS and hold at FF, shift mode +4,312.73 / +6.61 ps), scan shift through every
+chain, four-state, latency and targets, and the bump feed points matched.
+
+Sign-off of nc_cluster_eco passed with release true at 18:17, and every own
+check of the base's ECO passed (flat timing +7.57 / +6.46 ps in functional
+mode, +4,308.75 / +6.46 ps in shift mode). The hand-off views of the base,
+the 943 ps revision and the base's ECO were written again (handoff-shift-1).
+Each ``nc_core_shift.sdc`` holds ``test_mode`` alone by case analysis, with
+the input delays of ``scan_en``, and each pin plan equals
+``doc/pin_plan.csv``.
+
+Not done when this record was written (about 20:00):
+
+- nc_cluster_eco_raise's release run, started at 18:41, had passed 25 checks
+  with none failed. Its timing reports read +5.7 ps of setup at SS and
+  +10.0 ps of hold at FF in both modes.
+- nc_core_eco's release run, started at 18:53, had passed 25 checks with
+  none failed.
+- The 943 ps top's ECO (shiftbuild-2) was still being built, so its record
+  renewal, sign-off, own checks and hand-off had not started.
+
+All of these end with the session, so they are not signed off.

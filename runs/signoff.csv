@@ -31,7 +31,7 @@ nc_cluster_eco,period_ns,0.98
 nc_cluster_eco,power_mw,82.5471
 nc_cluster_eco,setup_slack_ns,0.007571
 nc_cluster_eco,synth_cells,52129
-nc_cluster_eco,timed_endpoints,31772
+nc_cluster_eco,timed_endpoints,38857
 nc_cluster_eco,wire_length_um,358413
 nc_cluster_eco_raise,bench_cycles,49435
 nc_cluster_eco_raise,bench_load_cycles,13988
@@ -48,7 +48,7 @@ nc_cluster_eco_raise,period_ns,0.943
 nc_cluster_eco_raise,power_mw,84.833
 nc_cluster_eco_raise,setup_slack_ns,0.005697
 nc_cluster_eco_raise,synth_cells,52129
-nc_cluster_eco_raise,timed_endpoints,31772
+nc_cluster_eco_raise,timed_endpoints,38857
 nc_cluster_eco_raise,wire_length_um,358389
 nc_cluster_raise,bench_cycles,49435
 nc_cluster_raise,bench_load_cycles,13988
@@ -83,7 +83,7 @@ nc_core,period_ns,0.98
 nc_core,power_mw,349.425
 nc_core,setup_slack_ns,0.031714
 nc_core,synth_cells,13626
-nc_core,timed_endpoints,18268
+nc_core,timed_endpoints,22517
 nc_core,wire_length_um,163306
 nc_core_eco,bench_cycles,49435
 nc_core_eco,bench_load_cycles,13988
@@ -101,7 +101,7 @@ nc_core_eco,period_ns,0.98
 nc_core_eco,power_mw,349.56
 nc_core_eco,setup_slack_ns,0.031738
 nc_core_eco,synth_cells,13634
-nc_core_eco,timed_endpoints,18268
+nc_core_eco,timed_endpoints,22517
 nc_core_eco,wire_length_um,163497
 nc_core_eco_raise,bench_cycles,49435
 nc_core_eco_raise,bench_load_cycles,13988
@@ -137,5 +137,5 @@ nc_core_raise,period_ns,0.943
 nc_core_raise,power_mw,359.202
 nc_core_raise,setup_slack_ns,0.008714
 nc_core_raise,synth_cells,13626
-nc_core_raise,timed_endpoints,18268
+nc_core_raise,timed_endpoints,22517
 nc_core_raise,wire_length_um,163306

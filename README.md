@@ -21,7 +21,9 @@ model, cases and bench as the patch `eco/release_1_3.patch`. Release 1.2
 levels signed off in both steppings, and `signoff run --release` gave
 SIGNOFF PASS with release true at each (runs cluster-eco-release-1,
 cluster-eco-raise-release-1, core-eco-release-1, core-eco-raise-release-1),
-under shift constraints that have since changed (see Open items). The
+under shift constraints that have since changed. Under the new ones,
+nc_cluster_eco has passed `--release` again (run
+shiftrelease-1), and the rest of release 1.3 is listed under Open items. The
 document "Releases" gives every release and how to rebuild it.
 
 ## Targets and results
@@ -85,17 +87,25 @@ the views of "Integration of nc_core".
 
 `signoff/pending` is empty.
 
-- The shift constraints leave `scan_en` free since commit 1aac0b0. Held at
-  1, as before, it left every register behind a clock gate (6,625 of 6,973
-  in a cluster) without a shift-mode check in sign-off and in the hand-off's
-  `nc_core_shift.sdc` (record "Shift-mode timing of the registers behind
-  clock gates"). With the new constraints, nc_cluster and nc_cluster_raise
-  pass sign-off (run shiftrerun-1). nc_core and nc_core_raise, and release
-  1.3's four ECO configurations, have not been signed off with them yet,
-  and no hand-off view has been written with them. Their rows in
-  `runs/signoff.csv` still hold the old `timed_endpoints`, which rose from
-  31,772 to 38,857 at the cluster, so each needs `signoff run --only
-  constrained --record` before its next sign-off.
+- The shift constraints leave `scan_en` free since commit 1aac0b0, and the
+  tops' sign-off configurations list the resets' shift-mode crossings since
+  commit 075b42a (record "Shift-mode timing of the registers behind clock
+  gates"). Held at 1, `scan_en` left every register behind a clock gate
+  (6,625 of 6,973 in a cluster) without a shift-mode check in sign-off and
+  in the hand-off's `nc_core_shift.sdc`. With the new constraints, these
+  pass sign-off: nc_cluster and nc_cluster_raise (run shiftrerun-1),
+  nc_core and nc_core_raise (shiftsignoff-2), and
+  nc_cluster_eco with `--release` (shiftrelease-1). nc_cluster_eco_raise,
+  nc_core_eco and nc_core_eco_raise have not been signed off with them. The
+  first two were being run with `--release` when this was written, and the
+  943 ps top's ECO was being built again (run shiftbuild-2).
+  nc_core_eco_raise's row in
+  `runs/signoff.csv` still holds the old `timed_endpoints` (18,268, where
+  the other tops now read 22,517), so it needs `signoff run --only
+  constrained --record` before its sign-off.
+  The hand-off views of the base, the 943 ps revision and the base's ECO
+  were written again with the new shift SDC (run handoff-shift-1). Those of
+  the 943 ps ECO were not.
 - Cluster setup at 980 ps is +7.57 ps, 2.63 ps less than release 1.2's
   +10.20 ps, because the patch's decode and gated sign sit in front of the
   fire arithmetic's shifter. The top's hold at the fast corner is +6.46 ps,
