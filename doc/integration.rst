@@ -19,9 +19,9 @@ scan chains are those of release 1.2. Both levels have passed sign-off in
 both revisions, with release true (runs cluster-eco-release-1,
 cluster-eco-raise-release-1, core-eco-release-1 and core-eco-raise-release-1).
 Those runs held ``scan_en`` at 1 in shift mode. With the shift constraints
-that leave it free (see Scan and test), the cluster of the base revision
-has passed with release true again (run shiftrelease-1). The other three
-have not been signed off with them yet.
+that leave it free (see Scan and test), the cluster has passed with
+release true again in both revisions (run shiftrelease-1). The top has not
+been signed off with them yet in either.
 
 The figures below come from run clean17-1, one ``make signoff`` from a clean
 checkout that built release 1.2 and its ECO in both revisions. A figure

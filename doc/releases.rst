@@ -311,9 +311,9 @@ Notes on release 1.3
   shift mode. Since commit 1aac0b0 the shift constraints leave it free, and
   since commit 075b42a the tops' configurations list the resets' shift-mode
   crossings (record "Shift-mode timing of the registers behind clock
-  gates"). Under them, nc_cluster_eco passes
-  ``signoff run --release`` with release true (run shiftrelease-1), while
-  nc_cluster_eco_raise, nc_core_eco and nc_core_eco_raise have not been
+  gates"). Under them, nc_cluster_eco and
+  nc_cluster_eco_raise pass ``signoff run --release`` with release true (run
+  shiftrelease-1), while nc_core_eco and nc_core_eco_raise have not been
   signed off yet.
 
 Release 1.2

@@ -76,7 +76,7 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - global route
      - -62.7
      - -115.4
-     - +10.0
+     - +10.04, in both modes
      - 0
      - -
      - as core-place-1
@@ -347,9 +347,9 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - both
      - 0a991f9
      - the 943 ps cluster's ECO from its start, its views, then the 943 ps top's ECO
-     - +5.7 (sign-off's timing reports)
+     - +5.70 (sign-off)
      - 0
-     - +10.0
+     - +10.04, in both modes
      - -
      - 0
      - ECO touched 391 cluster instances, as in clean17-1; the top's ECO still running when recorded
@@ -377,12 +377,12 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - both
      - 075b42a
      - ``signoff run --release`` of release 1.3's four configurations
-     - nc_cluster_eco +7.57
+     - cluster +7.57 / +5.70 (980 / 943 ps)
      - 0
-     - nc_cluster_eco +13.02, in both modes
+     - cluster +13.02 / +10.04, in both modes
      - -
      - 0
-     - nc_cluster_eco SIGNOFF PASS, release true; the other three still running or not started when recorded
+     - SIGNOFF PASS, release true, at both clusters; nc_core_eco still running and nc_core_eco_raise not started when recorded
 
 Records
 -------

@@ -197,6 +197,14 @@ run's figures):
      - +39.62
      - 38,857
      - SIGNOFF PASS, release true (shiftrelease-1)
+   * - nc_cluster_eco_raise, 943 ps
+     - +5.70
+     - +10.04
+     - +8,281.10
+     - +10.04
+     - +27.52
+     - 38,857
+     - SIGNOFF PASS, release true (shiftrelease-1)
 
 What ran and what did not
 -------------------------
@@ -219,8 +227,8 @@ both corners (base +10.20 / +6.61 ps and 943 ps +8.73 / +6.61 ps, setup at
 SS and hold at FF, shift mode +4,312.73 / +6.61 ps), scan shift through every
 chain, four-state, latency and targets, and the bump feed points matched.
 
-Sign-off of nc_cluster_eco passed with release true at 18:17, and every own
-check of the base's ECO passed (flat timing +7.57 / +6.46 ps in functional
+Sign-off of nc_cluster_eco passed with release true at 18:17, and that of
+nc_cluster_eco_raise at 19:59. Every own check of the base's ECO passed (flat timing +7.57 / +6.46 ps in functional
 mode, +4,308.75 / +6.46 ps in shift mode). The hand-off views of the base,
 the 943 ps revision and the base's ECO were written again (handoff-shift-1).
 Each ``nc_core_shift.sdc`` holds ``test_mode`` alone by case analysis, with
@@ -229,12 +237,9 @@ the input delays of ``scan_en``, and each pin plan equals
 
 Not done when this record was written (about 20:00):
 
-- nc_cluster_eco_raise's release run, started at 18:41, had passed 25 checks
-  with none failed. Its timing reports read +5.7 ps of setup at SS and
-  +10.0 ps of hold at FF in both modes.
 - nc_core_eco's release run, started at 18:53, had passed 25 checks with
   none failed.
 - The 943 ps top's ECO (shiftbuild-2) was still being built, so its record
   renewal, sign-off, own checks and hand-off had not started.
 
-All of these end with the session, so they are not signed off.
+Both end with the session, so neither top of release 1.3 is signed off.

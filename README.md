@@ -22,7 +22,7 @@ levels signed off in both steppings, and `signoff run --release` gave
 SIGNOFF PASS with release true at each (runs cluster-eco-release-1,
 cluster-eco-raise-release-1, core-eco-release-1, core-eco-raise-release-1),
 under shift constraints that have since changed. Under the new ones,
-nc_cluster_eco has passed `--release` again (run
+nc_cluster_eco and nc_cluster_eco_raise have passed `--release` again (run
 shiftrelease-1), and the rest of release 1.3 is listed under Open items. The
 document "Releases" gives every release and how to rebuild it.
 
@@ -95,10 +95,11 @@ the views of "Integration of nc_core".
   in the hand-off's `nc_core_shift.sdc`. With the new constraints, these
   pass sign-off: nc_cluster and nc_cluster_raise (run shiftrerun-1),
   nc_core and nc_core_raise (shiftsignoff-2), and
-  nc_cluster_eco with `--release` (shiftrelease-1). nc_cluster_eco_raise,
-  nc_core_eco and nc_core_eco_raise have not been signed off with them. The
-  first two were being run with `--release` when this was written, and the
-  943 ps top's ECO was being built again (run shiftbuild-2).
+  nc_cluster_eco and nc_cluster_eco_raise with `--release`
+  (shiftrelease-1). nc_core_eco and nc_core_eco_raise have not been signed
+  off with them. The first was being run with `--release` when this was
+  written, and the 943 ps top's ECO was being built again (run
+  shiftbuild-2).
   nc_core_eco_raise's row in
   `runs/signoff.csv` still holds the old `timed_endpoints` (18,268, where
   the other tops now read 22,517), so it needs `signoff run --only
