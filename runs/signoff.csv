@@ -119,7 +119,7 @@ nc_core_eco_raise,period_ns,0.943
 nc_core_eco_raise,power_mw,359.348
 nc_core_eco_raise,setup_slack_ns,0.012904
 nc_core_eco_raise,synth_cells,13634
-nc_core_eco_raise,timed_endpoints,18268
+nc_core_eco_raise,timed_endpoints,22517
 nc_core_eco_raise,wire_length_um,163498
 nc_core_raise,bench_cycles,49435
 nc_core_raise,bench_load_cycles,13988
