@@ -16,12 +16,9 @@ release 1.2's routed block in both revisions with one functional change made
 by ECO, a fire at a leak of 15 that keeps the potential and a new ID (see
 Changes in release 1.3). The ports, pin order, outlines, clocks, modes and
 scan chains are those of release 1.2. Both levels have passed sign-off in
-both revisions, with release true (runs cluster-eco-release-1,
-cluster-eco-raise-release-1, core-eco-release-1 and core-eco-raise-release-1).
-Those runs held ``scan_en`` at 1 in shift mode. With the shift constraints
-that leave it free (see Scan and test), the cluster has passed with
-release true again in both revisions (run shiftrelease-1). The top has not
-been signed off with them yet in either.
+both revisions with release true, with the shift constraints that leave
+``scan_en`` free (see Scan and test, runs shiftrelease-1 and
+shiftrelease-2).
 
 The figures below come from run clean17-1, one ``make signoff`` from a clean
 checkout that built release 1.2 and its ECO in both revisions. A figure
@@ -34,15 +31,13 @@ Hand-off views
 ``make handoff-eco`` writes the base revision's views to
 ``build/handoff/eco/`` from the ECO's final databases of both levels, and
 ``make handoff-eco-raise`` writes the 943 ps revision's to
-``build/handoff/eco_raise/``. Both were written from the build of run
-clean17-1 (runs handoff-eco-2 and handoff-eco-raise-2), and both pin plans
-equal ``doc/pin_plan.csv``. ``make handoff-eco`` wrote the base revision's
-views again from the build of run shiftbuild-1 (run handoff-shift-1), with
-the shift constraints that leave ``scan_en`` free, and its pin plan equals
-``doc/pin_plan.csv``. ``make handoff-eco-raise`` has not been run with them. ``make handoff`` and ``make handoff-raise``
-still write release 1.2's views to ``build/handoff/base/`` and
-``build/handoff/raise/``.
-``SHA256SUMS`` in each folder lists its files.
+``build/handoff/eco_raise/``. Both were written with the shift
+constraints that leave ``scan_en`` free, from the builds of runs
+shiftbuild-1 and shiftbuild-3 (runs handoff-shift-1 and handoff-shift-2),
+and both pin plans equal ``doc/pin_plan.csv``. ``make handoff`` and
+``make handoff-raise`` still write release 1.2's views to
+``build/handoff/base/`` and ``build/handoff/raise/``. ``SHA256SUMS`` in each
+folder lists its files.
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +428,15 @@ insertion delay, which the models carry, rather than against the ``clk`` pin.
    * - flat, shift mode
      - +4,308.75
      - +19.43 / +6.46
-     - +4,319.14
+     - +4,308.50
      - +19.56 / +6.46
      - ``flat_eco``, ``_raise``
 
 Flat timing reads both netlists and each copy's parasitics, and leaves no
 endpoint unconstrained in either mode. The 980 ps shift-mode figures are
-from step ``flat_eco`` of run shiftbuild-1, with the shift constraints that
-leave ``scan_en`` free. The 943 ps ones are still clean17-1's. Its worst setup path lies inside a
+from step ``flat_eco`` of run shiftbuild-1, and the 943 ps ones from step
+``flat_eco_raise`` of run shiftbuild-3, both with the shift constraints that
+leave ``scan_en`` free. Its worst setup path lies inside a
 cluster, from a lane's leak register to its spike mask (``fire_leak[1]`` to
 ``spike_mask[0]`` in ``u_cluster2``, lane 7, at 980 ps), through the ECO's
 decode of a leak of 15. Its worst hold at the fast corner is the top's own

@@ -141,19 +141,22 @@ and the ECO on each, and every one of its 37 steps passed (record "Release
    * - nc_cluster
      - 980 ps
      - clean17-1 (``nc_cluster_eco``), cluster-eco-release-1
-       (``--release``)
+       (``--release``), shiftrelease-1 (``--release``, new shift
+       constraints)
      - SIGNOFF PASS; SIGNOFF PASS, release true
    * - nc_cluster
      - 943 ps
-     - clean17-1 (``nc_cluster_eco_raise``), cluster-eco-raise-release-1
+     - clean17-1 (``nc_cluster_eco_raise``), cluster-eco-raise-release-1,
+       shiftrelease-1
      - SIGNOFF PASS; SIGNOFF PASS, release true
    * - nc_core
      - 980 ps
-     - clean17-1 (``nc_core_eco``), core-eco-release-1
+     - clean17-1 (``nc_core_eco``), core-eco-release-1, shiftrelease-2
      - SIGNOFF PASS; SIGNOFF PASS, release true
    * - nc_core
      - 943 ps
-     - clean17-1 (``nc_core_eco_raise``), core-eco-raise-release-1
+     - clean17-1 (``nc_core_eco_raise``), core-eco-raise-release-1,
+       shiftrelease-2
      - SIGNOFF PASS; SIGNOFF PASS, release true
    * - flat
      - both
@@ -311,10 +314,9 @@ Notes on release 1.3
   shift mode. Since commit 1aac0b0 the shift constraints leave it free, and
   since commit 075b42a the tops' configurations list the resets' shift-mode
   crossings (record "Shift-mode timing of the registers behind clock
-  gates"). Under them, nc_cluster_eco and
-  nc_cluster_eco_raise pass ``signoff run --release`` with release true (run
-  shiftrelease-1), while nc_core_eco and nc_core_eco_raise have not been
-  signed off yet.
+  gates"). Under them, all four configurations pass ``signoff run
+  --release`` with release true again (runs shiftrelease-1 and
+  shiftrelease-2).
 
 Release 1.2
 -----------

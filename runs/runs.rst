@@ -352,7 +352,7 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - +10.04, in both modes
      - -
      - 0
-     - ECO touched 391 cluster instances, as in clean17-1; the top's ECO still running when recorded
+     - ECO touched 391 cluster instances, as in clean17-1; the top's ECO stopped unfinished with the session
    * - shiftsignoff-1
      - nc_core
      - 0a991f9
@@ -382,7 +382,27 @@ ideal clocks. A dash means that the stage did not produce the figure.
      - cluster +13.02 / +10.04, in both modes
      - -
      - 0
-     - SIGNOFF PASS, release true, at both clusters; nc_core_eco still running and nc_core_eco_raise not started when recorded
+     - SIGNOFF PASS, release true, at both clusters; nc_core_eco stopped unfinished with the session (25 checks passed, none failed)
+   * - shiftbuild-3
+     - nc_core
+     - d32bd7c
+     - on shiftbuild-2's build: the 943 ps top's ECO from its start, GDS, its own checks and hand-off
+     - +12.92 (flow); flat +5.84
+     - 0
+     - +6.46 (flow); flat +6.46 in both modes
+     - -
+     - 0
+     - ECO touched 7 top instances, as in clean17-1; own checks pass
+   * - shiftrelease-2
+     - nc_core
+     - d32bd7c
+     - ``signoff run --release`` of nc_core_eco and nc_core_eco_raise, after record-8
+     - +31.74 / +12.90 (980 / 943 ps)
+     - 0
+     - +6.46 at both, in both modes
+     - -
+     - 0
+     - SIGNOFF PASS, release true, at both; 22,517 timed endpoints
 
 Records
 -------
@@ -571,3 +591,6 @@ Records
   record renewals of the tops and ECO configurations, the tops' shift-mode crossings and their
   entry, the sign-off and release runs, and the hand-off views (same record, section
   "Sign-off").
+- shiftbuild-3, record-8, shiftrelease-2, handoff-shift-2: the 943 ps top's ECO, its record
+  renewal, own checks and hand-off, and the release runs of both tops' ECO (same record,
+  section "Sign-off").

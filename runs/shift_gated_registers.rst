@@ -98,11 +98,10 @@ every other check passed. The two rows were renewed with ``signoff run --only
 constrained --record`` (runs record-1 and record-2), and the full sign-off was
 run again. Both cluster configurations then passed (run shiftrerun-1).
 
-Five of the other six rows were renewed the same way before their sign-off
-runs (record-3 to record-7). The top's count rose by 4,249, from 18,268 to 22,517,
-in both steppings, and the ECO clusters' count reads 38,857, as the base's
-does. nc_core_eco_raise's row was not renewed, because its database was not
-built in time.
+The other six rows were renewed the same way before their sign-off runs
+(record-3 to record-8). The top's count rose by 4,249, from 18,268 to
+22,517, in both steppings and in both ECO configurations, and the ECO
+clusters' count reads 38,857, as the base's does.
 
 The tops' first runs (shiftsignoff-1) failed ``crossings`` alone, on 446
 crossings of shift mode without an entry:
@@ -134,13 +133,17 @@ two gated registers of the ingress, from ``u_ingress/word0[57]`` behind
 +6.61 ps, the same path and slack as the functional mode's. In the ECO
 cluster the worst shift-mode hold is the base's path into lane 3's gated
 ``add_word[1]``, at +13.02 ps (``timing/shift/FF/hold.rpt`` of run
-shiftrelease-1, ``nc_cluster_eco``).
+shiftrelease-1, ``nc_cluster_eco``). In the ECO top it is a scan link of
+the ingress backlog (``u_ingress/g_backlog[1].events[105]`` to
+``g_backlog[0].events[96]``), at +6.46 ps in both modes, as in the
+functional mode of clean17-1.
 
 Release 1.3's configurations are signed off with ``--release``
-(shiftrelease-1), on ECO databases that ``make`` built again here
-(shiftbuild-1 and shiftbuild-2). The ECO touched 334 instances of the base
-cluster, 391 of the 943 ps cluster and six of the base's top, as in
-clean17-1.
+(shiftrelease-1 and shiftrelease-2), on ECO databases that ``make`` built
+again here (shiftbuild-1 to shiftbuild-3). The ECO touched 334 instances of
+the base cluster, 391 of the 943 ps cluster, six of the base's top and
+seven of the 943 ps top, as in clean17-1. No shift-mode path failed in any
+configuration, so no repair was made.
 
 Worst slack in each mode (ps, setup at SS, hold at FF and SS, from each
 run's figures):
@@ -205,6 +208,22 @@ run's figures):
      - +27.52
      - 38,857
      - SIGNOFF PASS, release true (shiftrelease-1)
+   * - nc_core_eco, 980 ps
+     - +31.74
+     - +6.46
+     - +4,424.48
+     - +6.46
+     - +16.02
+     - 22,517
+     - SIGNOFF PASS, release true (shiftrelease-2)
+   * - nc_core_eco_raise, 943 ps
+     - +12.90
+     - +6.46
+     - +4,424.86
+     - +6.46
+     - +16.02
+     - 22,517
+     - SIGNOFF PASS, release true (shiftrelease-2)
 
 What ran and what did not
 -------------------------
@@ -228,18 +247,35 @@ SS and hold at FF, shift mode +4,312.73 / +6.61 ps), scan shift through every
 chain, four-state, latency and targets, and the bump feed points matched.
 
 Sign-off of nc_cluster_eco passed with release true at 18:17, and that of
-nc_cluster_eco_raise at 19:59. Every own check of the base's ECO passed (flat timing +7.57 / +6.46 ps in functional
-mode, +4,308.75 / +6.46 ps in shift mode). The hand-off views of the base,
-the 943 ps revision and the base's ECO were written again (handoff-shift-1).
-Each ``nc_core_shift.sdc`` holds ``test_mode`` alone by case analysis, with
-the input delays of ``scan_en``, and each pin plan equals
-``doc/pin_plan.csv``.
+nc_cluster_eco_raise at 19:59. Every own check of the base's ECO passed
+(flat timing +7.57 / +6.46 ps in functional mode, +4,308.75 / +6.46 ps in
+shift mode). The hand-off views of the base, the 943 ps revision and the
+base's ECO were written again (handoff-shift-1). The release run of
+nc_core_eco and the 943 ps top's ECO ended unfinished with that session.
 
-Not done when this record was written (about 20:00):
+Run shiftbuild-3 continued on the same build folder from a clone of commit
+d32bd7c. ``make`` built the 943 ps top's ECO again from its start (82
+minutes at 8 threads) beside the release run of nc_core_eco. The ECO
+session's own figures equal clean17-1's: setup at SS from +8.75 to
++12.92 ps after one resize, hold at FF +6.46 ps, seven instances touched.
+Its row of ``runs/signoff.csv`` was renewed (record-8), and
+nc_core_eco_raise was then run with ``--release`` (shiftrelease-2). Every
+own check of the 943 ps ECO passed (flat timing +5.84 / +6.46 ps in
+functional mode, +4,308.50 / +6.46 ps in shift mode, scan shift, four-state,
+latency and targets), and ``make handoff-eco-raise`` wrote its views again
+(handoff-shift-2). The two release runs of the tops ended with:
 
-- nc_core_eco's release run, started at 18:53, had passed 25 checks with
-  none failed.
-- The 943 ps top's ECO (shiftbuild-2) was still being built, so its record
-  renewal, sign-off, own checks and hand-off had not started.
+.. code-block:: text
 
-Both end with the session, so neither top of release 1.3 is signed off.
+   SIGNOFF PASS nc_core_eco: 31 passed; not applicable: lock, antenna, rebuilt
+   SIGNOFF PASS nc_core_eco_raise: 31 passed; not applicable: lock, antenna, rebuilt
+
+and each ``report.json`` reads ``"release": true``.
+
+Each ``nc_core_shift.sdc`` of the four hand-off revisions holds
+``test_mode`` alone by case analysis, with the input delays of ``scan_en``,
+and each pin plan equals ``doc/pin_plan.csv``.
+
+The lock check reads as not applicable in the release runs, because the
+clone stood where the specification's lock is not beside it. ``signoff
+lock`` passes on the same commit in the working checkout.

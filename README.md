@@ -18,12 +18,9 @@ databases in both steppings, at 980 ps (1.02 GHz) and at 943 ps (1.06 GHz):
 a hand patch of 307 cells in each cluster and six at the top, with the RTL,
 model, cases and bench as the patch `eco/release_1_3.patch`. Release 1.2
 (commit 686901e) stays as it was, and `make signoff` builds it first. Both
-levels signed off in both steppings, and `signoff run --release` gave
-SIGNOFF PASS with release true at each (runs cluster-eco-release-1,
-cluster-eco-raise-release-1, core-eco-release-1, core-eco-raise-release-1),
-under shift constraints that have since changed. Under the new ones,
-nc_cluster_eco and nc_cluster_eco_raise have passed `--release` again (run
-shiftrelease-1), and the rest of release 1.3 is listed under Open items. The
+levels are signed off in both steppings: `signoff run --release` gave
+SIGNOFF PASS with release true at each, with the shift constraints that
+leave `scan_en` free (runs shiftrelease-1 and shiftrelease-2). The
 document "Releases" gives every release and how to rebuild it.
 
 ## Targets and results
@@ -87,26 +84,15 @@ the views of "Integration of nc_core".
 
 `signoff/pending` is empty.
 
-- The shift constraints leave `scan_en` free since commit 1aac0b0, and the
-  tops' sign-off configurations list the resets' shift-mode crossings since
-  commit 075b42a (record "Shift-mode timing of the registers behind clock
-  gates"). Held at 1, `scan_en` left every register behind a clock gate
-  (6,625 of 6,973 in a cluster) without a shift-mode check in sign-off and
-  in the hand-off's `nc_core_shift.sdc`. With the new constraints, these
-  pass sign-off: nc_cluster and nc_cluster_raise (run shiftrerun-1),
-  nc_core and nc_core_raise (shiftsignoff-2), and
-  nc_cluster_eco and nc_cluster_eco_raise with `--release`
-  (shiftrelease-1). nc_core_eco and nc_core_eco_raise have not been signed
-  off with them. The first was being run with `--release` when this was
-  written, and the 943 ps top's ECO was being built again (run
-  shiftbuild-2).
-  nc_core_eco_raise's row in
-  `runs/signoff.csv` still holds the old `timed_endpoints` (18,268, where
-  the other tops now read 22,517), so it needs `signoff run --only
-  constrained --record` before its sign-off.
-  The hand-off views of the base, the 943 ps revision and the base's ECO
-  were written again with the new shift SDC (run handoff-shift-1). Those of
-  the 943 ps ECO were not.
+- No `make signoff` has run from start to end on the shift constraints
+  that leave `scan_en` free. Run clean18-1 started one from a clean clone of
+  commit 1aac0b0, and runs shiftbuild-1 to shiftbuild-3 finished it on the
+  same build folder at later commits, where `make` reran only the stages
+  whose inputs had changed (record "Shift-mode timing of the registers
+  behind clock gates"). Its steps `nc_cluster` and `nc_cluster_raise` kept
+  clean18-1's failure of the `record` check, and the reruns after the
+  renewal passed (shiftrerun-1). The figures in the table above are
+  clean17-1's.
 - Cluster setup at 980 ps is +7.57 ps, 2.63 ps less than release 1.2's
   +10.20 ps, because the patch's decode and gated sign sit in front of the
   fire arithmetic's shifter. The top's hold at the fast corner is +6.46 ps,
